@@ -1,7 +1,931 @@
 Uganda-BTB implementation plan
 ==============================
 
-.. The sections before "Partition interfaces" are still to be written.
+Uganda-BTB is the branch target buffer of a mobile CPU core. It decodes every
+64-byte instruction line that the L2 fill path returns, keeps up to four branches
+of the line, and answers a fetch address from the PC generator five cycles later
+with the first branch at or after it. It is built in ASAP7 for 850 MHz at the slow
+corner (SS, 0.63 V, 100 C). What is seen at its ports and registers is given in
+the interface specification.
+
+The design has three levels. Two partitions are hardened on their own and placed
+in the top, and the bank is placed four times from one layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed
+     - Contents
+   * - ``btb``
+     - once
+     - The top: lookup port (E0), page table and insert scheduler (T3), result
+       combining and target assembly (E4), register bridge, sweep control, reset
+       chain and the core clock trunk
+   * - ``btb_scanner``
+     - once, along the south edge
+     - Sixteen lanes that decode the words of a line and add their immediates,
+       and the select of the first four branches (S0 to S2)
+   * - ``btb_bank``
+     - four times, in a row above the scanner
+     - Sixteen L1 entries in flops and four ``fakeram_256x128`` SRAMs, one per L2
+       way, with the insert write (B4, B5) and the lookup read (E1 to E3)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - Core. Every register of the register map is in this domain.
+   * - ``reg_clk``
+     - 10 ns
+     - Register port only, asynchronous to ``clk``
+   * - both, shift mode
+     - 10 ns
+     - Timed as one group, because the register-domain flops sit at the end of a
+       core chain
+
+A line goes to the bank given by its line address bits 1:0 (byte address 7:6), so
+a sequential fill stream visits the four banks in turn. A target is kept as its
+word offset in its 4 KB page plus a same-page flag or a pointer into the 32-entry
+page table at the top (the interface specification, section Entry format).
+
+Insert pipeline
+---------------
+
+A line taken in cycle c passes six stages when nothing stalls. Each stage ends in
+the register that the table names, so its work is done in the cycle shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Cycle
+     - Work
+   * - S0
+     - scanner
+     - c
+     - The line is on the fill pins and is captured in the line register at the
+       scanner's south edge.
+   * - S1
+     - scanner
+     - c+1
+     - Each lane decodes its word and adds the immediate to the word address
+       (a 46-bit add).
+   * - S2
+     - scanner
+     - c+2
+     - The first four branches are selected in line order, each target page is
+       compared with the line's page, and the slots are registered at the middle
+       of the north edge.
+   * - T3
+     - top
+     - c+3 (issue cycle x)
+     - Page-table compare and allocate for up to two cross-page targets, the bank
+       check against the lookup accepted in the same cycle, and issue
+   * - B4
+     - bank
+     - x+1
+     - The insert crosses the south channel into the bank's insert register.
+   * - B5
+     - bank
+     - x+2
+     - The L1 entry and one SRAM row are written at the same edge.
+
+At 8 lanes S1 takes two cycles and T3 is reached in c+4. A line stays one to three
+cycles in T3 (the interface specification, section Insert stages). It needs a
+second cycle for a third and fourth cross-page target, and one more when a lookup
+to its bank is accepted in the cycle in which it would issue. A stall reaches the
+scanner through ``line_hold``, which comes from a flop, and a one-entry skid buffer
+in front of T3 takes the line that was already on its way. ``fill_ready`` therefore
+stays a flop output.
+
+As an example, take a line of bank 2 taken in cycle 100. It is decoded in 101,
+selected in 102, and is in T3 in 103. With no bank-2 lookup in 103 it issues there
+and is written in 105. If a bank-2 lookup is accepted in 103, the line waits and
+issues in 104 whatever lookup comes then. A bank-2 lookup accepted in 104 reads its
+bank in 106, the cycle of the write. It compares the L1 entries as they were before
+the insert, and the way being written reads as a miss in every set.
+
+Lookup pipeline
+---------------
+
+A lookup accepted in cycle t is answered in cycle t+5. The pipeline never stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Cycle
+     - Work
+   * - E0
+     - top
+     - t
+     - The lookup is on the west pins and is captured in the port register in the
+       west strip. T3 compares its bank with the insert it is about to issue.
+   * - E1
+     - bank
+     - t+1
+     - The address runs along the north channel to all four banks, and
+       ``lookup_valid`` to one. It is captured at the bank's north edge.
+   * - E2
+     - bank
+     - t+2
+     - The four SRAMs read the set and the 16 L1 entries compare their line
+       addresses. The matched entry's header, slots and way are registered, so
+       E3 reads no L1 flop.
+   * - E3
+     - bank
+     - t+3
+     - The four tags are compared, L1 is taken before L2 and the newer of two
+       hitting ways before the older, and the first valid slot at or after the
+       fetch word is registered at the bank's south edge.
+   * - E4
+     - top
+     - t+4
+     - The four results are OR-combined along the south channel (only one bank
+       answers), the slot's pointer reads the page table, and the target is
+       assembled into the prediction register at the east edge.
+
+For example, a lookup accepted in cycle 200 reads its bank's SRAMs in 202, reads
+the page table in 204, and its prediction is on the east pins in 205. It sees every
+page-table allocation made in T3 up to cycle 203.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``btb_scanner``
+     - ``btb_bank`` (each)
+     - ``btb`` own cells
+     - Whole design
+   * - Planned cells
+     - 20,000
+     - 19,000 and 4 SRAMs
+     - 15,000
+     - 111,000 and 16 SRAMs
+   * - Flops (estimate)
+     - 1,700
+     - 3,050
+     - 2,400
+     - 16,300
+   * - **First synthesis**
+     - **pending**
+     - **pending**
+     - **pending**
+     - **pending**
+
+The flop estimates come from the stage registers. The scanner holds the line
+register (555 bits), the lane registers (16 x 50), the line address carried to S2
+and the output register (263). A bank holds 16 L1 entries (138 bits and a valid
+bit), 256 round-robin counters of 2 bits and its insert and lookup registers. The
+top holds the page table (32 x 37), the skid and T3 line registers (2 x 263), the
+insert register, the lookup page pipeline, the pointers of the last four issued
+lines, and the register bridge.
+
+The first synthesis of each level records its cell count in the run table in
+runs/, and the planned figures above are then corrected to it. Nothing is padded
+or cut to reach a planned figure.
+
+Scan lanes
+----------
+
+``LANES`` is fixed at 16. With any value from 8 to 15 a line needs two passes
+through S1, so at most one line is taken every second cycle, which is 500 lines per
+1,000 cycles. The specification's sustained fill rate (``bench_lines_per_kcycle``,
+at least 1,000) rules that out. ``LANES`` is therefore not chosen by cell count, as
+the value nearest the planned scanner size would be. If the scanner comes out away
+from 20,000 cells, its planned size is corrected in Sizes and it keeps 16 lanes.
+
+The 8-lane scanner stays buildable. A define sets ``LANES`` to 8 for one extra
+testbench build, which checks the 8-lane timing of the interface specification
+(section Insert stages).
+
+Stage timing
+------------
+
+Every stage has one cycle of 1,176 ps. The table derives what is left for logic and
+wire in a stage that starts and ends at an SDFHx1 in the same partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Clock period
+     - 1,176
+   * - Setup uncertainty
+     - -35
+   * - Clock variation, 5% of about 250 ps of tree that launch and capture do
+       not share, on each side
+     - -25
+   * - Setup of the capturing SDFHx1
+     - -36
+   * - Left for the launching flop and the path, which take the 5% late derate
+     - 1,080
+   * - Divided by 1.05
+     - 1,029
+   * - Clock-to-output of the launching SDFHx1
+     - -96
+   * - Logic and wire in the stage
+     - 933
+
+The flop figures are from the SS RVT library at a 30 ps clock slew and a 2 fF load.
+An SLVT flop gives 59 ps clock-to-output and 20 ps setup, which buys about 50 ps
+where a path needs it. Three cases differ from the table:
+
+- Between levels the launch and capture clocks part higher in the tree, so about
+  40 ps goes to clock variation, which leaves 918 ps.
+- A path that starts at an SRAM output starts from its clock-to-output of 218 ps.
+  The SRAM has a typical view only, so it takes a 10% derate (240 ps), and
+  (1,080 - 240) / 1.05 leaves 800 ps.
+- A path that ends at an SRAM pin has 50 ps of setup with the same derate (55 ps)
+  in place of 36 ps, which leaves 914 ps.
+
+The estimates below count about 40 ps per logic level and about 60 ps per 100 um
+of buffered wire. The SS RVT library gives 53 ps for a NAND2xp5 and 73 ps for an
+XNOR2xp5 at 3 to 4 fF, less for sized cells, and the wire figure follows from the
+platform's layer RC. They are estimates until the first placed timing, and every
+figure that rests on the SRAM is an estimate until sign-off, since the SRAM has only
+a typical view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Path, with its estimated parts (ps)
+     - Estimate
+     - Budget
+     - Margin
+   * - S1
+     - Line address fan-out along the scanner, about 190 um (120), word decode
+       (120), immediate select by class (80), 46-bit prefix adder (360)
+     - 680
+     - 933
+     - 253
+   * - S2
+     - First-four select from the 16 lane valid bits (200), one-hot select of
+       63 bits a slot (180), wire to the middle of the north edge (120)
+     - 500
+     - 933
+     - 433
+   * - T3 page-table loop
+     - Operand fan-out to the 32 entries (120), 36-bit compare (170), match lines
+       to the middle of the table (40), first victim at or after the head (240),
+       second victim (80), write enables and data back to the entries (170)
+     - 820
+     - 933
+     - 113
+   * - T3 issue
+     - ``lookup_valid`` and ``lookup_addr[7:6]`` from the west pins (470 ps input
+       delay), about 400 um to T3 (240), bank compare and issue control (80),
+       hold fan-out to the skid and the insert register (120)
+     - 440
+     - 580
+     - 140
+   * - B5
+     - Insert register fan-out to the L1 entries (60), 40-bit compare (170), entry
+       and way choice (80), way enables (40), wire to the upper SRAMs' control
+       pins near the north edge, about 170 um (110)
+     - 460
+     - 914
+     - 454
+   * - E1, top wire
+     - E0 register in the west strip to bank 3's lookup pins, about 360 um (220),
+       fan-out and pin buffer (60)
+     - 280
+     - 918
+     - 638
+   * - E2
+     - Lookup register to the L1 entries, wire and fan-out (115), 40-bit compare
+       (170), select of the matched entry (160). The SRAM address path is shorter.
+     - 445
+     - 933
+     - 488
+   * - E3
+     - From the SRAM output: wire (60), four 32-bit tag compares (170), L1 before
+       L2 and the newer way (80), way select (80), slot select (80), wire to the
+       south edge (60)
+     - 530
+     - 800
+     - 270
+   * - E4
+     - Bank 0's result to the page table, about 150 um (90), OR (80), pointer
+       decode and fan-out to the 32 x 36 mux (120), 32:1 mux (200), page to the
+       east strip, about 130 um (80), target assembly (80)
+     - 650
+     - 918
+     - 268
+
+The T3 issue budget is what the lookup input delay leaves: 1,176 - 470 - 35 - 36,
+less 25 ps of clock variation, divided by 1.05. The page-table loop is the tightest
+stage, because an allocation must be visible to the next line's compare and the
+loop cannot be split. If placed timing confirms this, the loop gets SLVT cells
+first. They take about a third off its gate delays, and the specification allows
+up to 32% SLVT cells.
+
+Hold buffers for the short paths between a bank and the top go on the branch after
+the bus fork, never on the common trunk of the long west-to-east lookup path, to
+avoid taking setup slack from it.
+
+Partition port budgets
+----------------------
+
+Every partition input is registered a buffer away from its pin, and every output
+comes from a flop. The partition's share of a path through one of its pins is
+therefore small and nearly fixed. At an input it is the pin buffer, a short wire
+and the flop's setup. At an output it is the flop's clock-to-output and the output
+buffer. Most of a path between the top and a partition is the top's wire, and the
+budgets give the top the rest of the cycle.
+
+The budgets are measured from the mean clock arrival. One bank budget serves all
+four placements, so it takes the worst placement for each pin group: bank 3 for the
+lookup pins, which are farthest from E0, and bank 0 for the result pins, which are
+farthest from the east edge. The figures are set in the constraints and are not
+repeated here.
+
+.. list-table:: ``btb_scanner``
+   :header-rows: 1
+
+   * - Pins
+     - Dir
+     - Other end
+     - Longest route in the top
+     - Budget
+   * - ``fill_valid``, ``fill_addr``, ``fill_data``
+     - in
+     - Top fill pins
+     - 3 um, straight up
+     - Set in the constraints
+   * - ``fill_ready``
+     - out
+     - Top ``fill_ready`` pin
+     - 3 um
+     - Set in the constraints
+   * - ``fill_stop``, ``flush``, ``line_hold``
+     - in
+     - T3 flops
+     - About 20 um
+     - Set in the constraints
+   * - ``line_valid``, ``line_addr``, ``slot_*``
+     - out
+     - Skid and T3 line registers
+     - About 30 um
+     - Set in the constraints
+   * - ``rst_n``
+     - in
+     - The partition's copy of the last core reset flop
+     - Set by where that copy is placed
+     - Set in the constraints, most of the cycle inside the partition
+
+.. list-table:: ``btb_bank``
+   :header-rows: 1
+
+   * - Pins
+     - Dir
+     - Other end
+     - Longest route in the top
+     - Budget
+   * - ``insert_valid``, ``sweep``, ``insert_*``
+     - in
+     - T3 insert register, middle of the south channel
+     - About 190 um (bank 0)
+     - Set in the constraints
+   * - ``lookup_valid``, ``lookup_tag``, ``lookup_set``, ``lookup_word``
+     - in
+     - E0 register, west strip
+     - About 360 um (bank 3)
+     - Set in the constraints
+   * - ``result_hit``, ``result_same_page``, ``result_slot``
+     - out
+     - Page table and E4
+     - About 350 um to the east strip (bank 0)
+     - Set in the constraints
+   * - ``rst_n``
+     - in
+     - The partition's copy of the last core reset flop
+     - Set by where that copy is placed
+     - Set in the constraints, most of the cycle inside the partition
+
+Floorplan
+---------
+
+The die is about 412 x 217 um, with the origin at its south-west corner. It is
+twice as wide as it is tall, because the core places the predictor west of the
+fetch queue. The scanner lies along the south edge under the row of four banks,
+and the top's own logic fills the channels and strips around them. No channel is
+wider than 12 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - South edge strip
+     - 12 to 400
+     - 0 to 3
+     - Fill pins, routed straight up into the scanner
+   * - ``btb_scanner``
+     - 12 to 400
+     - 3 to 17
+     - Lanes 0 to 15, west to east
+   * - South channel
+     - 12 to 400
+     - 17 to 29
+     - Page table, skid, T3, insert bus, result buses, clock trunk
+   * - ``btb_bank`` 0 to 3
+     - 12 to 100, 112 to 200, 212 to 300, 312 to 400
+     - 29 to 205
+     - One layout in R0, 88 x 176 um each
+   * - Gaps between banks
+     - 100 to 112, 200 to 212, 300 to 312
+     - 29 to 205
+     - North-south wires of the top
+   * - North channel
+     - 12 to 400
+     - 205 to 217
+     - Lookup bus, lookup page pipeline, register bridge
+   * - West strip
+     - 0 to 12
+     - 0 to 217
+     - E0, clock entry, reset synchronizers
+   * - East strip
+     - 400 to 412
+     - 0 to 217
+     - E4 and the prediction register
+
+The scanner's lanes run west to east in word order, each under the ``fill_data``
+pins of its word (about 24 um a lane), so the 512-bit fill bus never runs along the
+scanner. ``fill_valid``, ``fill_addr`` and ``fill_ready`` sit at the middle of the
+south edge, between words 7 and 8, next to the address register that feeds all
+lanes. The scanner's outputs leave at the middle of its north edge (about x = 181
+to 231), opposite T3 and the page table.
+
+In a bank, two SRAMs are stacked at the west edge and two at the east edge, flush
+with the north, west and east edges. The logic sits between them and in the 8 um
+strip below them. Coordinates are inside the bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - x (um)
+     - y (um)
+     - Orientation
+     - Pins face
+   * - West, lower
+     - 0 to 16.72
+     - 8 to 92
+     - MY
+     - east
+   * - West, upper
+     - 0 to 16.72
+     - 92 to 176
+     - MY
+     - east
+   * - East, lower
+     - 71.28 to 88
+     - 8 to 92
+     - R0
+     - west
+   * - East, upper
+     - 71.28 to 88
+     - 92 to 176
+     - R0
+     - west
+
+Along its pin edge an SRAM has its read data in the lowest 37 um, its write data
+above that, and its address, enables and clock in the top 6 um. The upper SRAMs'
+address pins are therefore next to the bank's north edge, where the lookup arrives,
+and the insert has the longest run, from the south edge to those pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+   * - ``btb``
+     - west, at the north channel
+     - ``lookup_valid``, ``lookup_addr``
+   * - ``btb``
+     - west, at the south channel
+     - ``clk``, ``rst_n``
+   * - ``btb``
+     - east
+     - ``pred_*``
+   * - ``btb``
+     - south
+     - ``fill_*``
+   * - ``btb``
+     - north
+     - ``reg_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - ``btb_scanner``
+     - south
+     - ``fill_*``
+   * - ``btb_scanner``
+     - north, middle
+     - ``line_*``, ``slot_*``, ``fill_stop``, ``flush``, ``line_hold``, ``clk``,
+       ``rst_n``, test pins
+   * - ``btb_bank``
+     - north, between the SRAM stacks
+     - ``lookup_*``
+   * - ``btb_bank``
+     - south, west half
+     - ``insert_*``, ``sweep``
+   * - ``btb_bank``
+     - south, middle
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+   * - ``btb_bank``
+     - south, east half
+     - ``result_*``, ``scan_in``, ``scan_out``
+
+The top routes over the partitions only on M7, which runs north to south, so every
+west-to-east bus of the top stays in a channel.
+
+The utilization targets are 52% for a bank, SRAMs included, and 50% for the
+scanner, which is wire-bound. Both are measured on the core area. The outlines
+follow from the synthesized cell area. A bank's height is held at 176 um by the
+two stacked SRAMs (168 um) and the strip, so its width is (SRAM area + cell area) /
+(0.52 x 176). The scanner's width is held at 388 um by the banks above it, so its
+height is cell area / (0.50 x 388). The outlines above hold 2,436 um² of cells in a
+bank and 2,716 um² in the scanner, about 0.13 um² a cell at the planned sizes.
+**The outlines are derived at first synthesis** and frozen at RTL freeze.
+
+Channel tracks
+--------------
+
+The horizontal layers of a channel are M2, M4 and M6. The table counts the tracks
+across 12 um at the platform's pitches and then derates them. M2 loses the tracks
+under the cell rails. Where an M7 power strap drops its via stack to the rails, M4
+and M6 each lose about one track per rail of that net. A quarter of what is left
+goes to vias and pin access, which is also the platform's own global-route
+adjustment. Where the page table and T3 fill the channel with cells, M2 counts at
+half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch (um)
+     - Tracks in 12 um
+     - Power
+     - Usable
+     - Usable among cells
+   * - M2
+     - 7 tracks in a 0.27 um row
+     - 311
+     - -45 rail tracks
+     - 199
+     - 133
+   * - M4
+     - 0.048
+     - 250
+     - -22 at a strap
+     - 171
+     - 171
+   * - M6
+     - 0.064
+     - 187
+     - -22 at a strap
+     - 124
+     - 124
+   * - Total
+     -
+     - 748
+     -
+     - 494
+     - 428
+
+The page table (about 1,000 um² of cells) and T3 take the middle of the south
+channel, about x = 140 to 272. A bank's insert pins take the west half of its
+south edge and its result pins the east half, with its clock pin in the middle
+(x = 56, 156, 256 and 356). In the south channel
+the insert bus fans out both ways from T3, the result buses are OR-combined from
+west to east, the pointer bits of banks 2 and 3 come back west to the table, and
+the page read runs east to E4. The table's entries are columns, one bit a row, so
+the compare operands and the page read run along its length (37 rows of 0.27 um
+fit the 12 um channel).
+
+.. list-table:: South channel
+   :header-rows: 1
+
+   * - Cut (x)
+     - Between
+     - Wires crossing
+     - Total
+     - Usable
+     - Margin
+   * - 13
+     - West strip and bank 0 pins
+     - Clock trunk (3 tracks), reset and test controls (3), lookup valid and bank
+       to T3 (3)
+     - 9
+     - 494
+     - 485
+   * - 106
+     - Bank 0 and bank 1 pins
+     - Insert bus to bank 0 (138), bank 0 result (24), controls (9)
+     - 171
+     - 494
+     - 323
+   * - 155
+     - Bank 1 insert and result pins, in the page table
+     - Insert bus to banks 0 and 1 (139), bank 0 result (24), compare operands
+       (72), match and write-select lines of 16 entries (64), page read (36),
+       pointer along the table (5), controls (9)
+     - 349
+     - 428
+     - 79
+   * - 206
+     - Middle of T3, where the scanner outputs rise
+     - Insert bus to banks 2 and 3 (139), results of banks 0 and 1 (24), pointer
+       of banks 2 and 3 (5), compare operands (72), match and write-select lines
+       (64), page read (36), pointer along the table (5), controls (6)
+     - 351
+     - 428
+     - 77
+   * - 306
+     - Bank 2 and bank 3 pins
+     - Insert bus to bank 3 (138), results of banks 0 to 2 without the pointer
+       (19), pointer of bank 3 (5), page read (36), controls (6)
+     - 204
+     - 494
+     - 290
+   * - 399
+     - Bank 3 pins and the east strip
+     - Results of all banks without the pointer (19), page read (36), controls (6)
+     - 61
+     - 494
+     - 433
+
+.. list-table:: North channel
+   :header-rows: 1
+
+   * - Cut (x)
+     - Between
+     - Wires crossing
+     - Total
+     - Usable
+     - Margin
+   * - 24
+     - West strip and bank 0 pins
+     - Lookup bus (44) and four bank valids, lookup page (36), register and test
+       lines (16)
+     - 100
+     - 494
+     - 394
+   * - 106
+     - Bank 0 and bank 1 pins
+     - Lookup bus (44) and three valids, lookup page (36), register and test (16)
+     - 99
+     - 494
+     - 395
+   * - 206
+     - Bank 1 and bank 2 pins, at the register bridge
+     - Lookup bus (44) and two valids, lookup page (36), register and test (16)
+     - 98
+     - 428
+     - 330
+   * - 306
+     - Bank 2 and bank 3 pins
+     - Lookup bus (44) and one valid, lookup page (36), register and test (16)
+     - 97
+     - 494
+     - 397
+   * - 388
+     - Bank 3 pins and the east strip
+     - Lookup page (36), register and test (16)
+     - 52
+     - 494
+     - 442
+
+The worst cut is the middle of T3, with 351 wires on 428 usable tracks (18% spare).
+The scanner outputs are not counted there, because they rise on M3 and M5 into the
+skid directly above them. The north channel keeps the lookup bus and the lookup
+page, about 80 wires, out of the south channel. Without it the middle cut would
+need about 430 tracks and have none to spare. The counts are checked against the
+top's global route, whose congestion map and overflow at each cut are recorded in
+runs/.
+
+Clocking
+--------
+
+``clk`` enters at the west edge at the south channel. The top builds its own trunk
+east along the south channel to its middle (x = 206). From there one short tap
+goes down to the middle of the scanner's north edge, and a balanced split goes west
+and east to x = 106 and 306 and on to the middle of each bank's south edge (x = 56,
+156, 256 and 356). Every bank tap is 150 um of wire from the split, so the four
+arrive together. The top's own flops hang off the trunk and its branches and reach
+the north channel and the strips on M7.
+
+The scanner's tap is given an earlier arrival than the bank taps, because its tree
+is deeper. It spreads 1,700 flops along 388 um, while a bank's tree stays inside 88
+x 176 um. The planned split is about 250 ps inside a bank, more inside the scanner,
+and the rest in the top. Tap arrival plus the partition's own insertion is then
+about the same at every flop and SRAM clock pin. The SRAM clock pins are leaves of
+the bank's flop tree and are balanced with the flops. Each is a 25 fF load with its
+own leaf buffer, and the upper SRAMs' clock pins, near the north edge, are the
+longest branches of the bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment (SS, estimate)
+     - To bank flops and SRAMs (ps)
+     - To scanner flops (ps)
+   * - Root at the west edge to the split
+     - 150
+     - 150
+   * - Split to the tap
+     - 100
+     - 20
+   * - Inside the partition
+     - 250
+     - 330
+   * - Insertion
+     - 500
+     - 500
+
+The top's own leaves are delayed to the same 500 ps. The targets, measured flat on
+the final layout, are an insertion of at most 600 ps to every flop and SRAM clock
+pin and a skew of at most 100 ps over the core domain, which leaves about 100 ps of
+margin on insertion.
+
+``reg_clk`` has its own small tree for the bridge's register side, at the middle of
+the north channel next to the register pins. In shift mode both clocks run at
+10 ns and are timed as one group.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers
+     - Use
+   * - Partitions
+     - M1, M2
+     - Cell rails
+   * - Partitions
+     - M5, vertical
+     - Straps, also over the SRAMs to reach their M4 rails
+   * - Partitions
+     - M6, horizontal
+     - Straps, which are the partition's supply pins
+   * - Top
+     - M7, vertical
+     - Straps that join the partitions' M6 pins, with via stacks down to the
+       rails of the channel cells
+   * - Top
+     - M8, M9
+     - Power only, fed from bumps on M9
+
+The static IR drop limit is 3% of 0.63 V on each rail (18.9 mV). The drops of the
+levels add, so the limit is split into 1% (6.3 mV) inside a partition and 2%
+(12.6 mV) in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SRAMs (mW)
+     - Cells (mW, estimate)
+     - Current at 0.63 V (mA)
+   * - ``btb_bank``, each
+     - 14.0
+     - 5
+     - 30
+   * - ``btb_scanner``
+     -
+     - 6
+     - 10
+   * - ``btb`` own cells
+     -
+     - 3
+     - 5
+   * - Whole design
+     - 56.0
+     - 29
+     - 135
+
+The SRAM figure is the estimate of 3.5 mW per SRAM. The cell figures are a rough
+estimate from the flop counts and an activity of about 0.15 (higher in the
+scanner, which takes a new line every cycle). The workload run gives the
+activity for the sign-off figures.
+
+Test
+----
+
+The design has full scan with SDFHx1 flops, stitched by placement after global
+placement, in 16 chains. The SDFHx1 output is inverted, so a chain's output can be
+the inverse of its input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Flops per chain (estimate)
+   * - 12
+     - ``btb_bank``, three in each
+     - 1,020
+   * - 2
+     - ``btb_scanner``, each continued through some of the top's flops
+     - 1,020
+   * - 2
+     - ``btb`` own flops, one ending with the register-domain flops behind a
+       lockup latch
+     - 1,030
+
+The mean is about 1,020 flops, and no chain may be more than 10% longer than the
+mean. The top's flops are divided so that the four chains outside the banks
+come out alike. The following rules hold in shift mode:
+
+- ``scan_en`` and ``test_mode`` are 1, and every clock gate is held open through
+  its test enable.
+- Both clocks run at 10 ns as one group, so the lockup latch between the core
+  flops and the register-domain flops is timed.
+- No chain ends on the first stage of a synchronizer.
+- ``test_mode`` bypasses the reset synchronizers, so that a pattern controls the
+  internal resets directly.
+
+Resets
+------
+
+The core reset passes through four flops on ``clk``. The first two are a
+``btb_sync`` in the west strip, where ``rst_n`` enters. The fourth has one copy for
+the top's flops, one for the scanner and one for each bank, so that each copy can
+be placed near what it drives and has nearly a whole cycle to reach it. With
+``rst_n`` low from cycle F to R-1, the fourth flop asserts the internal reset from
+F+4 to R+3. The sweep then runs from R+4 to R+259, the first lookup is accepted in
+R+4 and the first line is taken in R+260 (the interface specification, section Core
+reset). ``rst_n`` must be low for at least 4 cycles.
+
+The register reset is synchronized by a ``btb_sync`` on ``reg_clk``, which asserts
+it on the register side from ``reg_clk`` cycle G+2 to Q+1. A second ``btb_sync``
+brings the same pin into ``clk`` for the bridge's core side, which the core reset
+does not touch (the interface specification, section Register reset). With
+``test_mode`` high both internal resets follow their pins directly.
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Planned
+     - Margin
+   * - Sustained fill rate at 16 lanes
+     - At least 1,000 lines per 1,000 cycles
+     - 1,000
+     - None. A stall in the measured window loses a line, so the workload keeps
+       its lookups out of the inserting bank.
+   * - Lookup latency
+     - At most 5 cycles
+     - 5
+     - None, fixed by the pipeline
+   * - Tightest stage, T3 page-table loop
+     - 933 ps
+     - About 820 ps
+     - About 110 ps
+   * - Tightest port path, T3 issue
+     - 580 ps
+     - About 440 ps
+     - About 140 ps
+   * - Worst south channel cut
+     - 428 tracks
+     - 351
+     - 77 tracks
+   * - Clock insertion
+     - At most 600 ps
+     - About 500 ps
+     - About 100 ps
+   * - Static IR drop
+     - 3%
+     - 1% in a partition, 2% in the top
+     - Split, not a margin
+   * - Longest scan chain
+     - 10% over the mean
+     - About 1% over
+     - About 9%
+   * - Utilization
+     - 52% bank, 50% scanner
+     - Derived at first synthesis
+     - Pending
 
 Partition interfaces
 --------------------

@@ -1,0 +1,130 @@
+Uganda-BTB design review
+========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and each finding was worked through as a concrete
+failing case. The plan was fixed for every finding. R10 and R11 are later cases,
+found and fixed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 33 16
+
+   * -
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Entry 7 of bank 1 is the oldest L1 entry and holds line P. An insert of
+       line Q waits one cycle for a bank-1 lookup and is then issued, so its B5
+       falls in the E2 cycle of a lookup of P. E2 matched entry 7 on P's tag, the
+       same edge rewrote entry 7 with Q, and E3 read Q's slots for P.
+     - High
+     - E2 registers the matched entry's header, slots and way with the match, so
+       E3 reads no L1 flop. The way being written reads as a miss for that lookup
+       in every set (the interface specification, section Insert stages).
+     - Testbench run ``test=collide``
+   * - R2
+     - Invalidate in cycle c against back-to-back fills. The sweep writes set 0 of
+       every SRAM in c+1 while the line in B4 writes one way, so a single-port SRAM
+       gets two writes and either an old row survives or an L1 entry loses its
+       row. Lines still in S0 to T3 carry pointers into the cleared page table.
+     - High
+     - ``fill_ready`` falls, every line not yet issued is discarded, the sweep
+       starts once B4 and B5 are empty, and the busy bit covers the drain (the
+       interface specification, section Invalidate and sweep).
+     - ``test=invalidate``
+   * - R3
+     - ``rst_n`` falls in cycle 0. The synchronized reset clears the flops some
+       cycles later, so ``fill_ready`` stays high and the lines taken meanwhile
+       are lost, and a lookup in the first cycle after release meets an E0 still
+       in reset. ``reg_ack`` stays high for two ``reg_clk`` cycles after
+       ``reg_rst_n`` falls. None of this matched the stated port behaviour.
+     - Medium
+     - Each reset's assertion and release latency, the transfers it discards and
+       the first cycle in which each port takes a transfer are specified (the
+       interface specification, section Resets).
+     - ``test=core_reset`` and ``test=reg_reset``
+   * - R4
+     - The page-table head is entry 9, holding page P. A line has one target in P,
+       which hits entry 9, and one in Q, which misses and is given entry 9 in the
+       same cycle. Both slots point to entry 9, and the branch to P predicts Q
+       from its first lookup. The next line can do the same before the first has
+       reached its bank.
+     - Medium
+     - An entry hit in a cycle is not that cycle's victim, and a hit on the head
+       moves the head past it. R10 widens the protection.
+     - ``test=pages``
+   * - R5
+     - Core reset: a counter read has raised the core-side acknowledge, and
+       ``rst_n`` clears the data and the acknowledge before the register side has
+       taken them, so the requester reads 0. Register reset: while ``reg_rst_n``
+       is low a write of 0 to the enable bit is requested, and the core side,
+       which saw only ``rst_n``, performs it.
+     - High
+     - Read data is captured on ``reg_clk`` when the synchronized acknowledge
+       rises. The bridge's core side is reset by the register reset synchronized
+       into ``clk``, not by the core reset, and takes no request while that reset
+       is asserted.
+     - ``test=reg_reset`` and ``test=reset_min``
+   * - R6
+     - Line X is in way 2 with pointer 4. It leaves L1, entry 4 is reused for page
+       R, and X is refilled into way 3 with a new pointer. Once X has left L1
+       again, every lookup hits ways 2 and 3, takes the lower way and predicts
+       page R until way 2 is replaced.
+     - Medium
+     - A lookup that hits two ways takes the newer, the first hit going back from
+       the set's round-robin counter (the interface specification, section
+       Lookups and predictions).
+     - ``test=refill``
+   * - R7
+     - A cut of the 12 um south channel east of the page table carried the lookup
+       bus, the insert bus, two bank result buses, the page read, the lookup page
+       and the compare operands, 340 to 376 wires against about 310 usable
+       tracks. The top crosses the partitions only on M7, which runs north to
+       south.
+     - High
+     - A north channel takes the lookup bus and the lookup page to the banks'
+       north edges, and the bank results are OR-combined along the south channel.
+       The tracks are counted at every cut, with 77 spare at the worst one (the
+       implementation plan, section Channel tracks).
+     - The top's global-route congestion map and overflow at each channel cut,
+       recorded in runs/. Pending, since the top is not yet routed.
+   * - R8
+     - A RET is stored with offset 0 and the same-page flag, so it expands to the
+       lookup's page with offset 0 instead of the stated target 0.
+     - Low
+     - E4 forces ``pred_target`` to 0 for classes 5 to 7 (the interface
+       specification, section Lookups and predictions).
+     - ``test=encodings``
+   * - R9
+     - Three chains in each of four banks, two in the scanner, two in the top and
+       a separate chain for the register-domain flops make 17 chains for
+       ``scan_in[15:0]``. Fitting them into 16 put three chains 18% over the 10%
+       balance limit.
+     - Low
+     - The register-domain flops end one of the top's chains behind a lockup
+       latch, and ``clk`` and ``reg_clk`` are timed as one group in shift mode.
+     - The scan shift simulation through all 16 chains and the chain-length check.
+       Pending, since the chains are stitched in the first full pass.
+   * - R10
+     - The head is entry 4 and entry 5 holds page A. A line has cross-page targets
+       in A, B and C. In its first T3 cycle A hits entry 5 and B takes entry 4. In
+       the second T3 cycle C took entry 5, because a hit was protected only in
+       its own cycle, so A's slot was written with a pointer to an entry that had
+       just been overwritten.
+     - Medium
+     - An entry that a slot of the line in T3 points to, or that a slot of any of
+       the last four lines issued points to, is never a victim (the interface
+       specification, section Page table).
+     - ``test=pages``
+   * - R11
+     - Choosing ``LANES`` by cell count could set any value from 8 to 15. Each of
+       these needs two passes of a line through S1, which halves the sustained
+       fill rate to 500 lines per 1,000 cycles, below the 1,000 that the
+       specification requires.
+     - High
+     - ``LANES`` is fixed at 16, and the planned scanner size is corrected instead
+       (the implementation plan, section Scan lanes).
+     - ``test=workload`` (figure ``lines_per_kcycle``)
