@@ -1,0 +1,80 @@
+# Uganda-BTB scanner partition, functional mode (ps, fF)
+#
+# Port budgets are the top's share of each path, counted from the mean clock
+# arrival. The fill port is wired straight through the top, so its budgets are the
+# top's port budgets plus the top's port buffer and the few microns from the south
+# edge. The other ports meet top flops and T3 logic in the south channel.
+#
+#   ports                          delay       scanner keeps  reason
+#   fill_valid, fill_addr,         in  700 ps  441 ps         640 ps outside the top plus 60 ps for its port
+#     fill_data                                               buffer and wire; pin to S0 and its clock gates
+#   fill_ready                     out 700 ps  441 ps         the same in the other direction
+#   fill_stop, flush, line_hold    in  300 ps  841 ps         top flops just north of the scanner; the hold and
+#                                                             flush fan out over the whole pipeline
+#   line_valid, line_addr, slot_*  out 980 ps  161 ps         T3 in the top (skid select, page-table compare and
+#                                                             allocate, insert bus to the bank's B4 register);
+#                                                             S2 clock-to-output and pin buffer
+#   rst_n                          in  400 ps  741 ps         top reset flop and its spread to five partitions;
+#                                                             the scanner's own reset tree
+#   scan_in                        in  700 ps  441 ps         400 ps outside the top plus 300 ps of top wiring
+#   scan_out                       out 700 ps  441 ps         the same in the other direction; the chains shift
+#                                                             in shift mode, and here they are only kept timed
+#   clk, scan_en, test_mode                                   clock, and test pins held by case analysis
+#
+# Minimum delays are 0, so the scanner meets hold at its pins on its own.
+
+# clocks
+create_clock -name clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# test pins
+# Sign-off holds the test pins low here. The implementation flow reads this file
+# without SIGNOFF_MODE and leaves them free, so that scan paths get hold repair too.
+if {[info exists ::SIGNOFF_MODE]} {
+    # scan enable is low in functional operation
+    set_case_analysis 0 [get_ports scan_en]
+    # test mode is low in functional operation, which leaves the clock gates to their enables
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# clock reference
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# fill port, south edge
+set fill [get_ports {fill_valid fill_addr[*] fill_data[*]}]
+set_input_delay {*}$core -max 700 $fill
+set_input_delay {*}$core -min 0 $fill
+set_output_delay {*}$core -max 700 [get_ports fill_ready]
+set_output_delay {*}$core -min 0 [get_ports fill_ready]
+
+# controls from the top
+set control [get_ports {fill_stop flush line_hold}]
+set_input_delay {*}$core -max 300 $control
+set_input_delay {*}$core -min 0 $control
+
+# line to T3, north edge
+set line [get_ports {line_valid line_addr[*] slot_valid[*] slot_class[*] slot_position[*] slot_offset[*] slot_same_page[*] slot_page[*]}]
+set_output_delay {*}$core -max 980 $line
+set_output_delay {*}$core -min 0 $line
+
+# reset from the top
+set_input_delay {*}$core -max 400 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# scan chains
+# The chains only shift in shift mode, at 10 ns. Here they get the top's 400 ps plus
+# 300 ps of top wiring, so that no pin is left untimed and the flow repairs hold.
+set_input_delay {*}$core -max 700 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 700 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

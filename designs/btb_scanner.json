@@ -1,0 +1,72 @@
+{
+  "top": "btb_scanner",
+  "files": [
+    "rtl/btb_clock_gate.v",
+    "rtl/btb_scanner_adder.v",
+    "rtl/btb_scanner_compound_adder.v",
+    "rtl/btb_scanner_lane.v",
+    "rtl/btb_scanner_rank.v",
+    "rtl/btb_scanner_select.v",
+    "rtl/btb_scanner.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "btb_tb",
+    "files": [
+      "rtl/btb_sync.v",
+      "rtl/btb_sram.v",
+      "rtl/btb_bank_entry.v",
+      "rtl/btb_bank_l1.v",
+      "rtl/btb_bank_round_robin.v",
+      "rtl/btb_bank_slot_select.v",
+      "rtl/btb_bank_way_select.v",
+      "rtl/btb_bank.v",
+      "rtl/btb_insert_scheduler.v",
+      "rtl/btb_page_encode.v",
+      "rtl/btb_page_table.v",
+      "rtl/btb_predict.v",
+      "rtl/btb_prefix_or.v",
+      "rtl/btb_register_bridge.v",
+      "rtl/btb_registers.v",
+      "rtl/btb_reset.v",
+      "rtl/btb_sweep.v",
+      "rtl/btb_victim_select.v",
+      "rtl/btb.v",
+      "model/fakeram_256x128.v",
+      "tb/btb_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [],
+    "instance": "dut.u_scanner"
+  },
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/btb_scanner/config.mk",
+    "sdc": [
+      "constraints/btb_scanner_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
