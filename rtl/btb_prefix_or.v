@@ -1,0 +1,29 @@
+// Exclusive prefix OR of 32 bits, log depth
+module btb_prefix_or (
+    input  wire [30:0] in,
+    output wire [31:0] below
+);
+
+    // level 0 is the input shifted up by one
+    wire [32*6-1:0] level_or;
+
+    genvar level;
+    genvar k;
+
+    assign level_or[31:0] = {in, 1'b0};
+
+    generate
+        for (level = 0; level < 5; level = level + 1) begin : prefix
+            for (k = 0; k < 32; k = k + 1) begin : bit_position
+                if (k >= (1 << level)) begin : combine
+                    assign level_or[32*(level+1)+k] = level_or[32*level+k] | level_or[32*level+k-(1<<level)];
+                end else begin : pass
+                    assign level_or[32*(level+1)+k] = level_or[32*level+k];
+                end
+            end
+        end
+    endgenerate
+
+    assign below = level_or[32*5 +: 32];
+
+endmodule
