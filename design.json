@@ -56,10 +56,29 @@
   "bench": {
     "top": "btb_tb",
     "files": [
+      "model/btb_model.sv",
+      "tb/btb_tb_if.sv",
+      "tb/btb_bench.sv",
       "tb/btb_tb.sv"
     ],
     "inc": [],
-    "plusargs": []
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=collide",
+      "+test=pages",
+      "+test=encodings",
+      "+test=registers",
+      "+test=invalidate",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=reset_min",
+      "+test=refill",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/btb_model.sv",

@@ -44,10 +44,29 @@
       "rtl/btb_sweep.v",
       "rtl/btb_victim_select.v",
       "rtl/btb.v",
+      "model/btb_model.sv",
+      "tb/btb_tb_if.sv",
+      "tb/btb_bench.sv",
       "tb/btb_tb.sv"
     ],
     "inc": [],
-    "plusargs": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=collide",
+      "+test=pages",
+      "+test=encodings",
+      "+test=registers",
+      "+test=invalidate",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=reset_min",
+      "+test=refill",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
     "instance": "dut.u_bank0"
   },
   "spec": "doc/plan.rst",

@@ -45,10 +45,29 @@
       "rtl/btb_victim_select.v",
       "rtl/btb.v",
       "model/fakeram_256x128.v",
+      "model/btb_model.sv",
+      "tb/btb_tb_if.sv",
+      "tb/btb_bench.sv",
       "tb/btb_tb.sv"
     ],
     "inc": [],
-    "plusargs": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=collide",
+      "+test=pages",
+      "+test=encodings",
+      "+test=registers",
+      "+test=invalidate",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=reset_min",
+      "+test=refill",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
     "instance": "dut.u_scanner"
   },
   "spec": "doc/plan.rst",

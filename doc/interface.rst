@@ -394,9 +394,11 @@ victim entry, which is written with its page and marked valid.
 - The first victim of the cycle is the first entry at or after the head that is
   not protected. The second is the first one after the first victim that is not
   protected.
-- An entry is protected when a slot of the line in T3 points to it (from this
-  cycle's matches or from the line's earlier T3 cycle), or when a slot of any of
-  the last four lines issued to a bank points to it.
+- An entry is protected when a cross-page slot of the line in T3 points to it
+  (from this cycle's matches or from the line's earlier T3 cycle), or when a
+  cross-page slot of any of the last four lines issued to a bank points to it.
+  Same-page slots store pointer 0 and protect nothing. The start of a sweep
+  forgets the issued lines, so after it no entry is protected.
 - After a cycle with an allocation the head is the entry after the last victim.
   After a cycle without one, if the entry at the head matched, the head moves on
   by one.

@@ -1,0 +1,2134 @@
+// Stimulus and checking of the BTB testbench
+package btb_bench;
+  import btb_model::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+`ifdef BTB_SCANNER_LANES
+  localparam int LANES = `BTB_SCANNER_LANES;
+`else
+  localparam int LANES = 16;
+`endif
+  localparam int T3_DELAY = (LANES == 8) ? 4 : 3;
+  localparam int MAX_CYCLES = 40000;
+  localparam int RECENT = 48;
+
+  class bench;
+    virtual btb_tb_if vif;
+    btb_ref model;
+    // Run control
+    string         test_name = "random";
+    int            seed = 1;
+    real           period_ns = 1.176;
+    real           reg_phase = 1.0;
+    int            half_ps = 588;
+    int            errors = 0;
+    int            trace_from = NEVER;
+    int            checked = 0;
+    int            checked_hits = 0;
+    int            reg_latency_min = NEVER;
+    int            reg_latency_max = 0;
+    int            n = 0;
+    int            budget = MAX_CYCLES;
+    bit [63:0]     rng = 64'h9E37_79B9_7F4A_7C15;
+
+    // Core-side history, indexed by cycle
+    bit            hist_lookup [MAX_CYCLES + 8];
+    bit            hist_predicted [MAX_CYCLES + 8];
+    bit [47:0]     hist_addr [MAX_CYCLES + 8];
+    bit            hist_taken [MAX_CYCLES + 8];
+    bit            hist_rst [MAX_CYCLES + 8];
+    bit [35:0]     direct_page [int];
+    typedef struct {
+      bit          hit;
+      bit [2:0]    cls;
+      bit [3:0]    position;
+    } direct_t;
+    direct_t       direct_slot [int];
+
+    // Reset bookkeeping (cycle numbers)
+    int            reset_f = 1;
+    int            reset_r = NEVER;
+    int            judge_from = 6;
+    int            core_reset_left = 0;
+    bit            core_rst_value = 1'b0;
+    int            resets_done = 0;
+
+    // Planned inputs
+    bit [47:0]     lookup_plan [int];
+    typedef struct {
+      bit [41:0]   addr;
+      bit [511:0]  data;
+    } fill_item_t;
+    fill_item_t    fill_queue [$];
+    int            last_take = -1;
+    int            take_count = 0;
+    bit [41:0]     taken_addr [int];
+
+    // Background traffic
+    typedef enum int {FILL_OFF, FILL_RANDOM, FILL_WORKLOAD, FILL_NEUTRAL} fill_mode_t;
+    typedef enum int {LOOK_OFF, LOOK_RANDOM, LOOK_WORKLOAD, LOOK_COLLIDE} look_mode_t;
+    fill_mode_t    fill_mode = FILL_OFF;
+    look_mode_t    look_mode = LOOK_OFF;
+    int            fill_percent = 50;
+    int            look_percent = 70;
+    int            max_cross = 2;
+    int            branch_max = 5;
+    bit            same_page_only = 1'b0;
+    bit [41:0]     recent [$];
+    bit [41:0]     older [$];
+    bit            used_addr [bit [41:0]];
+    bit [511:0]    line_data [bit [41:0]];
+    bit [35:0]     region = 36'h0_0040_0000;
+    bit [35:0]     page_pool [$];
+    int            new_page_count = 0;
+    int            pool_percent = 70;
+    int            bank_turn = 0;
+
+    // Invalidate tracking
+    bit            inv_active = 1'b0;
+    int            inv_ack = NEVER;
+    int            low_since = NEVER;
+    int            invalidates_seen = 0;
+
+    // Figures
+    int            max_latency = 0;
+    int            oldest_lookup [$];
+
+    // Register master
+    typedef struct {
+      bit          write;
+      bit [7:0]    addr;
+      bit [31:0]   data;
+      bit          hold;
+      int          id;
+    } reg_op_t;
+    reg_op_t       reg_queue [$];
+    int            reg_next_id = 0;
+    int            reg_done_id = -1;
+    bit [31:0]     reg_result [int];
+    int            reg_m = 0;
+    int            reg_reset_left = 5;
+    int            reg_g = 1;
+    int            reg_q = NEVER;
+    int            reg_first_start [int];
+    int            reg_ack_cycle [int];
+    int            reg_gap = 0;
+    bit            reg_eager = 1'b0;
+
+    typedef enum int {IDLE, WAIT_ACK, ACKED, WAIT_LOW, HOLD} reg_state_t;
+
+    // Failures
+    function void fail(string message);
+      errors++;
+      $display("BENCH FAIL cycle %0d (%0t): %s", n, $realtime, message);
+      if (errors >= 20) begin
+        $display("BENCH FAIL %0d error(s) in test %s, stopped", errors, test_name);
+        $finish;
+      end
+    endfunction
+
+    // Random numbers (own generator, so stimulus depends only on the seed)
+    function bit [63:0] rnd();
+      rng ^= rng << 13;
+      rng ^= rng >> 7;
+      rng ^= rng << 17;
+      return rng;
+    endfunction
+
+    function int urand(int lo, int hi);
+      if (hi <= lo) begin
+        return lo;
+      end
+      return lo + int'(rnd() % 64'(longint'(hi) - longint'(lo) + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return urand(0, 99) < percent;
+    endfunction
+
+    // Core cycle whose closing edge is the first one at or after time t
+    function int core_cycle_at(realtime t);
+      real edges;
+      int k;
+      edges = (t * 1000.0) / real'(half_ps);
+      k = int'($ceil((edges - 1.0) / 2.0));
+      return k;
+    endfunction
+
+    // Encoders
+    function bit fits(int cls, bit [45:0] imm);
+      case (cls)
+        0, 1: return imm[45:18] == '0 || imm[45:18] == '1;
+        2: return imm[45:13] == '0 || imm[45:13] == '1;
+        3, 4: return imm[45:25] == '0 || imm[45:25] == '1;
+        default: return 1'b1;
+      endcase
+    endfunction
+
+    function bit [31:0] encode(int cls, bit [45:0] imm, int variant);
+      bit [4:0] rn;
+      bit [4:0] rm;
+      bit [63:0] r;
+      r = rnd();
+      rn = r[4:0];
+      rm = r[9:5];
+      case (cls)
+        0: return {8'h54, imm[18:0], 1'b0, r[13:10]};
+        1: return {r[14], 6'b011010, r[15], imm[18:0], r[20:16]};
+        2: return {r[14], 6'b011011, r[15], r[25:21], imm[13:0], r[20:16]};
+        3: return {6'b000101, imm[25:0]};
+        4: return {6'b100101, imm[25:0]};
+        5, 6: begin
+          bit [31:0] plain;
+          bit [31:0] auth;
+          plain = (cls == 5) ? 32'hD61F_0000 : 32'hD63F_0000;
+          auth = (cls == 5) ? 32'hD71F_0000 : 32'hD73F_0000;
+          case (variant % 5)
+            0: return plain | {22'd0, rn, 5'd0};
+            1: return plain | 32'h0000_081F | {22'd0, rn, 5'd0};
+            2: return plain | 32'h0000_0C1F | {22'd0, rn, 5'd0};
+            3: return auth | 32'h0000_0800 | {22'd0, rn, rm};
+            default: return auth | 32'h0000_0C00 | {22'd0, rn, rm};
+          endcase
+        end
+        default: begin
+          case (variant % 3)
+            0: return 32'hD65F_0000 | {22'd0, rn, 5'd0};
+            1: return 32'hD65F_0BFF;
+            default: return 32'hD65F_0FFF;
+          endcase
+        end
+      endcase
+    endfunction
+
+    // Words that decode as no branch, some of them one bit away from a branch form
+    function bit [31:0] filler();
+      bit [31:0] w;
+      bit [2:0] cls;
+      bit [45:0] imm;
+      if (chance(15)) begin
+        case (urand(0, 11))
+          0: w = 32'h5400_0010 | (32'(rnd()) & 32'h00FF_FFEF);
+          1: w = 32'hD69F_03E0;
+          2: w = 32'hD69F_0BFF;
+          3: w = 32'hD6BF_03E0;
+          4: w = 32'hD61F_0001 | (32'(urand(0, 30)) << 5);
+          5: w = 32'hD61F_081E;
+          6: w = 32'hD65F_0B1F;
+          7: w = 32'hD73F_0000 | (32'(rnd()) & 32'h0000_07FF);
+          8: w = 32'hD503_201F;
+          9: w = 32'hD61F_0800;
+          10: w = 32'hD65F_0400;
+          default: w = 32'hD63F_0801;
+        endcase
+        if (!decode_word(w, cls, imm)) begin
+          return w;
+        end
+      end
+      do begin
+        w = 32'(rnd());
+      end while (decode_word(w, cls, imm));
+      return w;
+    endfunction
+
+    // A branch word at word address wa to target word address target
+    function bit [31:0] branch_to(bit [45:0] wa, bit [45:0] target, int prefer);
+      bit [45:0] imm;
+      int options [$];
+      imm = target - wa;
+      for (int c = 0; c < 5; c++) begin
+        if (fits(c, imm)) begin
+          options.push_back(c);
+        end
+      end
+      if (prefer >= 0 && prefer < 5 && fits(prefer, imm)) begin
+        return encode(prefer, imm, 0);
+      end
+      if (options.size() == 0) begin
+        return encode(3, imm, 0);
+      end
+      return encode(options[urand(0, options.size() - 1)], imm, 0);
+    endfunction
+
+    function bit [35:0] cross_page(bit [35:0] own);
+      bit [35:0] p;
+      if (page_pool.size() > 0 && chance(pool_percent)) begin
+        p = page_pool[urand(0, page_pool.size() - 1)];
+      end else begin
+        new_page_count++;
+        p = region + 36'd4096 + 36'(new_page_count * 7 % 20000);
+        if (page_pool.size() < 40) begin
+          page_pool.push_back(p);
+        end else begin
+          page_pool[urand(0, page_pool.size() - 1)] = p;
+        end
+      end
+      if (p == own) begin
+        p = own + 36'd1;
+      end
+      return p;
+    endfunction
+
+    // A line with the given number of branches, of which the first few kept ones leave the page
+    function bit [511:0] gen_line(bit [41:0] addr, int branches, int crossing);
+      bit [511:0] data;
+      int positions [$];
+      int kept;
+      bit [35:0] own;
+      own = addr[41:6];
+      for (int i = 0; i < 16; i++) begin
+        data[32*i +: 32] = filler();
+      end
+      while (positions.size() < branches && positions.size() < 16) begin
+        int p;
+        bit seen;
+        p = urand(0, 15);
+        seen = 1'b0;
+        foreach (positions[k]) begin
+          if (positions[k] == p) begin
+            seen = 1'b1;
+          end
+        end
+        if (!seen) begin
+          positions.push_back(p);
+        end
+      end
+      positions.sort();
+      kept = 0;
+      foreach (positions[k]) begin
+        bit [45:0] wa;
+        wa = {addr, 4'(positions[k])};
+        if (kept < 4 && kept < crossing) begin
+          data[32*positions[k] +: 32] = branch_to(wa, {cross_page(own), 10'(urand(0, 1023))}, -1);
+        end else if (chance(20)) begin
+          data[32*positions[k] +: 32] = encode(urand(5, 7), '0, urand(0, 4));
+        end else begin
+          data[32*positions[k] +: 32] = branch_to(wa, {own, 10'(urand(0, 1023))}, -1);
+        end
+        kept++;
+      end
+      return data;
+    endfunction
+
+    function bit [41:0] random_line_addr(int bank);
+      bit [35:0] page;
+      bit [5:0] index;
+      page = region + 36'(urand(0, 63));
+      index = 6'(urand(0, 63));
+      if (bank >= 0) begin
+        index[1:0] = 2'(bank);
+      end
+      return {page, index};
+    endfunction
+
+    // Neutral line: a rewrite of a same-page line in L1 with its own data
+    function bit neutral_line(output bit [41:0] addr, output bit [511:0] data);
+      for (int tries = 0; tries < 24; tries++) begin
+        int b;
+        int e;
+        bit [41:0] a;
+        b = urand(0, 3);
+        e = urand(0, 15);
+        if (!model.head.l1_valid[b][e]) begin
+          continue;
+        end
+        a = model.head.l1_addr[b][e];
+        if (!line_data.exists(a)) begin
+          continue;
+        end
+        if (model.neutral_check(scan_line(a, line_data[a])) == "") begin
+          addr = a;
+          data = line_data[a];
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Background fill: one new line into the queue
+    function void background_fill();
+      bit [41:0] addr;
+      bit [511:0] data;
+      int branches;
+      int crossing;
+      if (fill_queue.size() > 0) begin
+        return;
+      end
+      case (fill_mode)
+        FILL_OFF: return;
+        FILL_NEUTRAL: begin
+          if (neutral_line(addr, data)) begin
+            fill_queue.push_back('{addr: addr, data: data});
+          end
+          return;
+        end
+        FILL_WORKLOAD: begin
+          addr = random_line_addr(bank_turn);
+          bank_turn = (bank_turn + urand(1, 3)) % 4;
+          branches = urand(1, branch_max);
+        end
+        default: begin
+          if (!chance(fill_percent)) begin
+            return;
+          end
+          addr = (recent.size() > 8 && chance(15)) ? recent[urand(0, recent.size() - 1)] : random_line_addr(-1);
+          branches = chance(8) ? 0 : urand(1, branch_max);
+        end
+      endcase
+      crossing = urand(0, max_cross);
+      if (same_page_only || model.issued_since_sweep < 4) begin
+        crossing = 0;
+        if (branches == 0) begin
+          branches = 1;
+        end
+      end
+      data = gen_line(addr, branches, crossing);
+      fill_queue.push_back('{addr: addr, data: data});
+    endfunction
+
+    // Background lookup for cycle n
+    function bit background_lookup(output bit [47:0] a);
+      bit [1:0] avoid;
+      bit avoid_valid;
+      bit [1:0] want;
+      bit want_valid;
+      a = '0;
+      avoid_valid = 1'b0;
+      want_valid = 1'b0;
+      if (taken_addr.exists(n - T3_DELAY)) begin
+        avoid = taken_addr[n - T3_DELAY][1:0];
+        avoid_valid = (look_mode == LOOK_WORKLOAD);
+        want = avoid;
+        want_valid = (look_mode == LOOK_COLLIDE) && chance(60);
+      end
+      case (look_mode)
+        LOOK_OFF: return 1'b0;
+        LOOK_WORKLOAD: ;
+        default: begin
+          if (!chance(look_percent)) begin
+            return 1'b0;
+          end
+        end
+      endcase
+      for (int tries = 0; tries < 12; tries++) begin
+        bit [41:0] line;
+        if (recent.size() > 0 && chance(65)) begin
+          line = recent[urand(0, recent.size() - 1)];
+        end else if (older.size() > 0 && chance(70)) begin
+          line = older[urand(0, older.size() - 1)];
+        end else begin
+          line = random_line_addr(-1);
+        end
+        if (avoid_valid && line[1:0] == avoid) begin
+          continue;
+        end
+        if (want_valid && line[1:0] != want) begin
+          continue;
+        end
+        a = {line, 4'(urand(0, 15)), 2'(urand(0, 3))};
+        if (line_data.exists(line) && chance(70)) begin
+          line_t scanned;
+          scanned = scan_line(line, line_data[line]);
+          if (scanned.valid != 4'd0) begin
+            int slot;
+            int word;
+            slot = urand(0, 3);
+            while (!scanned.valid[slot]) begin
+              slot--;
+            end
+            word = int'(scanned.pos[4*slot +: 4]) - urand(0, 2);
+            a[5:2] = 4'((word < 0) ? 0 : word);
+          end
+        end
+        return 1'b1;
+      end
+      a = {random_line_addr(avoid_valid ? int'(avoid + 2'd1) : -1), 4'(urand(0, 15)), 2'b00};
+      return 1'b1;
+    endfunction
+
+    // One core cycle: outputs are sampled and inputs driven at the falling edge
+    task cycle();
+      bit o_pred_valid;
+      bit o_pred_hit;
+      bit [2:0] o_pred_class;
+      bit [3:0] o_pred_position;
+      bit [47:0] o_pred_target;
+      bit o_fill_ready;
+      bit c_lookup;
+      bit [47:0] c_addr;
+      bit c_fill;
+      bit taken;
+      @(negedge vif.clk);
+      n++;
+      if (n >= budget) begin
+        fail($sformatf("watchdog: run exceeded %0d cycles", budget));
+        finish_run();
+      end
+      o_pred_valid = vif.pred_valid;
+      o_pred_hit = vif.pred_hit;
+      o_pred_class = vif.pred_class;
+      o_pred_position = vif.pred_position;
+      o_pred_target = vif.pred_target;
+      o_fill_ready = vif.fill_ready;
+
+      // Reset pin
+      if (core_reset_left > 0) begin
+        core_rst_value = 1'b0;
+        core_reset_left--;
+      end else begin
+        core_rst_value = 1'b1;
+      end
+      vif.rst_n = core_rst_value;
+      hist_rst[n] = core_rst_value;
+      if (!core_rst_value && n > 1 && hist_rst[n - 1]) begin
+        reset_f = n;
+        reset_r = NEVER;
+      end
+      if (core_rst_value && n > 1 && !hist_rst[n - 1]) begin
+        reset_r = n;
+        resets_done++;
+      end
+
+      // Lookup
+      c_lookup = 1'b0;
+      c_addr = '0;
+      if (lookup_plan.exists(n)) begin
+        c_lookup = 1'b1;
+        c_addr = lookup_plan[n];
+        lookup_plan.delete(n);
+      end else begin
+        c_lookup = background_lookup(c_addr);
+      end
+      vif.lookup_valid = c_lookup;
+      vif.lookup_addr = c_lookup ? c_addr : 48'(rnd());
+
+      // Fill
+      background_fill();
+      c_fill = fill_queue.size() > 0;
+      vif.fill_valid = c_fill;
+      if (c_fill) begin
+        vif.fill_addr = fill_queue[0].addr;
+        vif.fill_data = fill_queue[0].data;
+      end else begin
+        vif.fill_addr = 42'(rnd());
+        vif.fill_data = {8{rnd()}};
+      end
+
+      #0.001;
+      if (vif.fill_ready !== o_fill_ready && n >= judge_from) begin
+        fail("fill_ready changed with the inputs of its own cycle");
+      end
+      observe(o_pred_valid, o_pred_hit, o_pred_class, o_pred_position, o_pred_target, o_fill_ready, c_lookup,
+              c_addr, c_fill, taken);
+      if (taken) begin
+        void'(fill_queue.pop_front());
+      end
+    endtask
+
+    // Bookkeeping and checks of cycle n
+    task observe(bit o_pred_valid, bit o_pred_hit, bit [2:0] o_pred_class, bit [3:0] o_pred_position,
+                           bit [47:0] o_pred_target, bit o_fill_ready, bit c_lookup, bit [47:0] c_addr, bit c_fill,
+                           output bit taken);
+      bit in_reset;
+      bit accepted;
+      string message;
+      in_reset = n >= reset_f + 4 && (reset_r == NEVER || n <= reset_r + 3);
+      accepted = c_lookup && !in_reset;
+      hist_lookup[n] = accepted;
+      hist_predicted[n] = accepted && !(n >= reset_f && n <= reset_f + 3);
+      hist_addr[n] = c_addr;
+      if (accepted) begin
+        model.record_lookup(n, c_addr);
+      end
+      if (hist_predicted[n]) begin
+        oldest_lookup.push_back(n);
+      end
+
+      // Invalidate: fill_ready low within two cycles, for at least 256 cycles
+      if (!o_fill_ready) begin
+        if (low_since == NEVER) begin
+          low_since = n;
+        end
+      end else begin
+        if (inv_active && inv_ack != NEVER && n > inv_ack + 3 && low_since != NEVER) begin
+          invalidates_seen++;
+          if (low_since > inv_ack + 3) begin
+            fail("fill_ready must fall within two cycles of the invalidate");
+          end else if (n - low_since < 256) begin
+            fail($sformatf("fill_ready rose %0d cycles after the invalidate; the sweep takes 256", n - low_since));
+          end
+          message = model.invalidate_end(n);
+          if (message != "") begin
+            fail(message);
+          end
+          inv_active = 1'b0;
+        end
+        low_since = NEVER;
+      end
+
+      // Fill
+      taken = c_fill && o_fill_ready && n >= judge_from - 1;
+      hist_taken[n] = taken;
+      if (taken) begin
+        bit [41:0] a;
+        a = fill_queue[0].addr;
+        message = model.take_line(n, a, fill_queue[0].data);
+        if (n >= trace_from) begin
+          $display("trace %0d: take %h status %0d", n, a, model.lines[model.lines.size() - 1].status);
+        end
+        if (message != "") begin
+          fail(message);
+        end
+        if (model.lines.size() > 0 && model.lines[model.lines.size() - 1].status != DROPPED) begin
+          line_data[a] = fill_queue[0].data;
+          recent.push_back(a);
+          if (recent.size() > RECENT) begin
+            older.push_back(recent.pop_front());
+            if (older.size() > 400) begin
+              older[urand(0, 399)] = older.pop_back();
+            end
+          end
+        end
+        taken_addr[n] = a;
+        last_take = n;
+        take_count++;
+        if (LANES == 8 && n > 1 && hist_taken[n - 1]) begin
+          fail("at 8 lanes a line is taken at most every second cycle");
+        end
+      end
+      if (taken_addr.exists(n - 80)) begin
+        taken_addr.delete(n - 80);
+      end
+      model.tick(n);
+
+      // Prediction of the lookup five cycles back
+      if (n >= judge_from) begin
+        bit expect_valid;
+        expect_valid = (n > 5) ? hist_predicted[n - 5] : 1'b0;
+        if (o_pred_valid != expect_valid) begin
+          fail($sformatf("pred_valid is %0d, expected %0d (lookup in cycle %0d: %0d)", o_pred_valid, expect_valid,
+                         n - 5, hist_lookup[n - 5]));
+        end
+        if (!o_pred_valid) begin
+          if (o_pred_hit || o_pred_class != 0 || o_pred_position != 0 || o_pred_target != 0) begin
+            fail("prediction outputs must be 0 while pred_valid is low");
+          end
+        end else begin
+          if (oldest_lookup.size() > 0) begin
+            if (n - oldest_lookup[0] > max_latency) begin
+              max_latency = n - oldest_lookup[0];
+            end
+            void'(oldest_lookup.pop_front());
+          end
+          if (o_pred_target[1:0] != 2'b00 || (o_pred_hit && o_pred_class >= 3'd5 && o_pred_target != 0)) begin
+            fail("pred_target must be 0 for classes 5 to 7 and word aligned");
+          end
+          if (expect_valid) begin
+            message = model.check_prediction(n - 5, hist_addr[n - 5], o_pred_hit, o_pred_class, o_pred_position,
+                                             o_pred_target);
+            checked++;
+            if (o_pred_hit) begin
+              checked_hits++;
+            end
+            if (n >= trace_from) begin
+              $display("trace %0d: lookup %h of cycle %0d hit %0d class %0d position %0d target %h; %s", n,
+                       hist_addr[n - 5], n - 5, o_pred_hit, o_pred_class, o_pred_position, o_pred_target,
+                       model.last_expect);
+            end
+            if (message != "") begin
+              fail($sformatf("lookup %h in cycle %0d predicted hit %0d class %0d position %0d target %h; %s",
+                             hist_addr[n - 5], n - 5, o_pred_hit, o_pred_class, o_pred_position, o_pred_target,
+                             message));
+            end
+            if (direct_slot.exists(n - 5)) begin
+              if (o_pred_hit != direct_slot[n - 5].hit || o_pred_class != direct_slot[n - 5].cls
+                  || o_pred_position != direct_slot[n - 5].position) begin
+                fail($sformatf("lookup in cycle %0d must give hit %0d class %0d position %0d", n - 5,
+                               direct_slot[n - 5].hit, direct_slot[n - 5].cls, direct_slot[n - 5].position));
+              end
+              direct_slot.delete(n - 5);
+            end
+            if (direct_page.exists(n - 5)) begin
+              if (!o_pred_hit || o_pred_target[47:12] != direct_page[n - 5]) begin
+                fail($sformatf("lookup in cycle %0d must predict page %h", n - 5, direct_page[n - 5]));
+              end
+              direct_page.delete(n - 5);
+            end
+          end
+        end
+      end
+      while (oldest_lookup.size() > 0 && oldest_lookup[0] < n - 5) begin
+        void'(oldest_lookup.pop_front());
+      end
+
+      // Core reset effects
+      if (n == reset_f + 4) begin
+        model.core_reset_start(reset_f);
+        inv_active = 1'b0;
+      end
+      if (n == reset_r) begin
+        model.core_reset_end(reset_r);
+      end
+      if (n >= judge_from - 1) begin
+        if (n >= reset_f + 4 && (reset_r == NEVER || n <= reset_r + 259) && o_fill_ready) begin
+          fail($sformatf("fill_ready must be low from cycle %0d to %0d of the core reset", reset_f + 4,
+                         reset_r + 259));
+        end
+        if (reset_r != NEVER && n == reset_r + 260 && !o_fill_ready) begin
+          fail("fill_ready must be high in cycle R+260 after a core reset");
+        end
+      end
+
+      if (inv_active && inv_ack != NEVER && taken && n > inv_ack + 3) begin
+        fail("a line was taken after the invalidate took effect");
+      end
+      if (inv_active && inv_ack != NEVER && n > inv_ack + 400) begin
+        fail("fill_ready did not rise after the invalidate");
+        inv_active = 1'b0;
+      end
+      if (!inv_active && low_since != NEVER && n - low_since > 80 && n > judge_from
+          && !(n >= reset_f && (reset_r == NEVER || n <= reset_r + 270))) begin
+        fail("fill_ready stayed low for 80 cycles with no reset or invalidate");
+        low_since = n;
+      end
+    endtask
+
+    task finish_run();
+      $display("btb_tb: %0d predictions checked, %0d hits, %0d lines taken, %0d invalidates, %0d core resets",
+               checked, checked_hits, take_count, invalidates_seen, resets_done);
+      if (reg_latency_max > 0) begin
+        $display("btb_tb: register acknowledge after %0d to %0d register cycles", reg_latency_min, reg_latency_max);
+      end
+      $display("FIGURE cycles %0d", n);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d error(s) in test %s", errors, test_name);
+      end
+      $finish;
+    endtask
+
+    // Register master on reg_clk: inputs change at the falling edge
+    task register_master();
+      reg_state_t state;
+      reg_op_t op;
+      bit prev_ack;
+      bit [31:0] held_rdata;
+      int m0;
+      int n0;
+      int fall_wait;
+      int wait_gap;
+      int tag;
+      bit pin;
+      bit prev_pin;
+      state = IDLE;
+      prev_ack = 1'b0;
+      held_rdata = '0;
+      m0 = 0;
+      n0 = 0;
+      fall_wait = 0;
+      wait_gap = 0;
+      tag = -1;
+      prev_pin = 1'b0;
+      op = '{write: 1'b0, addr: 8'd0, data: 32'd0, hold: 1'b0, id: -1};
+      forever begin
+        bit s_ack;
+        bit [31:0] s_rdata;
+        @(negedge vif.reg_clk);
+        reg_m++;
+        s_ack = vif.reg_ack;
+        s_rdata = vif.reg_rdata;
+
+        // Reset pin
+        if (reg_reset_left > 0) begin
+          pin = 1'b0;
+          reg_reset_left--;
+        end else begin
+          pin = 1'b1;
+        end
+        if (!pin && prev_pin) begin
+          reg_g = reg_m;
+          reg_q = NEVER;
+          if (state == WAIT_ACK || state == ACKED || state == WAIT_LOW) begin
+            if (state == WAIT_ACK && op.write) begin
+              model.write_abandoned(op.addr, tag, core_cycle_at($realtime + 3 * 10.003) + 4);
+            end
+            if (op.hold && state == WAIT_ACK) begin
+              state = HOLD;
+            end else begin
+              if (state == WAIT_ACK) begin
+                reg_result[op.id] = '0;
+                reg_done_id = op.id;
+              end
+              state = IDLE;
+              vif.reg_req = 1'b0;
+            end
+          end
+        end
+        if (pin && !prev_pin) begin
+          reg_q = reg_m;
+        end
+        vif.reg_rst_n = pin;
+
+        // Outputs
+        if (reg_m >= 4) begin
+          bit quiet;
+          quiet = reg_m >= reg_g + 3 && (reg_q == NEVER || reg_m <= reg_q + 2);
+          if (quiet) begin
+            if (s_ack || s_rdata != 0) begin
+              fail($sformatf("reg_ack and reg_rdata must be 0 in register cycles G+3 to Q+2 (cycle %0d, G %0d)",
+                             reg_m, reg_g));
+            end
+          end else if (!(reg_m >= reg_g && reg_m <= reg_g + 2)) begin
+            if (!s_ack && s_rdata != 0) begin
+              fail("reg_rdata must be 0 while reg_ack is low");
+            end
+            if (s_ack && !prev_ack && state != WAIT_ACK) begin
+              fail("reg_ack rose with no request");
+            end
+            if (!s_ack && prev_ack && (state == WAIT_ACK || state == ACKED)) begin
+              fail("reg_ack fell while reg_req was high");
+            end
+            if (s_ack && prev_ack && state != WAIT_ACK && s_rdata != held_rdata) begin
+              fail("reg_rdata changed while reg_ack was high");
+            end
+          end
+        end
+
+        // Handshake
+        case (state)
+          IDLE: begin
+            if (wait_gap > 0) begin
+              wait_gap--;
+            end else if (reg_queue.size() > 0 && pin && (reg_q == NEVER ? 1'b0 : reg_m >= reg_q + 2) && !s_ack) begin
+              op = reg_queue.pop_front();
+              vif.reg_req = 1'b1;
+              vif.reg_write = op.write;
+              vif.reg_addr = op.addr;
+              vif.reg_wdata = op.data;
+              m0 = reg_m;
+              n0 = core_cycle_at($realtime + 5.002);
+              reg_first_start[op.id] = n0;
+              if (op.write) begin
+                tag = model.write_start(op.addr, op.data, n0);
+                if (op.addr == 8'h04 && model.invalidate_pending && !inv_active) begin
+                  inv_active = 1'b1;
+                  inv_ack = NEVER;
+                end
+              end
+              state = WAIT_ACK;
+              if (n >= trace_from) begin
+                $display("trace %0d: register %s %h data %h sampled in cycle %0d", n, op.write ? "write" : "read",
+                         op.addr, op.data, n0);
+              end
+            end
+          end
+          HOLD: begin
+            if (reg_q != NEVER && reg_m >= reg_q + 2) begin
+              m0 = reg_m;
+              n0 = core_cycle_at($realtime + 5.002);
+              if (op.write) begin
+                tag = model.write_start(op.addr, op.data, n0);
+              end
+              state = WAIT_ACK;
+            end
+          end
+          WAIT_ACK: begin
+            if (s_ack) begin
+              int n1;
+              int lo;
+              int limit_m;
+              n1 = core_cycle_at($realtime - 5.001);
+              lo = n0;
+              if (n0 >= reset_f + 4 && (reset_r == NEVER || n0 <= reset_r + 3)) begin
+                if (reset_r == NEVER || n1 < reset_r + 4) begin
+                  fail("reg_ack rose while the core was in reset");
+                end
+                lo = reset_r + 5;
+              end
+              if (reg_m - m0 < 2 || (reg_m - m0 > 8 && !core_reset_near(n0, n1))) begin
+                fail($sformatf("reg_ack rose %0d register cycles after the request; the limits are 2 and 8", reg_m - m0));
+              end
+              held_rdata = s_rdata;
+              if (!core_reset_near(n0, n1)) begin
+                if (reg_m - m0 < reg_latency_min) begin
+                  reg_latency_min = reg_m - m0;
+                end
+                if (reg_m - m0 > reg_latency_max) begin
+                  reg_latency_max = reg_m - m0;
+                end
+              end
+              if (n >= trace_from) begin
+                $display("trace %0d: register ack in cycle %0d, rdata %h", n, n1, s_rdata);
+              end
+              reg_result[op.id] = s_rdata;
+              reg_ack_cycle[op.id] = n1;
+              if (op.write) begin
+                if (s_rdata != 0) begin
+                  fail("reg_rdata must be 0 for a write");
+                end
+                model.write_done(op.addr, tag, lo, n1);
+                if (op.addr == 8'h04 && inv_active && inv_ack == NEVER) begin
+                  inv_ack = n1 + 1;
+                end
+              end else begin
+                string message;
+                message = model.check_read(op.addr, s_rdata, n0, n1);
+                if (message != "") begin
+                  fail($sformatf("read of %h returned %h: %s", op.addr, s_rdata, message));
+                end
+              end
+              reg_done_id = op.id;
+              state = reg_eager ? WAIT_LOW : ACKED;
+              if (reg_eager) begin
+                vif.reg_req = 1'b0;
+              end
+              fall_wait = 0;
+            end else if (reg_m - m0 > 8 && !core_reset_near(n0, core_cycle_at($realtime))) begin
+              fail("no reg_ack within 8 register cycles");
+              m0 = reg_m;
+            end
+          end
+          ACKED: begin
+            vif.reg_req = 1'b0;
+            state = WAIT_LOW;
+            fall_wait = 0;
+          end
+          default: begin
+            fall_wait++;
+            if (!s_ack) begin
+              state = IDLE;
+              wait_gap = reg_gap;
+            end else if (fall_wait > 12) begin
+              fail("reg_ack stayed high after reg_req fell");
+              fall_wait = 0;
+            end
+          end
+        endcase
+        if (state == IDLE || state == WAIT_LOW) begin
+          if (!vif.reg_req) begin
+            vif.reg_write = 1'(rnd());
+            vif.reg_addr = 8'(rnd());
+            vif.reg_wdata = 32'(rnd());
+          end
+        end
+        prev_ack = s_ack && !(reg_m >= reg_g && reg_m <= reg_g + 2);
+        prev_pin = pin;
+      end
+    endtask
+
+    // A core reset overlapped the access, so its acknowledge may come later
+    function bit core_reset_near(int from, int to);
+      return reset_f + 4 <= to + 2 && (reset_r == NEVER || reset_r + 3 >= from - 2);
+    endfunction
+
+    // Test helpers
+    task run(int cycles);
+      repeat (cycles) begin
+        cycle();
+      end
+    endtask
+
+    function int reg_post(bit write, bit [7:0] addr, bit [31:0] data, bit hold = 1'b0);
+      reg_op_t op;
+      op.write = write;
+      op.addr = addr;
+      op.data = data;
+      op.hold = hold;
+      op.id = reg_next_id++;
+      reg_queue.push_back(op);
+      return op.id;
+    endfunction
+
+    task reg_wait(int id);
+      while (reg_done_id < id) begin
+        cycle();
+      end
+    endtask
+
+    task reg_read(bit [7:0] addr, output bit [31:0] value);
+      int id;
+      id = reg_post(1'b0, addr, '0);
+      reg_wait(id);
+      value = reg_result[id];
+    endtask
+
+    task reg_write_wait(bit [7:0] addr, bit [31:0] value);
+      int id;
+      id = reg_post(1'b1, addr, value);
+      reg_wait(id);
+    endtask
+
+    // Counters read with no traffic, so the window holds no count
+    task quiet_counters();
+      bit [31:0] value;
+      fill_mode_t saved_fill;
+      look_mode_t saved_look;
+      saved_fill = fill_mode;
+      saved_look = look_mode;
+      fill_mode = FILL_OFF;
+      look_mode = LOOK_OFF;
+      fill_queue.delete();
+      run(45);
+      reg_read(8'h08, value);
+      reg_read(8'h0C, value);
+      fill_mode = saved_fill;
+      look_mode = saved_look;
+    endtask
+
+    task wait_invalidate_done();
+      while (inv_active) begin
+        cycle();
+      end
+    endtask
+
+    // Core reset of the given length from the next cycle; returns when lines are taken again
+    task core_reset(int length, bit wait_sweep = 1'b1);
+      int f;
+      core_reset_left = length;
+      cycle();
+      f = n;
+      while (reset_r == NEVER || reset_f != f) begin
+        cycle();
+      end
+      if (wait_sweep) begin
+        wait_after_reset();
+      end
+    endtask
+
+    // First lookup allowed at R+4 and first line at R+260
+    task wait_after_reset();
+      fill_mode_t saved_fill;
+      saved_fill = fill_mode;
+      fill_mode = FILL_OFF;
+      if (n < reset_r + 4) begin
+        lookup_plan[reset_r + 4] = {recent.size() > 0 ? recent[0] : random_line_addr(0), 6'd0};
+      end
+      while (n < reset_r + 258) begin
+        cycle();
+      end
+      fill_queue.delete();
+      fill_queue.push_back('{addr: random_line_addr(-1), data: '0});
+      fill_queue[0].data = gen_line(fill_queue[0].addr, 2, 0);
+      for (int k = 4; k < 10; k++) begin
+        lookup_plan[reset_r + 260 + k] = {fill_queue[0].addr, 4'(k - 4), 2'b00};
+      end
+      while (n < reset_r + 260) begin
+        cycle();
+      end
+      if (last_take != reset_r + 260) begin
+        fail("the line offered in cycle R+260 was not taken");
+      end
+      fill_mode = saved_fill;
+    endtask
+
+    task reg_reset(int length);
+      reg_reset_left = length;
+    endtask
+
+    task wait_reg_cycles(int count);
+      int target;
+      target = reg_m + count;
+      while (reg_m < target) begin
+        cycle();
+      end
+    endtask
+
+    // Enable changes with lines in flight kept neutral around the write
+    task set_enable(bit value);
+      fill_mode_t saved_fill;
+      saved_fill = fill_mode;
+      same_page_only = 1'b1;
+      run(40);
+      model.neutral = 1'b1;
+      if (saved_fill != FILL_OFF) begin
+        fill_mode = FILL_NEUTRAL;
+      end
+      fill_queue.delete();
+      run(36);
+      reg_write_wait(8'h00, {31'd0, value});
+      run(36);
+      fill_queue.delete();
+      model.neutral = 1'b0;
+      same_page_only = 1'b0;
+      fill_mode = saved_fill;
+    endtask
+
+    // Offer one line in an empty insert path; returns its take cycle
+    task take_now(bit [41:0] addr, bit [511:0] data, output int c);
+      fill_queue.delete();
+      fill_queue.push_back('{addr: addr, data: data});
+      while (fill_queue.size() > 0) begin
+        cycle();
+      end
+      c = last_take;
+    endtask
+
+    task quiet(int cycles);
+      fill_mode_t saved_fill;
+      look_mode_t saved_look;
+      saved_fill = fill_mode;
+      saved_look = look_mode;
+      fill_mode = FILL_OFF;
+      look_mode = LOOK_OFF;
+      fill_queue.delete();
+      run(cycles);
+      fill_mode = saved_fill;
+      look_mode = saved_look;
+    endtask
+
+    // The line taken in cycle c met its lookup exactly as planned
+    task expect_exact(int c, int issue);
+      for (int i = 0; i < model.lines.size(); i++) begin
+        if (model.lines[i].cycle == c) begin
+          if (!model.lines[i].exact || !model.lines[i].issue_known || model.lines[i].issue != issue) begin
+            fail($sformatf("bench: the line taken in cycle %0d was not issued in cycle %0d as planned", c, issue));
+          end
+          return;
+        end
+      end
+      fail($sformatf("bench: no line taken in cycle %0d", c));
+    endtask
+
+    // Lookups of every word of a line from cycle `from`
+    task plan_words(bit [41:0] addr, int from);
+      for (int w = 0; w < 16; w++) begin
+        lookup_plan[from + w] = {addr, 4'(w), 2'(w)};
+      end
+    endtask
+
+    // Start: both resets from time zero, then the sweep
+    task start_up();
+      core_reset_left = 8;
+      reset_f = 1;
+      reset_r = NEVER;
+      while (reset_r == NEVER) begin
+        cycle();
+      end
+      while (n < reset_r + 260) begin
+        cycle();
+      end
+    endtask
+
+    function bit [41:0] make_addr(int bank, int set, bit [31:0] tag);
+      return {tag, 8'(set), 2'(bank)};
+    endfunction
+
+    function bit [31:0] random_tag();
+      return {4'd0, region[35:8]} + 32'(urand(0, 4000)) * 32'd16;
+    endfunction
+
+    // Expected slot of a lookup from the line's own data
+    function direct_t slot_of(bit [41:0] addr, bit [511:0] data, int word);
+      line_t line;
+      direct_t d;
+      line = scan_line(addr, data);
+      d = '{hit: 1'b0, cls: 3'd0, position: 4'd0};
+      for (int i = 0; i < 4; i++) begin
+        if (!d.hit && line.valid[i] && int'(line.pos[4*i +: 4]) >= word) begin
+          d.hit = 1'b1;
+          d.cls = line.cls[3*i +: 3];
+          d.position = line.pos[4*i +: 4];
+        end
+      end
+      return d;
+    endfunction
+
+    function void expect_slot(int t, direct_t d);
+      direct_slot[t] = d;
+    endfunction
+
+    // A line whose cross-page slots go to the given pages, in order, at words 1, 4, 7, 10
+    function bit [511:0] line_to_pages(bit [41:0] addr, bit [35:0] targets [$]);
+      bit [511:0] data;
+      for (int i = 0; i < 16; i++) begin
+        data[32*i +: 32] = filler();
+      end
+      foreach (targets[k]) begin
+        int p;
+        p = 1 + 3 * k;
+        data[32*p +: 32] = branch_to({addr, 4'(p)}, {targets[k], 10'(urand(0, 1023))}, 3 + (k % 2));
+      end
+      return data;
+    endfunction
+
+    function bit [35:0] fresh_page();
+      new_page_count++;
+      return region + 36'd30000 + 36'(new_page_count * 3);
+    endfunction
+
+    // Four same-page lines, so the last four issued lines hold no page pointer
+    task warm_up();
+      for (int i = 0; i < 4; i++) begin
+        bit [41:0] a;
+        int c;
+        a = random_line_addr(i);
+        used_addr[a] = 1'b1;
+        take_now(a, gen_line(a, urand(1, 4), 0), c);
+      end
+      run(8);
+    endtask
+
+    // Workload: back-to-back lines, lookups every cycle to the other banks
+    task test_workload();
+      int window;
+      int first;
+      int lines;
+      int rate;
+      bit [31:0] value;
+      budget = 4500;
+      window = 2000;
+      start_up();
+      fill_mode = FILL_WORKLOAD;
+      look_mode = LOOK_WORKLOAD;
+      max_cross = 2;
+      branch_max = 6;
+      pool_percent = 75;
+      run(200);
+      first = take_count;
+      run(window);
+      lines = take_count - first;
+      rate = lines * 1000 / window;
+      fill_mode = FILL_OFF;
+      fill_queue.delete();
+      run(40);
+      look_mode = LOOK_OFF;
+      run(10);
+      reg_read(8'h08, value);
+      reg_read(8'h0C, value);
+      $display("FIGURE lines_per_kcycle %0d", rate);
+      $display("FIGURE lookup_latency_cycles %0d", max_latency);
+      if (rate < ((LANES == 8) ? 500 : 1000)) begin
+        fail($sformatf("the fill took %0d lines per 1000 cycles instead of %0d", rate, (LANES == 8) ? 500 : 1000));
+      end
+      if (max_latency != 5) begin
+        fail($sformatf("lookup latency of %0d cycles instead of 5", max_latency));
+      end
+    endtask
+
+    // One insert forced against a same-bank lookup: `first` meets its T3 cycle, `second` its B5 cycle
+    task forced(bit [41:0] q, bit [511:0] data, bit [47:0] first, bit [47:0] second, direct_t expect_second,
+                          bit check_second, output int c);
+      quiet(40);
+      take_now(q, data, c);
+      lookup_plan[c + T3_DELAY] = first;
+      lookup_plan[c + T3_DELAY + 1] = second;
+      lookup_plan[c + T3_DELAY + 2] = second;
+      lookup_plan[c + T3_DELAY + 3] = {q, 6'd0};
+      if (check_second) begin
+        expect_slot(c + T3_DELAY + 1, expect_second);
+      end
+      run(16);
+      expect_exact(c, c + T3_DELAY + 1);
+    endtask
+
+    task collide_bank(int b);
+      int set_a;
+      int set_b;
+      int sets [$];
+      bit [41:0] a;
+      bit [41:0] p;
+      bit [41:0] q;
+      bit [41:0] x;
+      int c;
+      int w;
+      direct_t d;
+      quiet(40);
+      set_a = urand(0, 255);
+      set_b = (set_a + 1) % 256;
+      while (sets.size() < 16) begin
+        int s;
+        bit seen;
+        s = urand(0, 255);
+        seen = (s == set_a || s == set_b);
+        foreach (sets[i]) begin
+          if (sets[i] == s) begin
+            seen = 1'b1;
+          end
+        end
+        if (!seen) begin
+          sets.push_back(s);
+        end
+      end
+
+      // Two full sets, then sixteen lines that push them out of L1
+      for (int i = 0; i < 8; i++) begin
+        a = make_addr(b, (i < 4) ? set_a : set_b, random_tag() + 32'(i));
+        fill_queue.push_back('{addr: a, data: gen_line(a, urand(1, 3), 0)});
+      end
+      for (int i = 0; i < 16; i++) begin
+        a = make_addr(b, sets[i], random_tag());
+        fill_queue.push_back('{addr: a, data: gen_line(a, urand(1, 3), urand(0, 1))});
+      end
+      while (fill_queue.size() > 0) begin
+        cycle();
+      end
+
+      // The insert replaces the L1 entry that the forced lookup matches
+      p = model.head.l1_addr[b][model.head.fifo[b]];
+      q = make_addr(b, (set_a + 7) % 256, random_tag() + 32'd100);
+      forced(q, gen_line(q, 3, 0), {p, 6'd0}, {p, 6'd0}, slot_of(p, line_data[p], 0), 1'b1, c);
+
+      // The way being written reads as a miss in another set
+      q = make_addr(b, (set_a + 9) % 256, random_tag() + 32'd101);
+      w = model.head.rr[b][(set_a + 9) % 256];
+      x = {model.head.l2[b][set_a][w][119:88], 8'(set_a), 2'(b)};
+      if (model.head.find_l1(x) < 0) begin
+        forced(q, gen_line(q, 2, 0), {p, 6'd0}, {x, 6'd0}, '{hit: 1'b0, cls: 3'd0, position: 4'd0}, 1'b1, c);
+      end else begin
+        fail("bench: collide setup left the L2 line in L1");
+      end
+
+      // ... and in its own set, where the written way is replaced
+      w = model.head.rr[b][set_b];
+      x = {model.head.l2[b][set_b][w][119:88], 8'(set_b), 2'(b)};
+      q = make_addr(b, set_b, random_tag() + 32'd102);
+      forced(q, gen_line(q, 2, 1), {x, 6'd0}, {x, 6'd0}, '{hit: 1'b0, cls: 3'd0, position: 4'd0}, 1'b1, c);
+
+      // Other ways of the set read normally
+      w = model.head.rr[b][set_b];
+      x = {model.head.l2[b][set_b][(w + 1) % 4][119:88], 8'(set_b), 2'(b)};
+      q = make_addr(b, set_b, random_tag() + 32'd103);
+      d = (model.head.find_l1(x) < 0 && line_data.exists(x)) ? slot_of(x, line_data[x], 0) : '{hit: 1'b0, cls: 3'd0, position: 4'd0};
+      forced(q, gen_line(q, 2, 0), {x, 6'd0}, {x, 6'd0}, d, line_data.exists(x) && model.head.find_l1(x) < 0, c);
+
+      // Rewrite of a line in L1: the forced lookup still reads the old entry
+      p = model.head.l1_addr[b][(model.head.fifo[b] + 15) % 16];
+      d = slot_of(p, line_data[p], 0);
+      forced(p, gen_line(p, urand(1, 4), 0), {p, 6'd0}, {p, 6'd0}, d, 1'b1, c);
+
+      // No wait when the T3 lookup goes to another bank
+      quiet(40);
+      q = make_addr(b, (set_a + 11) % 256, random_tag() + 32'd104);
+      take_now(q, gen_line(q, 2, 0), c);
+      lookup_plan[c + T3_DELAY] = {make_addr((b + 1) % 4, set_a, random_tag()), 6'd0};
+      lookup_plan[c + T3_DELAY + 1] = {q, 6'd0};
+      run(12);
+      expect_exact(c, c + T3_DELAY);
+
+      // A wait, then the next lookup goes to another bank
+      quiet(40);
+      q = make_addr(b, (set_a + 13) % 256, random_tag() + 32'd105);
+      take_now(q, gen_line(q, 2, 0), c);
+      lookup_plan[c + T3_DELAY] = {q, 6'd0};
+      lookup_plan[c + T3_DELAY + 1] = {make_addr((b + 2) % 4, set_a, random_tag()), 6'd0};
+      lookup_plan[c + T3_DELAY + 2] = {q, 6'd0};
+      run(12);
+      expect_exact(c, c + T3_DELAY + 1);
+    endtask
+
+    task test_collide();
+      budget = 9000;
+      start_up();
+      for (int b = 0; b < 4; b++) begin
+        collide_bank(b);
+      end
+      fill_mode = FILL_RANDOM;
+      fill_percent = 45;
+      look_mode = LOOK_COLLIDE;
+      look_percent = 95;
+      max_cross = 3;
+      run(2000);
+      quiet_counters();
+      quiet(40);
+    endtask
+
+    // Page table
+    task test_pages();
+      bit [41:0] a;
+      bit [511:0] data;
+      bit [35:0] targets [$];
+      int c;
+      int h;
+      bit [35:0] page_a;
+      bit [35:0] page_b;
+      bit [35:0] page_c;
+      int e;
+      budget = 9000;
+      start_up();
+      warm_up();
+
+      // Lines with 0 to 4 cross-page targets, every word looked up
+      for (int k = 0; k <= 4; k++) begin
+        for (int rep = 0; rep < 3; rep++) begin
+          a = random_line_addr(-1);
+          pool_percent = (rep == 0) ? 0 : 60;
+          data = gen_line(a, urand(k > 0 ? k : 1, 6), k);
+          take_now(a, data, c);
+          plan_words(a, c + T3_DELAY + 4);
+          run(22);
+        end
+      end
+
+      // Wrap: more than 32 new pages, then lookups of the early lines
+      pool_percent = 0;
+      fill_mode = FILL_RANDOM;
+      fill_percent = 100;
+      max_cross = 2;
+      look_mode = LOOK_RANDOM;
+      look_percent = 60;
+      run(80);
+      fill_mode = FILL_OFF;
+      fill_queue.delete();
+      run(60);
+      look_mode = LOOK_OFF;
+
+      // One T3 cycle: the head entry hits while another target misses
+      quiet(40);
+      h = model.pages.head;
+      if (!model.pages.valid[h]) begin
+        fail("bench: page table not full");
+      end
+      targets.delete();
+      targets.push_back(model.pages.page[h]);
+      targets.push_back(fresh_page());
+      a = random_line_addr(-1);
+      data = line_to_pages(a, targets);
+      take_now(a, data, c);
+      direct_page[c + T3_DELAY + 3] = targets[0];
+      direct_page[c + T3_DELAY + 4] = targets[1];
+      lookup_plan[c + T3_DELAY + 3] = {a, 4'd1, 2'd0};
+      lookup_plan[c + T3_DELAY + 4] = {a, 4'd2, 2'd0};
+      run(12);
+
+      // Consecutive lines: the first moves the head past its hit, the second hits the new head
+      quiet(40);
+      targets.delete();
+      targets.push_back(model.pages.page[model.pages.head]);
+      a = random_line_addr(0);
+      fill_queue.push_back('{addr: a, data: line_to_pages(a, targets)});
+      targets.delete();
+      targets.push_back(model.pages.page[(model.pages.head + 5'd1) % 32]);
+      targets.push_back(fresh_page());
+      targets.push_back(fresh_page());
+      a = random_line_addr(1);
+      fill_queue.push_back('{addr: a, data: line_to_pages(a, targets)});
+      targets.delete();
+      targets.push_back(model.pages.page[(model.pages.head + 5'd4) % 32]);
+      targets.push_back(fresh_page());
+      a = random_line_addr(2);
+      fill_queue.push_back('{addr: a, data: line_to_pages(a, targets)});
+      while (fill_queue.size() > 0) begin
+        cycle();
+      end
+      for (int i = 0; i < 3; i++) begin
+        plan_words(taken_addr[last_take - 2 + i], last_take + 8 + 16 * i);
+      end
+      run(60);
+
+      // Second T3 cycle of a four-target line hits the head
+      quiet(40);
+      warm_up();
+      h = model.pages.head;
+      targets.delete();
+      targets.push_back(fresh_page());
+      targets.push_back(fresh_page());
+      targets.push_back(model.pages.page[(h + 2) % 32]);
+      targets.push_back(fresh_page());
+      a = random_line_addr(-1);
+      take_now(a, line_to_pages(a, targets), c);
+      for (int k = 0; k < 4; k++) begin
+        direct_page[c + T3_DELAY + 3 + k] = targets[k];
+        lookup_plan[c + T3_DELAY + 3 + k] = {a, 4'(1 + 3 * k), 2'd0};
+      end
+      run(14);
+
+      // Three targets, the third hits the head in the second cycle
+      quiet(20);
+      warm_up();
+      h = model.pages.head;
+      targets.delete();
+      targets.push_back(fresh_page());
+      targets.push_back(fresh_page());
+      targets.push_back(model.pages.page[(h + 2) % 32]);
+      a = random_line_addr(-1);
+      take_now(a, line_to_pages(a, targets), c);
+      for (int k = 0; k < 3; k++) begin
+        direct_page[c + T3_DELAY + 3 + k] = targets[k];
+        lookup_plan[c + T3_DELAY + 3 + k] = {a, 4'(1 + 3 * k), 2'd0};
+      end
+      run(14);
+
+      // Head 4 and entry 5 holding page A: a line to A, B and C must leave entry 5 to A
+      quiet(20);
+      for (int i = 0; i < 40 && model.pages.head != 5'd4; i++) begin
+        targets.delete();
+        targets.push_back(fresh_page());
+        a = random_line_addr(-1);
+        take_now(a, line_to_pages(a, targets), c);
+      end
+      if (model.pages.head != 5'd4 || !model.pages.valid[5]) begin
+        fail("bench: could not bring the page-table head to 4");
+      end
+      page_a = model.pages.page[5];
+      page_b = fresh_page();
+      page_c = fresh_page();
+      targets.delete();
+      targets.push_back(page_a);
+      targets.push_back(page_b);
+      targets.push_back(page_c);
+      a = random_line_addr(-1);
+      take_now(a, line_to_pages(a, targets), c);
+      e = model.head.find_l1(a);
+      if (model.head.l1_row[a[1:0]][e][4:0] != 5'd5 || model.head.l1_row[a[1:0]][e][48:44] == 5'd5) begin
+        fail("model: page A must keep entry 5 and page C must not take it");
+      end
+      for (int k = 0; k < 3; k++) begin
+        direct_page[c + T3_DELAY + 4 + k] = targets[k];
+        lookup_plan[c + T3_DELAY + 4 + k] = {a, 4'(1 + 3 * k), 2'd0};
+      end
+      for (int k = 0; k < 4; k++) begin
+        direct_page[c + 40 + k] = page_a;
+        lookup_plan[c + 40 + k] = {a, 4'(k / 2), 2'd0};
+      end
+      run(50);
+
+      // Mixed traffic with 0 to 4 cross-page targets over a small page pool
+      fill_mode = FILL_RANDOM;
+      fill_percent = 70;
+      max_cross = 4;
+      pool_percent = 80;
+      look_mode = LOOK_RANDOM;
+      look_percent = 80;
+      run(1600);
+      quiet_counters();
+      quiet(40);
+    endtask
+
+    // Every encoding class and form, each line at an address of its own
+    task encoding_line(bit [41:0] addr, bit [31:0] words [$]);
+      bit [511:0] data;
+      int c;
+      while (used_addr.exists(addr)) begin
+        addr = {addr[41:6] + 36'd64, addr[5:0]};
+      end
+      used_addr[addr] = 1'b1;
+      for (int i = 0; i < 16; i++) begin
+        data[32*i +: 32] = filler();
+      end
+      foreach (words[k]) begin
+        data[32*(15 - k) +: 32] = words[k];
+      end
+      take_now(addr, data, c);
+      for (int w = 0; w < 16; w++) begin
+        lookup_plan[c + T3_DELAY + 3 + w] = {addr, 4'(w), 2'(w)};
+        expect_slot(c + T3_DELAY + 3 + w, slot_of(addr, data, w));
+      end
+      run(T3_DELAY + 20);
+    endtask
+
+    task test_encodings();
+      bit [31:0] words [$];
+      bit [41:0] a;
+      bit [45:0] wa;
+      bit [45:0] limits [5][2];
+      budget = 8000;
+      start_up();
+      warm_up();
+      limits[0][0] = 46'h0_0000_0003_FFFF;
+      limits[0][1] = ~46'h0_0000_0003_FFFF;
+      limits[1] = limits[0];
+      limits[2][0] = 46'h0_0000_0000_1FFF;
+      limits[2][1] = ~46'h0_0000_0000_1FFF;
+      limits[3][0] = 46'h0_0000_01FF_FFFF;
+      limits[3][1] = ~46'h0_0000_01FF_FFFF;
+      limits[4] = limits[3];
+
+      // Immediate forms: small, extreme and page-crossing, both signs
+      for (int cls = 0; cls < 5; cls++) begin
+        for (int rep = 0; rep < 3; rep++) begin
+          words.delete();
+          a = random_line_addr(-1);
+          words.push_back(encode(cls, 46'd1, 0));
+          words.push_back(encode(cls, '1, 0));
+          words.push_back(encode(cls, limits[cls][0], 0));
+          words.push_back(encode(cls, limits[cls][1], 0));
+          words.push_back(encode(cls, 46'(urand(1, 900)), 0));
+          words.push_back(encode(cls, -46'(urand(1, 900)), 0));
+          encoding_line(a, words);
+        end
+      end
+
+      // Indirect forms, with and without pointer authentication
+      for (int cls = 5; cls < 8; cls++) begin
+        for (int variant = 0; variant < 5; variant++) begin
+          words.delete();
+          a = random_line_addr(-1);
+          words.push_back(encode(cls, '0, variant));
+          words.push_back(encode(3, 46'(urand(1, 4000)), 0));
+          words.push_back(encode(cls, '0, variant + 1));
+          encoding_line(a, words);
+        end
+      end
+
+      // Near misses: no branch at all
+      for (int rep = 0; rep < 3; rep++) begin
+        words.delete();
+        a = random_line_addr(-1);
+        words.push_back(32'h5400_0010 | (32'(rnd()) & 32'h00FF_FFE0));
+        words.push_back(32'hD69F_03E0);
+        words.push_back(32'hD61F_0001 | (32'(urand(0, 30)) << 5));
+        words.push_back(32'hD65F_0B1F);
+        words.push_back(32'hD73F_0000 | (32'(rnd()) & 32'h0000_07FF));
+        words.push_back(32'hD61F_0800);
+        words.push_back(32'hD63F_081E);
+        words.push_back(32'hD503_201F);
+        words.push_back(32'h3A00_0000 | (32'(rnd()) & 32'h01FF_FFFF));
+        words.push_back(32'hD6BF_03E0);
+        if (rep == 2) begin
+          words.push_back(encode(7, '0, 0));
+        end
+        encoding_line(a, words);
+      end
+
+      // More than four branches: only the first four are kept
+      for (int rep = 0; rep < 4; rep++) begin
+        words.delete();
+        a = random_line_addr(-1);
+        for (int k = 0; k < 7; k++) begin
+          words.push_back(encode(urand(0, 7), 46'(urand(1, 300)), urand(0, 4)));
+        end
+        encoding_line(a, words);
+      end
+
+      // Page crossings and the wrap of the 46-bit word address
+      words.delete();
+      a = {36'd0, 6'(urand(0, 63))};
+      wa = {a, 4'd15};
+      words.push_back(encode(3, -46'd5000, 0));
+      words.push_back(encode(0, -46'd2000, 0));
+      words.push_back(encode(2, -46'd1500, 0));
+      words.push_back(encode(4, 46'd70000, 0));
+      encoding_line(a, words);
+      words.delete();
+      a = {36'hF_FFFF_FFFF, 6'(urand(0, 63))};
+      words.push_back(encode(4, 46'd3000, 0));
+      words.push_back(encode(1, 46'd1500, 0));
+      words.push_back(encode(2, 46'd4000, 0));
+      words.push_back(encode(3, -46'd100000, 0));
+      encoding_line(a, words);
+      for (int rep = 0; rep < 4; rep++) begin
+        words.delete();
+        a = random_line_addr(-1);
+        words.push_back(encode(rep, (rep == 2) ? 46'd1100 : 46'd3000, 0));
+        words.push_back(encode(rep, (rep == 2) ? -46'd1100 : -46'd3000, 0));
+        words.push_back(encode(3, 46'd1024, 0));
+        words.push_back(encode(4, -46'd1024, 0));
+        encoding_line(a, words);
+      end
+
+      // A lookup of tag 0 where only swept rows are
+      lookup_plan[n + 2] = {32'd0, 8'(urand(16, 255)), 2'd1, 4'd0, 2'd0};
+      expect_slot(n + 2, '{hit: 1'b0, cls: 3'd0, position: 4'd0});
+      run(10);
+    endtask
+
+    // Register map
+    task test_registers();
+      bit [31:0] value;
+      bit [7:0] unknown [$];
+      int ids [$];
+      budget = 12000;
+      start_up();
+      fill_mode = FILL_RANDOM;
+      fill_percent = 30;
+      look_mode = LOOK_RANDOM;
+      look_percent = 80;
+      max_cross = 2;
+      run(100);
+      for (int a = 0; a < 16; a += 4) begin
+        reg_read(8'(a), value);
+      end
+      unknown = '{8'h10, 8'h01, 8'h02, 8'h03, 8'h05, 8'h0B, 8'h0D, 8'h14, 8'h40, 8'h80, 8'hFC, 8'hFF};
+      foreach (unknown[i]) begin
+        reg_read(unknown[i], value);
+        reg_write_wait(unknown[i], 32'(rnd()));
+      end
+      for (int a = 0; a < 16; a += 4) begin
+        reg_read(8'(a), value);
+      end
+
+      // Counters: written values and the wrap
+      reg_write_wait(8'h08, 32'hFFFF_FFF0);
+      run(120);
+      reg_read(8'h08, value);
+      quiet_counters();
+      reg_write_wait(8'h08, 32'h0);
+      reg_read(8'h08, value);
+      reg_write_wait(8'h0C, 32'hFFFF_FFFE);
+      run(150);
+      reg_read(8'h0C, value);
+      quiet_counters();
+      reg_write_wait(8'h0C, 32'h1234_5678);
+      reg_read(8'h0C, value);
+      look_percent = 100;
+      reg_write_wait(8'h08, 32'h5A5A_0000);
+      reg_read(8'h08, value);
+      look_percent = 80;
+      quiet_counters();
+
+      // Invalidate: bit 0 only, busy, and a second write while one runs
+      reg_write_wait(8'h04, 32'hFFFF_FFFE);
+      reg_read(8'h04, value);
+      if (inv_active) begin
+        fail("a write without bit 0 started an invalidate");
+      end
+      reg_write_wait(8'h04, 32'hFFFF_FFFF);
+      reg_read(8'h04, value);
+      if (value != 32'd1) begin
+        fail("INVALIDATE must read 1 while the invalidate runs");
+      end
+      reg_write_wait(8'h04, 32'h1);
+      wait_invalidate_done();
+      reg_read(8'h04, value);
+
+      // Enable bit
+      set_enable(1'b0);
+      reg_read(8'h00, value);
+      run(100);
+      reg_write_wait(8'h00, 32'hFFFF_FFFE);
+      reg_read(8'h00, value);
+      set_enable(1'b1);
+      reg_read(8'h00, value);
+
+      // Back to back, with the request raised as soon as reg_ack is low
+      reg_eager = 1'b1;
+      reg_gap = 0;
+      for (int i = 0; i < 12; i++) begin
+        case (i % 4)
+          0: ids.push_back(reg_post(1'b0, 8'h08, '0));
+          1: ids.push_back(reg_post(1'b1, 8'h0C, 32'(rnd())));
+          2: ids.push_back(reg_post(1'b0, 8'h0C, '0));
+          default: ids.push_back(reg_post(1'b0, 8'(urand(0, 3) * 4), '0));
+        endcase
+      end
+      reg_wait(ids[ids.size() - 1]);
+      reg_eager = 1'b0;
+      run(20);
+      quiet(40);
+      reg_read(8'h08, value);
+      reg_read(8'h0C, value);
+    endtask
+
+    // Invalidate against back-to-back fills
+    task test_invalidate();
+      bit [31:0] value;
+      int id;
+      budget = 12000;
+      start_up();
+      fill_mode = FILL_RANDOM;
+      fill_percent = 100;
+      look_mode = LOOK_RANDOM;
+      look_percent = 85;
+      max_cross = 3;
+      run(60);
+      for (int i = 0; i < 9; i++) begin
+        run(urand(5, 30) + 3 * i);
+        id = reg_post(1'b1, 8'h04, 32'd1);
+        if (i % 3 == 1) begin
+          void'(reg_post(1'b0, 8'h04, '0));
+        end
+        reg_wait(id);
+        if (!inv_active && invalidates_seen == i) begin
+          fail("the invalidate did not start");
+        end
+        wait_invalidate_done();
+        run(urand(4, 20));
+      end
+
+      // Enable cleared and set again mid-traffic
+      set_enable(1'b0);
+      run(120);
+      set_enable(1'b1);
+      run(120);
+
+      // An invalidate while the enable bit is clear
+      set_enable(1'b0);
+      reg_write_wait(8'h04, 32'd1);
+      wait_invalidate_done();
+      run(40);
+      set_enable(1'b1);
+      run(200);
+      reg_read(8'h0C, value);
+      quiet_counters();
+    endtask
+
+    // Core reset at many offsets
+    task test_core_reset();
+      bit [31:0] value;
+      int id;
+      budget = 14000;
+      start_up();
+      fill_mode = FILL_RANDOM;
+      fill_percent = 85;
+      look_mode = LOOK_RANDOM;
+      look_percent = 85;
+      max_cross = 3;
+      run(80);
+      for (int i = 0; i < 9; i++) begin
+        bit [41:0] a;
+        int c;
+        run(urand(20, 50));
+        a = random_line_addr(-1);
+        take_now(a, gen_line(a, urand(1, 4), urand(0, 3)), c);
+        fill_mode = FILL_RANDOM;
+        run(i);
+        core_reset((i == 4) ? 4 : urand(4, 24));
+      end
+
+      // A read waiting during the reset completes after it
+      core_reset_left = 40;
+      run(12);
+      id = reg_post(1'b0, 8'h00, '0);
+      reg_wait(id);
+      if (reset_r == NEVER || reg_ack_cycle[id] < reset_r + 4) begin
+        fail("the register read completed during the core reset");
+      end
+      wait_after_reset();
+
+      // A write waiting during the reset takes effect after it
+      run(40);
+      fill_mode = FILL_OFF;
+      fill_queue.delete();
+      run(40);
+      core_reset_left = 40;
+      run(12);
+      id = reg_post(1'b1, 8'h00, 32'd0);
+      run(60);
+      id = reg_post(1'b1, 8'h04, 32'd1);
+      void'(reg_post(1'b0, 8'h04, '0));
+      reg_wait(id + 1);
+      if (inv_active) begin
+        fail("an invalidate written during the sweep must be ignored");
+      end
+      while (n < reset_r + 300) begin
+        cycle();
+      end
+      reg_read(8'h00, value);
+      if (value != 32'd0) begin
+        fail("the write of CTRL waiting during the core reset was lost");
+      end
+      fill_mode = FILL_RANDOM;
+      run(100);
+      fill_mode = FILL_OFF;
+      fill_queue.delete();
+      set_enable(1'b1);
+      fill_mode = FILL_RANDOM;
+      run(150);
+      reg_read(8'h0C, value);
+      quiet_counters();
+    endtask
+
+    // Register reset in every cycle of a transfer
+    task reg_reset_during(bit write, bit [7:0] addr, int offset, int length, bit hold);
+      int id;
+      id = reg_post(write, addr, 32'(rnd()), hold);
+      while (!reg_first_start.exists(id)) begin
+        cycle();
+      end
+      wait_reg_cycles(offset);
+      reg_reset(length);
+      wait_reg_cycles(length + 1);
+      id = reg_post(1'b0, addr, '0);
+      reg_wait(id);
+      run(urand(0, 20));
+    endtask
+
+    task test_reg_reset();
+      bit [31:0] value;
+      budget = 14000;
+      start_up();
+      fill_mode = FILL_RANDOM;
+      fill_percent = 50;
+      look_mode = LOOK_RANDOM;
+      look_percent = 70;
+      run(60);
+      for (int k = 0; k < 10; k++) begin
+        reg_reset_during(1'b0, 8'(4 * (k % 4)), k, urand(4, 6), 1'b0);
+      end
+      for (int k = 0; k < 10; k++) begin
+        reg_reset_during(1'b1, (k % 2 == 1) ? 8'h08 : 8'h0C, k, urand(4, 6), 1'b0);
+      end
+      reg_reset_during(1'b1, 8'h08, 1, 5, 1'b1);
+      reg_reset_during(1'b0, 8'h0C, 2, 4, 1'b1);
+
+      // Both resets together
+      for (int k = 0; k < 3; k++) begin
+        run(urand(10, 40));
+        reg_reset(urand(4, 6));
+        core_reset(urand(4, 12), 1'b0);
+        reg_read(8'h00, value);
+        wait_after_reset();
+        reg_read(8'h0C, value);
+      end
+      run(100);
+      quiet_counters();
+    endtask
+
+    // Minimum reset lengths
+    task test_reset_min();
+      bit [31:0] value;
+      int id;
+      budget = 16000;
+      start_up();
+      fill_mode = FILL_RANDOM;
+      fill_percent = 80;
+      look_mode = LOOK_RANDOM;
+      look_percent = 80;
+      max_cross = 4;
+      run(300);
+      core_reset(4);
+      run(urand(20, 60));
+      reg_reset(4);
+      wait_reg_cycles(7);
+      reg_read(8'h08, value);
+      core_reset_left = 4;
+      reg_reset(4);
+      core_reset(4);
+      reg_read(8'h0C, value);
+      reg_reset(4);
+      run(urand(1, 10));
+      core_reset(4);
+      for (int k = 0; k < 10; k++) begin
+        reg_reset_during(k % 2 == 1, (k % 2 == 1) ? 8'h08 : 8'h00, k, 4, 1'b0);
+      end
+
+      // Core reset in each part of a transfer between the clocks
+      for (int j = 0; j < 14; j++) begin
+        id = reg_post(j % 2 == 1, (j % 2 == 1) ? 8'h08 : 8'h00, (j % 2 == 1) ? 32'(rnd()) : 32'd1);
+        while (!reg_first_start.exists(id)) begin
+          cycle();
+        end
+        run((j < 12) ? 2 * j : 12 * j - 110);
+        core_reset(4, 1'b0);
+        reg_wait(id);
+        wait_after_reset();
+        reg_read((j % 2 == 1) ? 8'h08 : 8'h00, value);
+      end
+      quiet_counters();
+    endtask
+
+    // Refill, FIFO eviction, round-robin replacement and rewrites
+    task test_refill();
+      bit [41:0] x;
+      bit [41:0] y;
+      bit [41:0] a;
+      bit [511:0] data;
+      int c;
+      int set;
+      int b;
+      bit [35:0] targets [$];
+      budget = 10000;
+      start_up();
+      warm_up();
+      for (int round = 0; round < 4; round++) begin
+        b = round;
+        set = urand(0, 255);
+
+        // Leave L1, stay in L2
+        x = make_addr(b, set, random_tag());
+        take_now(x, gen_line(x, urand(1, 4), 0), c);
+        for (int k = 0; k < round; k++) begin
+          a = make_addr(b, set, random_tag() + 32'(k + 1));
+          take_now(a, gen_line(a, 2, 0), c);
+        end
+        for (int i = 0; i < 16; i++) begin
+          a = make_addr(b, (set + 1 + i) % 256, random_tag());
+          fill_queue.push_back('{addr: a, data: gen_line(a, 2, 0)});
+        end
+        while (fill_queue.size() > 0) begin
+          cycle();
+        end
+        run(40);
+        plan_words(x, n + 1);
+        run(20);
+
+        // Refill with new content: two copies, the newer predicted in and out of L1
+        data = gen_line(x, urand(1, 4), 0);
+        take_now(x, data, c);
+        plan_words(x, c + T3_DELAY + 3);
+        run(22);
+        for (int i = 0; i < 16; i++) begin
+          a = make_addr(b, (set + 20 + i) % 256, random_tag());
+          fill_queue.push_back('{addr: a, data: gen_line(a, 2, 0)});
+        end
+        while (fill_queue.size() > 0) begin
+          cycle();
+        end
+        run(40);
+        for (int w = 0; w < 16; w++) begin
+          lookup_plan[n + 1 + w] = {x, 4'(w), 2'd0};
+          expect_slot(n + 1 + w, slot_of(x, data, w));
+        end
+        run(24);
+
+        // Round-robin replacement: four more lines in the set push the old copies out
+        for (int k = 0; k < 4; k++) begin
+          a = make_addr(b, set, random_tag() + 32'(50 + k));
+          fill_queue.push_back('{addr: a, data: gen_line(a, 2, 0)});
+        end
+        while (fill_queue.size() > 0) begin
+          cycle();
+        end
+        run(40);
+        plan_words(x, n + 1);
+        run(20);
+
+        // Rewrite of a line in L1, then of one whose L2 way another line took
+        y = model.head.l1_addr[b][(model.head.fifo[b] + 15) % 16];
+        take_now(y, gen_line(y, urand(1, 4), 0), c);
+        run(40);
+        plan_words(y, n + 1);
+        run(20);
+        y = model.head.l1_addr[b][(model.head.fifo[b] + 12) % 16];
+        for (int k = 0; k < 4; k++) begin
+          a = make_addr(b, y[9:2], random_tag() + 32'(90 + k));
+          fill_queue.push_back('{addr: a, data: gen_line(a, 2, 0)});
+        end
+        while (fill_queue.size() > 0) begin
+          cycle();
+        end
+        take_now(y, gen_line(y, urand(1, 4), 0), c);
+        run(40);
+        for (int k = 0; k < 4; k++) begin
+          plan_words(make_addr(b, y[9:2], random_tag() + 32'(90 + k)), n + 1 + 16 * k);
+        end
+        run(70);
+      end
+
+      // A refilled line with a cross-page target after its page-table entry was reused
+      quiet(20);
+      warm_up();
+      x = random_line_addr(2);
+      targets.delete();
+      targets.push_back(fresh_page());
+      data = line_to_pages(x, targets);
+      take_now(x, data, c);
+      for (int i = 0; i < 40; i++) begin
+        a = random_line_addr(i % 4 == 2 ? 3 : i % 4);
+        targets.delete();
+        targets.push_back(fresh_page());
+        fill_queue.push_back('{addr: a, data: line_to_pages(a, targets)});
+      end
+      while (fill_queue.size() > 0) begin
+        cycle();
+      end
+      take_now(x, data, c);
+      for (int i = 0; i < 16; i++) begin
+        a = make_addr(2, (x[9:2] + 1 + i) % 256, random_tag());
+        fill_queue.push_back('{addr: a, data: gen_line(a, 2, 0)});
+      end
+      while (fill_queue.size() > 0) begin
+        cycle();
+      end
+      run(40);
+      plan_words(x, n + 1);
+      run(20);
+
+      // Lines revisited from a small pool
+      fill_mode = FILL_RANDOM;
+      fill_percent = 60;
+      max_cross = 2;
+      look_mode = LOOK_RANDOM;
+      look_percent = 85;
+      run(1500);
+      quiet_counters();
+      quiet(40);
+    endtask
+
+    // Mixed traffic with occasional register accesses, invalidates, enable changes and a reset
+    task test_random();
+      bit [31:0] value;
+      int phases;
+      budget = 12000;
+      start_up();
+      phases = 30;
+      for (int p = 0; p < phases; p++) begin
+        fill_mode = chance(85) ? FILL_RANDOM : FILL_OFF;
+        fill_percent = urand(20, 100);
+        look_mode = chance(30) ? LOOK_COLLIDE : LOOK_RANDOM;
+        look_percent = urand(40, 100);
+        max_cross = urand(0, 4);
+        branch_max = urand(1, 7);
+        pool_percent = urand(30, 90);
+        run(urand(100, 250));
+        case (urand(0, 9))
+          0: begin
+            reg_write_wait(8'h04, 32'd1);
+            wait_invalidate_done();
+          end
+          1: set_enable(1'b0);
+          2: set_enable(1'b1);
+          3: reg_write_wait(8'h08, 32'(rnd()));
+          4: reg_write_wait(8'h0C, 32'(rnd()));
+          5: if (p == phases / 2) core_reset(urand(4, 16));
+          default: reg_read(8'(4 * urand(0, 3)), value);
+        endcase
+      end
+      set_enable(1'b1);
+      reg_read(8'h08, value);
+      reg_read(8'h0C, value);
+      quiet_counters();
+      quiet(40);
+    endtask
+
+    task run_test(string name);
+      case (name)
+        "workload": test_workload();
+        "collide": test_collide();
+        "pages": test_pages();
+        "encodings": test_encodings();
+        "registers": test_registers();
+        "invalidate": test_invalidate();
+        "core_reset": test_core_reset();
+        "reg_reset": test_reg_reset();
+        "reset_min": test_reset_min();
+        "refill": test_refill();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
+    function new(virtual btb_tb_if vif);
+      this.vif = vif;
+      model = new(LANES);
+      for (int i = 0; i < MAX_CYCLES + 8; i++) begin
+        hist_lookup[i] = 1'b0;
+        hist_predicted[i] = 1'b0;
+        hist_addr[i] = '0;
+        hist_taken[i] = 1'b0;
+        hist_rst[i] = 1'b0;
+      end
+      if (!$value$plusargs("test=%s", test_name)) begin
+        test_name = "random";
+      end
+      if (!$value$plusargs("trace=%d", trace_from)) begin
+        trace_from = NEVER;
+      end
+      if (!$value$plusargs("seed=%d", seed)) begin
+        seed = 1;
+      end
+      if ($value$plusargs("period_ns=%f", period_ns)) begin
+        half_ps = int'(period_ns * 500.0);
+      end
+      rng = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+      for (int i = 0; i < 4; i++) begin
+        void'(rnd());
+      end
+      reg_phase = 1.0 + real'(urand(0, 7000)) / 1000.0;
+      region = 36'h0_0040_0000 + 36'(urand(0, 4095) * 64);
+      for (int i = 0; i < 16; i++) begin
+        page_pool.push_back(region + 36'd4096 + 36'(i * 37));
+      end
+    endfunction
+
+    task main();
+      $display("btb_tb: test %s seed %0d period %0d ps lanes %0d", test_name, seed, 2 * half_ps, LANES);
+      run_test(test_name);
+      finish_run();
+    endtask
+  endclass
+
+endpackage
