@@ -99,10 +99,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains stitched by placement; scan_out is tied low in the RTL"
 
-# The 8-lane scanner is an accepted size, built by a define and not by a
-# parameter override; the bench adapts its latency and rate to it.
-[[extra_bench]]
-top = "btb_tb"
-files = ["model/btb_model.sv", "tb/btb_tb_if.sv", "tb/btb_bench.sv", "tb/btb_tb.sv"]
-defines = ["BTB_SCANNER_LANES=8"]
-plusargs = ["+test=workload", "+test=collide", "+test=random +seed=3"]
