@@ -1159,6 +1159,46 @@ package btb_bench;
       return region + 36'd30000 + 36'(new_page_count * 3);
     endfunction
 
+    // Lines with one new page each until the page-table head is at entry h
+    task head_to(int h);
+      bit [35:0] targets [$];
+      bit [41:0] a;
+      int c;
+      for (int i = 0; i < 64 && int'(model.pages.head) != h; i++) begin
+        targets.delete();
+        targets.push_back(fresh_page());
+        a = random_line_addr(-1);
+        take_now(a, line_to_pages(a, targets), c);
+      end
+      if (int'(model.pages.head) != h) begin
+        fail($sformatf("bench: could not bring the page-table head to %0d", h));
+      end
+    endtask
+
+    // A line whose cross-page slots hit the given page-table entries, in slot order
+    task point_to(int entries [$], output bit [41:0] a);
+      bit [35:0] targets [$];
+      int c;
+      foreach (entries[k]) begin
+        if (!model.pages.valid[entries[k]]) begin
+          fail($sformatf("bench: page-table entry %0d is not valid", entries[k]));
+        end
+        targets.push_back(model.pages.page[entries[k]]);
+      end
+      a = random_line_addr(-1);
+      take_now(a, line_to_pages(a, targets), c);
+    endtask
+
+    // Page-table entry that slot k of a line in L1 points to, from the model
+    function int pointer_of(bit [41:0] a, int k);
+      int e;
+      e = model.head.find_l1(a);
+      if (e < 0) begin
+        return -1;
+      end
+      return int'(model.head.l1_row[a[1:0]][e][22*k +: 5]);
+    endfunction
+
     // Four same-page lines, so the last four issued lines hold no page pointer
     task warm_up();
       for (int i = 0; i < 4; i++) begin
@@ -1346,6 +1386,9 @@ package btb_bench;
       bit [35:0] page_b;
       bit [35:0] page_c;
       int e;
+      bit [41:0] marker;
+      bit [41:0] picked [2];
+      bit [35:0] picked_page [2];
       budget = 9000;
       start_up();
       warm_up();
@@ -1484,6 +1527,70 @@ package btb_bench;
         lookup_plan[c + 40 + k] = {a, 4'(k / 2), 2'd0};
       end
       run(50);
+
+      // Two victims below the head: entries 28 to 31, 0 to 9, 13 and 14 are
+      // protected, so the pick wraps round and takes entries 10 and 11. An older
+      // line points to entry 15, which must keep its page.
+      quiet(20);
+      head_to(28);
+      point_to('{15, 12}, marker);
+      page_a = model.pages.page[15];
+      page_b = model.pages.page[12];
+      point_to('{31, 30, 29, 28}, a);
+      point_to('{0, 1, 2, 3}, a);
+      point_to('{4, 5, 6, 7}, a);
+      point_to('{8, 9, 13, 14}, a);
+      run(10);
+      targets.delete();
+      targets.push_back(fresh_page());
+      targets.push_back(fresh_page());
+      a = random_line_addr(-1);
+      take_now(a, line_to_pages(a, targets), c);
+      if (pointer_of(a, 0) != 10 || pointer_of(a, 1) != 11 || model.pages.head != 5'd12) begin
+        fail("model: two new pages with the head's side protected must take entries 10 and 11");
+      end
+      for (int k = 0; k < 2; k++) begin
+        direct_page[c + T3_DELAY + 3 + k] = targets[k];
+        lookup_plan[c + T3_DELAY + 3 + k] = {a, 4'(1 + 3 * k), 2'd0};
+        direct_page[c + 40 + k] = targets[k];
+        lookup_plan[c + 40 + k] = {a, 4'(1 + 3 * k), 2'd0};
+      end
+      direct_page[c + 42] = page_a;
+      lookup_plan[c + 42] = {marker, 4'd1, 2'd0};
+      direct_page[c + 43] = page_b;
+      lookup_plan[c + 43] = {marker, 4'd4, 2'd0};
+      run(50);
+
+      // One victim below the head (entry 11), then the next new page must take
+      // entry 12, which an older line still points to
+      quiet(20);
+      head_to(28);
+      point_to('{12, 13}, marker);
+      page_a = model.pages.page[13];
+      point_to('{31, 30, 29, 28}, a);
+      point_to('{0, 1, 2, 3}, a);
+      point_to('{4, 5, 6, 7}, a);
+      point_to('{8, 9, 10}, a);
+      for (int k = 0; k < 2; k++) begin
+        targets.delete();
+        targets.push_back(fresh_page());
+        picked[k] = random_line_addr(-1);
+        picked_page[k] = targets[0];
+        take_now(picked[k], line_to_pages(picked[k], targets), c);
+      end
+      if (pointer_of(picked[0], 0) != 11 || pointer_of(picked[1], 0) != 12 || model.pages.head != 5'd13) begin
+        fail("model: the page after a wrap to entry 11 must take entry 12");
+      end
+      quiet(40);
+      lookup_plan[n + 1] = {marker, 4'd1, 2'd0};
+      direct_page[n + 1] = picked_page[1];
+      lookup_plan[n + 2] = {marker, 4'd4, 2'd0};
+      direct_page[n + 2] = page_a;
+      for (int k = 0; k < 2; k++) begin
+        lookup_plan[n + 3 + k] = {picked[k], 4'd1, 2'd0};
+        direct_page[n + 3 + k] = picked_page[k];
+      end
+      run(12);
 
       // Mixed traffic with 0 to 4 cross-page targets over a small page pool
       fill_mode = FILL_RANDOM;
@@ -2026,6 +2133,37 @@ package btb_bench;
       run(40);
       plan_words(x, n + 1);
       run(20);
+
+      // Every L1 entry of every bank: four newer lines of its set take the L2 way
+      // of a line that is still in L1, which must then be found in L1. Five lines a
+      // bank each round move the FIFO pointer by five, so 16 rounds visit all entries.
+      quiet(40);
+      for (int round = 0; round < 16; round++) begin
+        bit [41:0] kept [4];
+        bit [511:0] kept_data [4];
+        for (int bank = 0; bank < 4; bank++) begin
+          set = urand(0, 255);
+          kept[bank] = make_addr(bank, set, 32'h8000_0000 + 32'(64 * round + 16 * bank));
+          kept_data[bank] = gen_line(kept[bank], urand(1, 4), 0);
+          fill_queue.push_back('{addr: kept[bank], data: kept_data[bank]});
+          for (int k = 1; k <= 4; k++) begin
+            a = make_addr(bank, set, 32'h8000_0000 + 32'(64 * round + 16 * bank + k));
+            fill_queue.push_back('{addr: a, data: gen_line(a, 2, 0)});
+          end
+        end
+        while (fill_queue.size() > 0) begin
+          cycle();
+        end
+        run(40);
+        for (int bank = 0; bank < 4; bank++) begin
+          if (model.head.find_l1(kept[bank]) < 0) begin
+            fail("model: the kept line must still be in L1");
+          end
+          lookup_plan[n + 1 + bank] = {kept[bank], 6'd0};
+          expect_slot(n + 1 + bank, slot_of(kept[bank], kept_data[bank], 0));
+        end
+        run(8);
+      end
 
       // Lines revisited from a small pool
       fill_mode = FILL_RANDOM;
