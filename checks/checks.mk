@@ -1,0 +1,227 @@
+# The project's own checks, for what signoff does not judge. Included by the root
+# Makefile and run from the project's root.
+
+CHECKS_DIR := $(CURDIR)/checks
+CHECKS_BUILD := $(CURDIR)/build/checks
+CHECKS_THREADS ?= 4
+CHECKS_FLOW_HOME := $(or $(FLOW_HOME),/opt/orfs/flow)
+CHECKS_LEVELS := btb_scanner btb_bank btb
+CHECKS_BANK_CONFIG := $(CURDIR)/flow/btb_bank/config.mk
+
+check_results = $(CURDIR)/build/$(1)/results/asap7/$(1)/base
+check_openroad = FLOW_HOME=$(CHECKS_FLOW_HOME) openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS)
+check_sta = FLOW_HOME=$(CHECKS_FLOW_HOME) sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit
+check_make := $(MAKE) --no-print-directory -s -f $(firstword $(MAKEFILE_LIST))
+
+# Final views: signoff's own where it has run, else the flow's. ASAP7 has one RC
+# set, so the flow's single SPEF serves both corners.
+check_final_netlist = $(firstword $(wildcard $(CURDIR)/build/signoff/$(1)/layout/final.v) \
+	$(call check_results,$(1))/6_final.v)
+check_spef = $(firstword $(wildcard $(foreach name,$(2),$(CURDIR)/build/signoff/$(1)/parasitics/$(name).spef)) \
+	$(call check_results,$(1))/6_final.spef)
+
+.PHONY: check-floorplan check-targets check-four-state check-flat-timing check-clock-report \
+	check-scan-shift check-selftest check-selftest-flat check-ci
+
+# Cell models
+# The platform ships Verilog models of its RVT cells only. The LVT and SLVT cells
+# have the same functions, so their models are the RVT ones renamed, without the
+# shared primitives, which are defined once.
+CHECKS_MODEL_DIR := $(CHECKS_FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECKS_RVT_MODELS := $(sort $(wildcard $(CHECKS_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(CHECKS_MODEL_DIR)/empty.v
+CHECKS_CELL_MODELS := $(CHECKS_RVT_MODELS) $(CHECKS_BUILD)/cells/asap7_L.v $(CHECKS_BUILD)/cells/asap7_SL.v
+
+$(CHECKS_BUILD)/cells/asap7_%.v: $(CHECKS_RVT_MODELS)
+	@mkdir -p $(@D)
+	for model in $(CHECKS_RVT_MODELS); do \
+		sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' -e '/^primitive/,/^endprimitive/d' $$model; \
+	done > $@
+
+# Floorplan of one placed level
+# STAGE picks the database (3_place, or 3_3_place_gp where the flow stops at global
+# placement, as in CI). CHAINS=optional lets a database from before stitching pass
+# without chains.
+STAGE ?= 3_place
+CHAINS ?= required
+check-floorplan:
+	@case "$(LEVEL)" in btb_scanner|btb_bank|btb) ;; \
+		*) echo "FLOORPLAN FAIL: give LEVEL=btb_scanner, btb_bank or btb"; exit 1;; esac
+	CHECK_LEVEL=$(LEVEL) \
+	CHECK_ODB=$(or $(ODB),$(call check_results,$(LEVEL))/$(STAGE).odb) \
+	CHECK_CONFIG=$(abspath $(or $(CONFIG),flow/$(LEVEL)/config.mk)) \
+	CHECK_LIMITS=$(CURDIR)/signoff/$(LEVEL).limits.toml \
+	CHECK_PARTITION_ODBS="$(foreach partition,btb_scanner btb_bank,$(partition) $(call check_results,$(partition))/$(STAGE).odb)" \
+	CHECK_CHAINS=$(CHAINS) \
+	$(check_openroad) $(CHECKS_DIR)/floorplan.tcl
+
+# Targets of the whole design
+# Utilization and channels as placed, SLVT share and hold buffers on the final
+# layouts
+TARGETS_PLACED ?= 3_place
+TARGETS_FINAL ?= 6_final
+TARGETS_PLACED_DBS ?= $(foreach level,btb_scanner btb_bank,$(level) $(call check_results,$(level))/$(TARGETS_PLACED).odb)
+TARGETS_CHANNEL_DB ?= $(call check_results,btb)/$(TARGETS_PLACED).odb
+TARGETS_FINAL_DBS ?= $(foreach level,$(CHECKS_LEVELS),$(level) $(call check_results,$(level))/$(TARGETS_FINAL).odb)
+check-targets:
+	CHECK_PLACED="$(TARGETS_PLACED_DBS)" CHECK_CHANNELS=$(TARGETS_CHANNEL_DB) \
+	CHECK_FINAL="$(TARGETS_FINAL_DBS)" \
+	$(check_openroad) $(CHECKS_DIR)/targets.tcl
+
+# Four-state simulation after reset
+# FOUR_STATE=rtl simulates rtl/ (FOUR_STATE_RTL), FOUR_STATE=final the final
+# netlists of the three levels (FOUR_STATE_NETLISTS) with the platform's cell
+# models.
+FOUR_STATE ?= rtl
+FOUR_STATE_RTL ?= rtl
+four_state_sources_rtl = $(sort $(wildcard $(FOUR_STATE_RTL)/*.v)) \
+	$(CHECKS_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+FOUR_STATE_NETLISTS ?= $(foreach level,$(CHECKS_LEVELS),$(call check_final_netlist,$(level)))
+four_state_sources_final = $(FOUR_STATE_NETLISTS) $(CHECKS_CELL_MODELS)
+check-four-state: $(if $(filter final,$(FOUR_STATE)),$(CHECKS_CELL_MODELS))
+	@mkdir -p $(CHECKS_BUILD)/four_state
+	@for file in $(four_state_sources_$(FOUR_STATE)); do \
+		[ -e $$file ] || { echo "FOUR-STATE FAIL: cannot run, $$file does not exist"; exit 1; }; \
+	done
+	@iverilog -g2012 -o $(CHECKS_BUILD)/four_state/$(FOUR_STATE).vvp -s four_state_tb \
+		$(CHECKS_DIR)/four_state_tb.v $(four_state_sources_$(FOUR_STATE)) model/fakeram_256x128.v \
+		> $(CHECKS_BUILD)/four_state/compile.log 2>&1 || \
+		{ grep -v 'sorry: ifnone' $(CHECKS_BUILD)/four_state/compile.log; \
+		  echo "FOUR-STATE FAIL: cannot run, the $(FOUR_STATE) sources do not compile"; exit 1; }
+	vvp -n $(CHECKS_BUILD)/four_state/$(FOUR_STATE).vvp
+
+# Flat timing and the flat clock report, one sta session for each mode and corner
+FLAT_NETLISTS ?= $(foreach level,$(CHECKS_LEVELS),$(level) $(call check_final_netlist,$(level)))
+FLAT_SPEFS_slow ?= $(foreach level,$(CHECKS_LEVELS),$(level) $(call check_spef,$(level),SS WC))
+FLAT_SPEFS_fast ?= $(foreach level,$(CHECKS_LEVELS),$(level) $(call check_spef,$(level),FF BC))
+FLAT_SDC_func ?= $(CURDIR)/constraints/btb_func.sdc
+FLAT_SDC_shift ?= $(CURDIR)/constraints/btb_shift.sdc
+flat_session = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(FLAT_SDC_$(1)) \
+	CHECK_NETLISTS="$(FLAT_NETLISTS)" CHECK_SPEFS="$(FLAT_SPEFS_$(2))" \
+	CHECK_CONFIG=$(CHECKS_BANK_CONFIG) CHECK_REPORT=$(4) $(check_sta) $(CHECKS_DIR)/$(3).tcl
+
+FLAT_SESSIONS ?= func-slow func-fast shift-slow shift-fast
+CLOCK_CORNERS ?= slow fast
+flat_mode = $(word 1,$(subst -, ,$(1)))
+flat_corner = $(word 2,$(subst -, ,$(1)))
+
+check-flat-timing:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(call flat_mode,$(session)),$(call flat_corner,$(session)),flat_timing,$(CHECKS_BUILD)/flat_timing_$(subst -,_,$(session)).rpt) || status=1;) \
+	exit $$status
+
+check-clock-report:
+	@mkdir -p $(CHECKS_BUILD)
+	@rm -f $(CHECKS_BUILD)/clock_report.txt
+	@status=0; \
+	$(foreach corner,$(CLOCK_CORNERS),$(call flat_session,func,$(corner),clock_report,$(CHECKS_BUILD)/clock_report_$(corner).txt) || status=1;) \
+	cat $(foreach corner,$(CLOCK_CORNERS),$(CHECKS_BUILD)/clock_report_$(corner).txt) \
+		> $(CHECKS_BUILD)/clock_report.txt 2>/dev/null || status=1; \
+	exit $$status
+
+# Scan shift through every chain of a level's final netlist (the top by default)
+SCAN_LEVEL ?= btb
+SCAN_NETLISTS ?= $(foreach level,$(if $(filter btb,$(SCAN_LEVEL)),$(CHECKS_LEVELS),$(SCAN_LEVEL)), \
+	$(call check_final_netlist,$(level)))
+SCAN_BUILD ?= $(CHECKS_BUILD)/scan_$(SCAN_LEVEL)
+check-scan-shift: $(CHECKS_CELL_MODELS)
+	@mkdir -p $(SCAN_BUILD)
+	CHECK_LEVEL=$(SCAN_LEVEL) CHECK_NETLISTS="$(SCAN_NETLISTS)" CHECK_CONFIG=$(CHECKS_BANK_CONFIG) \
+	CHECK_OUTPUT=$(SCAN_BUILD)/scan_design.vh $(check_sta) $(CHECKS_DIR)/scan_chains.tcl
+	@iverilog -g2012 -I $(SCAN_BUILD) -o $(SCAN_BUILD)/shift.vvp -s scan_shift_tb \
+		$(CHECKS_DIR)/scan_shift_tb.v $(SCAN_NETLISTS) model/fakeram_256x128.v $(CHECKS_CELL_MODELS) \
+		> $(SCAN_BUILD)/compile.log 2>&1 || \
+		{ grep -v 'sorry: ifnone' $(SCAN_BUILD)/compile.log; \
+		  echo "SCAN-SHIFT FAIL: cannot run, the netlists do not compile"; exit 1; }
+	vvp -n $(SCAN_BUILD)/shift.vvp
+
+# Self-test: each check fails on a bad input with its own message
+# The bad inputs are copies of the placed bank (STAGE) made by
+# tests/cases/bank_cases.tcl, a copy of the RTL changed by
+# tests/cases/four_state_unreset.sed, the bank's flow settings with the top layer
+# raised and a wider halo, and views that do not exist.
+SELFTEST := $(CHECKS_BUILD)/selftest
+selftest_expect = $(CHECKS_DIR)/expect_failure.sh
+selftest_case = CASE_SOURCE=$(call check_results,btb_bank)/$(STAGE).odb CASE_KIND=$(1) \
+	$(check_openroad) $(CURDIR)/tests/cases/bank_cases.tcl > $(SELFTEST)/case_$(1).log 2>&1 || \
+	{ tail -n 5 $(SELFTEST)/case_$(1).log; echo "SELFTEST FAIL: the $(1) bank case was not made"; exit 1; }
+
+check-selftest: $(CHECKS_CELL_MODELS)
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	@CASE_OUTPUT=$(SELFTEST)/$(STAGE)_good.odb $(call selftest_case,good)
+	@CASE_OUTPUT=$(SELFTEST)/$(STAGE)_faults.odb $(call selftest_case,faults)
+	@CASE_NETLIST=$(SELFTEST)/bank_unstitched.v $(call selftest_case,unstitched)
+	@CASE_NETLIST=$(SELFTEST)/bank_stopped_clock.v $(call selftest_case,stopped_clock)
+
+	@$(check_make) check-floorplan LEVEL=btb_bank ODB=$(SELFTEST)/$(STAGE)_good.odb \
+		> $(SELFTEST)/floorplan_good.log 2>&1 || \
+		{ cat $(SELFTEST)/floorplan_good.log; echo "SELFTEST FAIL: check-floorplan fails on a good bank"; exit 1; }
+	@echo "SELFTEST PASS: check-floorplan passes the bank with three good chains"
+	@$(selftest_expect) check-floorplan $(SELFTEST)/floorplan.log \
+		"is outside 52% +-2 points" \
+		"MAX_ROUTING_LAYER is M7, the specification's top layer is M6" \
+		"reach into the keep-out of" \
+		"on the west edge is R0, not MY" \
+		"pin lookup_valid is on the south edge" \
+		"flops are not SDFH scan flops" \
+		"2 chains reach a scan_out, 3 are planned" \
+		"ends on the synchronizer first stage" \
+		-- $(check_make) check-floorplan LEVEL=btb_bank ODB=$(SELFTEST)/$(STAGE)_faults.odb \
+		CONFIG=tests/cases/floorplan_bad_config.mk
+
+	@$(selftest_expect) check-targets $(SELFTEST)/targets.log \
+		"btb_bank utilization" \
+		"um wide, over 12 um" \
+		"SLVT cells are" \
+		"hold buffers are" \
+		-- $(check_make) check-targets TARGETS_PLACED_DBS="btb_bank $(SELFTEST)/$(STAGE)_faults.odb" \
+		TARGETS_CHANNEL_DB=$(SELFTEST)/$(STAGE)_faults.odb TARGETS_FINAL_DBS="btb_bank $(SELFTEST)/$(STAGE)_faults.odb"
+
+	@cp -r rtl $(SELFTEST)/rtl
+	@sed -i -f tests/cases/four_state_unreset.sed $(SELFTEST)/rtl/*.v
+	@[ "$$(diff -r rtl $(SELFTEST)/rtl | grep -c '^>')" = 2 ] || \
+		{ echo "SELFTEST FAIL: tests/cases/four_state_unreset.sed no longer makes its two changes"; exit 1; }
+	@$(selftest_expect) check-four-state $(SELFTEST)/four_state.log \
+		"FOUR-STATE FAIL: core cycle" "FOUR-STATE FAIL: reg_clk cycle" \
+		-- $(check_make) check-four-state FOUR_STATE_RTL=$(SELFTEST)/rtl
+
+	@$(selftest_expect) check-scan-shift-unstitched $(SELFTEST)/scan_unstitched.log \
+		"SCAN-SHIFT FAIL: chain 0: net scan_in[0] after 0 flops leads to 0 scan loads" \
+		-- $(check_make) check-scan-shift SCAN_LEVEL=btb_bank \
+		SCAN_NETLISTS=$(SELFTEST)/bank_unstitched.v SCAN_BUILD=$(SELFTEST)/scan_unstitched
+	@$(selftest_expect) check-scan-shift $(SELFTEST)/scan_stopped_clock.log \
+		"SCAN-SHIFT FAIL: chain 1 (" \
+		-- $(check_make) check-scan-shift SCAN_LEVEL=btb_bank \
+		SCAN_NETLISTS=$(SELFTEST)/bank_stopped_clock.v SCAN_BUILD=$(SELFTEST)/scan_stopped_clock
+	@! grep -q "chain [02] (" $(SELFTEST)/scan_stopped_clock.log || \
+		{ echo "SELFTEST FAIL: check-scan-shift also fails the good chains 0 and 2"; exit 1; }
+
+	@$(selftest_expect) check-flat-timing $(SELFTEST)/flat_timing.log \
+		"FLAT-TIMING FAIL: cannot run" \
+		-- $(check_make) check-flat-timing \
+		FLAT_NETLISTS="btb $(SELFTEST)/missing.v btb_scanner $(SELFTEST)/missing.v btb_bank $(SELFTEST)/missing.v"
+	@$(selftest_expect) check-clock-report $(SELFTEST)/clock_report.log \
+		"CLOCK-REPORT FAIL: cannot run" \
+		-- $(check_make) check-clock-report CHECKS_BUILD=$(SELFTEST) \
+		FLAT_NETLISTS="btb $(SELFTEST)/missing.v btb_scanner $(SELFTEST)/missing.v btb_bank $(SELFTEST)/missing.v"
+	@echo "SELFTEST PASS: every check fails on its bad inputs"
+
+# Self-test of the flat checks on the final views, outside CI since each session
+# takes minutes: constraints with a setup uncertainty longer than the period, and
+# with 700 ps of source latency ahead of the tree
+check-selftest-flat:
+	@mkdir -p $(SELFTEST)
+	@$(selftest_expect) check-flat-timing $(SELFTEST)/flat_timing_tight.log \
+		"FLAT-TIMING FAIL: setup slack" \
+		-- $(check_make) check-flat-timing FLAT_SESSIONS=func-slow CHECKS_BUILD=$(SELFTEST) \
+		FLAT_SDC_func=$(CURDIR)/tests/cases/flat_timing_tight.sdc
+	@$(selftest_expect) check-clock-report $(SELFTEST)/clock_report_late.log \
+		"CLOCK-REPORT FAIL: insertion reaches" \
+		-- $(check_make) check-clock-report CLOCK_CORNERS=slow CHECKS_BUILD=$(SELFTEST) \
+		FLAT_SDC_func=$(CURDIR)/tests/cases/clock_report_late.sdc
+
+# CI: the bank as placed globally, the four-state run and the self-test
+check-ci:
+	$(check_make) check-floorplan LEVEL=btb_bank STAGE=3_3_place_gp
+	$(check_make) check-four-state
+	$(check_make) check-selftest STAGE=3_3_place_gp

@@ -1,0 +1,29 @@
+# Flat setup and hold of the whole design in one mode at one corner, across the partitions, on the final netlists and SPEF
+# Run by make check-flat-timing (checks/checks.mk), one session for each mode and corner.
+
+set check_name FLAT-TIMING
+source [file join [file dirname [info script]] flat_design.tcl]
+
+set report $::env(CHECK_REPORT)
+set findings {}
+
+# Worst paths to the report, worst slack to the log
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+
+foreach {check side} {setup max hold min} {
+  set slack [sta::worst_slack_cmd $side]
+  if { $slack > 1e29 } {
+    lappend findings "no $check path is timed in $mode mode at the $corner corner"
+    continue
+  }
+  set slack [sta::time_sta_ui $slack]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  puts [format "  %s: worst slack %.1f ps, total negative slack %.1f ps" $check $slack $tns]
+  if { $slack < 0 } {
+    lappend findings [format "%s slack %.1f ps in %s mode at the %s corner (paths in %s)" \
+      $check $slack $mode $corner $report]
+  }
+}
+
+verdict FLAT-TIMING "$mode mode, $corner corner" $findings
