@@ -1,0 +1,161 @@
+# Uganda-BTB implementation flow, one ORFS run per level in build/LEVEL
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+BUILD := $(CURDIR)/build
+STAMP := $(CURDIR)/flow/stamp.py
+PARTITIONS := btb_scanner btb_bank
+LEVELS := $(PARTITIONS) btb
+
+export FLOW_HOME
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+stamps = $(BUILD)/$(1)/stamps
+
+.PHONY: FORCE
+FORCE:
+
+# Settings of a level as ORFS sees them
+define level_rules
+.PHONY: $(1)-vars
+$(1)-vars:
+	@$(call orfs,$(1)) vars >/dev/null
+endef
+
+# One stage of a level
+# A stage reruns when the hash in its .in stamp changes: its settings, the project
+# files they name, and the .out hash of the stage before. The .out stamp is touched
+# on every run but rewritten only when the results differ, so later stages follow
+# content, not dates.
+# $(1) level, $(2) stage, $(3) ORFS stage whose settings count, $(4) stage before,
+# $(5) ORFS steps, $(6) results, $(7) further inputs, $(8) further prerequisites
+define stage
+$(call stamps,$(1))/$(2).in: $(1)-vars $(if $(4),$(call stamps,$(1))/$(4).out) $(8) FORCE
+	@$(STAMP) $$@ --vars $(BUILD)/$(1)/objects/asap7/$(1)/base/vars.sh --stage $(3) \
+		--work-home $(BUILD)/$(1) $(if $(4),$(call stamps,$(1))/$(4).out) $(7)
+	@for result in $(6); do [ -e $$$$result ] || touch $$@; done
+
+$(call stamps,$(1))/$(2).out: $(call stamps,$(1))/$(2).in
+	$(call orfs,$(1)) $(5)
+	@$(STAMP) $$@ $(6)
+	@touch $$@
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(call stamps,$(1))/$(2).out
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Synthesis
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),synth,synth,,\
+	do-yosys-canonicalize do-yosys,\
+	$(call results,$(level))/1_2_yosys.v $(call results,$(level))/1_2_yosys.sdc)))
+
+# Floorplan: netlist into odb, die, macros, pins, scan flops, taps
+FLOORPLAN_STEPS := do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+$(foreach level,$(PARTITIONS),$(eval $(call stage,$(level),floorplan,floorplan,synth,\
+	$(FLOORPLAN_STEPS),\
+	$(call results,$(level))/2_3_floorplan_tapcell.odb $(call results,$(level))/2_1_floorplan.sdc,\
+	flow/lib/pins.tcl)))
+$(eval $(call stage,btb,floorplan,floorplan,synth,\
+	$(FLOORPLAN_STEPS),\
+	$(call results,btb)/2_3_floorplan_tapcell.odb $(call results,btb)/2_1_floorplan.sdc,\
+	flow/lib/pins.tcl $(foreach partition,$(PARTITIONS),$(call stamps,$(partition))/views.out),\
+	$(foreach partition,$(PARTITIONS),$(call stamps,$(partition))/views.out)))
+
+# Power grid
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),power_grid,floorplan,floorplan,\
+	do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc,\
+	$(call results,$(level))/2_floorplan.odb $(call results,$(level))/2_floorplan.sdc,\
+	$(wildcard flow/lib/grid.tcl))))
+
+# Global placement, then repair, detailed placement and the placement ECO
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),global_place,place,power_grid,\
+	do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,\
+	$(call results,$(level))/3_3_place_gp.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),place,place,global_place,\
+	do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,\
+	$(call results,$(level))/3_place.odb $(call results,$(level))/3_place.sdc)))
+
+# Timing views of a placed partition for the top, one corner a session, since with
+# both corners loaded the fast view gets the slow clock-to-output
+define views
+$(call stamps,$(1))/views.in: $(call stamps,$(1))/place.out FORCE
+	@$(STAMP) $$@ $$< flow/lib/views.tcl
+	@for result in $(BUILD)/$(1)/views/$(1).lef; do [ -e $$$$result ] || touch $$@; done
+
+$(call stamps,$(1))/views.out: $(call stamps,$(1))/views.in
+	mkdir -p $(BUILD)/$(1)/views
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+	@$(STAMP) $$@ $(foreach file,$(1).lef $(1)_slow.lib $(1)_fast.lib,$(BUILD)/$(1)/views/$(file))
+	@touch $$@
+
+.PHONY: $(1)-views
+$(1)-views: $(call stamps,$(1))/views.out
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call views,$(partition))))
+
+# Reports of the placed design: worst paths, area, Vt mix and a picture
+define report
+.PHONY: $(1)-report
+$(1)-report: $(call stamps,$(1))/place.out
+	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_place \
+		REPORT_STAGE=3_place
+endef
+$(foreach level,$(LEVELS),$(eval $(call report,$(level))))
+
+# Every level
+.PHONY: synth floorplan place report
+synth: $(foreach level,$(LEVELS),$(level)-synth)
+floorplan: $(foreach level,$(LEVELS),$(level)-power_grid)
+place: $(foreach level,$(LEVELS),$(level)-place)
+report: $(foreach level,$(LEVELS),$(level)-report)
+
+# CI: the bank through global placement, held to its constraints, macros and supplies
+.PHONY: ci-flow
+ci-flow: btb_bank-global_place
+	$(call orfs,btb_bank) run RUN_SCRIPT=$(CURDIR)/flow/lib/checks.tcl RUN_LOG_NAME_STEM=checks \
+		CHECK_STAGE=3_3_place_gp
+
+# The 8-lane scanner, an accepted size, in a build of its own. The bench reads the
+# define too, and adapts its latency and rate to it.
+LANES8 := $(BUILD)/bench_lanes8
+LANES8_RUNS := "+test=workload" "+test=collide" "+test=pages" "+test=random +seed=3"
+.PHONY: bench-lanes8
+bench-lanes8:
+	verilator --binary --timing -j 4 -Wno-fatal --top-module btb_tb -Mdir $(LANES8) \
+		+define+BTB_SCANNER_LANES=8 --timescale 1ns/1ps model/fakeram_256x128.v \
+		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		$(sort $(wildcard rtl/*.v)) model/btb_model.sv tb/btb_tb_if.sv tb/btb_bench.sv tb/btb_tb.sv \
+		> $(LANES8).build.log 2>&1 || { tail -20 $(LANES8).build.log; exit 1; }
+	@for run in $(LANES8_RUNS); do \
+		$(LANES8)/Vbtb_tb $$run +period_ns=1.176 > $(LANES8).run.log 2>&1; \
+		if grep -q "BENCH FAIL" $(LANES8).run.log || ! grep -qx "BENCH PASS" $(LANES8).run.log; then \
+			tail -5 $(LANES8).run.log; echo "8 lanes: $$run FAILED"; exit 1; fi; \
+		grep FIGURE $(LANES8).run.log || true; echo "8 lanes: $$run passed"; \
+	done
+
+# Landing checks: the bench, coverage and mutants on RTL, the early sign-off run of
+# every level, the bank through global placement, and the project's own checks.
+.PHONY: ci
+ci:
+	signoff run signoff/btb.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci.function -j $(NUM_CORES)
+	$(MAKE) ci-flow btb_scanner-synth btb-synth
+	signoff run signoff/btb_bank.toml --early $(call results,btb_bank)/3_3_place_gp.odb --out $(BUILD)/signoff/ci.early.btb_bank
+	signoff run signoff/btb_scanner.toml --early $(call results,btb_scanner)/1_2_yosys.v --out $(BUILD)/signoff/ci.early.btb_scanner
+	signoff run signoff/btb.toml --early $(call results,btb)/1_2_yosys.v --out $(BUILD)/signoff/ci.early.btb
+	$(MAKE) check-ci bench-lanes8
+
+include checks/checks.mk
+
+.PHONY: clean
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/results $(BUILD)/$(level)/objects \
+		$(BUILD)/$(level)/logs $(BUILD)/$(level)/reports $(BUILD)/$(level)/stamps $(BUILD)/$(level)/views)

@@ -1,0 +1,3 @@
+# Scanner supply grid
+
+source $::env(FLOW_LIB)/grid.tcl

@@ -1,0 +1,47 @@
+# ORFS settings shared by the three levels, included by each level's config.mk
+
+FLOW_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(realpath $(FLOW_DIR)/..)
+LEVEL_DIR := $(FLOW_DIR)/$(DESIGN_NAME)
+export FLOW_LIB = $(FLOW_DIR)/lib
+
+export PLATFORM = asap7
+export DESIGN_NICKNAME = $(DESIGN_NAME)
+
+# Constraints
+# The functional SDC drives the flow, with scan_en and test_mode left free so that
+# shift paths get hold repair as well. A clock-only file in build/ stands in until
+# constraints/ has one for this level.
+FUNC_SDC = $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_func.sdc
+export SDC_FILE = $(if $(wildcard $(FUNC_SDC)),$(FUNC_SDC),$(PROJECT_DIR)/build/$(DESIGN_NAME)/clock_only.sdc)
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# Libraries and corners
+# The platform puts DFFHQx4 back into the list, so the list is overridden here.
+# Yosys then maps flops to DFFHQN, which have a scan twin (SDFH).
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export DONT_USE_CELLS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LEVEL_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LEVEL_FAST_LIBS)
+
+# Synthesis
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# The level's floorplan script places macros and pins, so ORFS runs neither its
+# macro placer's choice nor its pin placer.
+export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan.tcl
+export PDN_TCL = $(LEVEL_DIR)/power_grid.tcl
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/setup.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/eco.tcl
+
+# Reports
+export SKIP_REPORT_METRICS = 1
