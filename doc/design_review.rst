@@ -104,10 +104,15 @@ found and fixed in the same way.
        ``scan_in[15:0]``. Fitting them into 16 put three chains 18% over the 10%
        balance limit.
      - Low
-     - The register-domain flops end one of the top's chains behind a lockup
-       latch, and ``clk`` and ``reg_clk`` are timed as one group in shift mode.
-     - The scan shift simulation through all 16 chains and the chain-length check.
-       Pending, since the chains are stitched in the first full pass.
+     - The register-domain flops end the last of the top's chains behind a
+       lockup latch, and ``clk`` and ``reg_clk`` are timed as one group in shift
+       mode. As stitched after global placement, each bank has three chains of
+       about 1,029 flops, and the longest of the top's 16 chains is 5.3% above
+       the mean.
+     - The chain-length check (``make check-floorplan``) and the scan shift
+       simulation (``make check-scan-shift``). The simulation passes on the
+       stitched, placed bank and is still to be run through all 16 chains on the
+       final netlist.
    * - R10
      - The head is entry 4 and entry 5 holds page A. A line has cross-page targets
        in A, B and C. In its first T3 cycle A hits entry 5 and B takes entry 4. In

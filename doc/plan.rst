@@ -167,33 +167,56 @@ Sizes
      - ``btb_bank`` (each)
      - ``btb`` own cells
      - Whole design
-   * - Planned cells
-     - 20,000
-     - 19,000 and 4 SRAMs
-     - 15,000
-     - 111,000 and 16 SRAMs
+   * - Planned cells, from first synthesis
+     - 10,278
+     - 11,269 and 4 SRAMs
+     - 21,419
+     - 76,773 and 16 SRAMs
    * - Flops (estimate)
      - 1,700
      - 3,050
      - 2,400
      - 16,300
-   * - **First synthesis**
-     - **pending**
-     - **pending**
-     - **pending**
-     - **pending**
+   * - First synthesis, cell area (um²)
+     - 1,487
+     - 1,708 and 5,618 of SRAM
+     - 2,572
+     - 10,891 and 22,472 of SRAM
+   * - First synthesis, flops
+     - 2,051
+     - 3,086
+     - 2,185
+     - 16,580
+   * - First synthesis, SLVT cells
+     - 19.8%
+     - 26.6%
+     - 31.3%
+     - About 27%
+   * - Placed cells, taps included
+     - 11,308
+     - 11,673
+     - 22,329
+     - About 80,000
+
+The planned cells are the counts of the first synthesis (ORFS synthesis in ASAP7,
+LVT, RVT and SLVT cells at the slow corner, macros not counted). The first
+estimates of 20,000 cells for the scanner, 19,000 cells and four SRAMs for a bank
+and 15,000 for the top's own logic, about 111,000 cells as placed, were corrected
+to them at first synthesis. Nothing was padded or cut to reach a planned figure.
+The scanner keeps its sixteen lanes, because that is the only setting that reaches
+the specification's fill rate (section Scan lanes). Every level is well inside the
+specification's cell limits of 40,000 for the scanner, 38,000 for a bank and
+30,000 for the top.
 
 The flop estimates come from the stage registers. The scanner holds the line
 register (555 bits), the lane registers (16 x 50), the line address carried to S2
 and the output register (263). A bank holds 16 L1 entries (138 bits and a valid
 bit), 256 round-robin counters of 2 bits and its insert and lookup registers. The
-top holds the page table (32 x 37), the skid and T3 line registers (2 x 263), the
-insert register, the lookup page pipeline, the pointers of the last four issued
-lines, and the register bridge.
-
-The first synthesis of each level records its cell count in the run table in
-runs/, and the planned figures above are then corrected to it. Nothing is padded
-or cut to reach a planned figure.
+top holds the page table (32 x 37), the skid (263), the insert register, the lookup
+page pipeline, the pointers of the last four issued lines, and the register bridge.
+The top's estimate also counted a T3 line register of 263 bits. T3 reads the
+scanner's outputs directly and has no such register, so the top came out with
+fewer flops than estimated.
 
 Scan lanes
 ----------
@@ -201,13 +224,16 @@ Scan lanes
 ``LANES`` is fixed at 16. With any value from 8 to 15 a line needs two passes
 through S1, so at most one line is taken every second cycle, which is 500 lines per
 1,000 cycles. The specification's sustained fill rate (``bench_lines_per_kcycle``,
-at least 1,000) rules that out. ``LANES`` is therefore not chosen by cell count, as
-the value nearest the planned scanner size would be. If the scanner comes out away
-from 20,000 cells, its planned size is corrected in Sizes and it keeps 16 lanes.
+at least 1,000) rules that out, so ``LANES`` is not chosen by cell count. At first
+synthesis the 16-lane scanner came out at 10,278 cells, about half of the first
+estimate of 20,000. Fewer lanes would only take it further from that estimate, so
+16 is also the value nearest it. The planned size was corrected in Sizes, and the
+scanner keeps 16 lanes.
 
 The 8-lane scanner stays buildable. A define sets ``LANES`` to 8 for one extra
 testbench build, which checks the 8-lane timing of the interface specification
-(section Insert stages).
+(section Insert stages). That build (``make bench-lanes8``) passes its four runs
+at 500 lines per 1,000 cycles.
 
 Stage timing
 ------------
@@ -332,6 +358,17 @@ loop cannot be split. If placed timing confirms this, the loop gets SLVT cells
 first. They take about a third off its gate delays, and the specification allows
 up to 32% SLVT cells.
 
+The first placement confirms the partitions and not the top. These are placement
+results with ideal clocks at the slow corner, with the 5% derate and 35 ps of
+uncertainty. Both partitions meet timing with positive slack, the bank by 6.4 ps
+and the scanner by 16.6 ps, and in both the worst path ends at a port budget. The
+top misses by 216 ps (TNS -183 ns) on three groups of paths: the T3 page-table
+loop, the global enable crossing from the north channel into the page table, and
+the lookup's bank compare into the insert count. The loop placed at about 16 logic
+levels plus fan-out buffers, from the operand select between the skid and the
+scanner's outputs through the 32 compares of 36 bits, the hit OR and the victim
+choice to the entry write enables. The RTL of these paths is being restructured.
+
 Hold buffers for the short paths between a bank and the top go on the branch after
 the bus fork, never on the common trunk of the long west-to-east lookup path, to
 avoid taking setup slack from it.
@@ -346,80 +383,136 @@ and the flop's setup. At an output it is the flop's clock-to-output and the outp
 buffer. Most of a path between the top and a partition is the top's wire, and the
 budgets give the top the rest of the cycle.
 
-The budgets are measured from the mean clock arrival. One bank budget serves all
-four placements, so it takes the worst placement for each pin group: bank 3 for the
-lookup pins, which are farthest from E0, and bank 0 for the result pins, which are
-farthest from the east edge. The figures are set in the constraints and are not
-repeated here.
+The budgets are input and output delays from the mean clock arrival, in the
+partitions' functional constraints. A partition keeps what the delay outside
+leaves of the 1,176 ps period after the 35 ps of setup uncertainty. One bank budget
+serves all four placements, so it takes the worst placement for each pin group:
+bank 3 for the lookup pins, which are farthest from E0, and bank 0 for the result
+pins, which are farthest from the east edge. In shift mode the scan pins get
+3,000 ps outside (the tester's 2 ns and 1 ns of top wiring), and every other pin
+keeps its functional budget.
 
 .. list-table:: ``btb_scanner``
    :header-rows: 1
+   :widths: 18 5 14 12 8 8 35
 
    * - Pins
      - Dir
      - Other end
      - Longest route in the top
-     - Budget
+     - Outside (ps)
+     - Inside (ps)
+     - Reason
    * - ``fill_valid``, ``fill_addr``, ``fill_data``
      - in
      - Top fill pins
      - 3 um, straight up
-     - Set in the constraints
+     - 700
+     - 441
+     - The specification's 640 ps outside the top, and 60 ps for the top's port
+       buffer and wire
    * - ``fill_ready``
      - out
      - Top ``fill_ready`` pin
      - 3 um
-     - Set in the constraints
+     - 700
+     - 441
+     - The same in the other direction
    * - ``fill_stop``, ``flush``, ``line_hold``
      - in
      - T3 flops
      - About 20 um
-     - Set in the constraints
+     - 300
+     - 841
+     - The top's flops sit just north of the scanner, and the hold and flush
+       fan out over the whole scanner pipeline.
    * - ``line_valid``, ``line_addr``, ``slot_*``
      - out
-     - Skid and T3 line registers
+     - T3 logic and the skid
      - About 30 um
-     - Set in the constraints
+     - 980
+     - 161
+     - T3 reads these pins directly for its page-table compare and allocate.
+       The scanner needs only the S2 clock-to-output and a pin buffer.
    * - ``rst_n``
      - in
      - The partition's copy of the last core reset flop
      - Set by where that copy is placed
-     - Set in the constraints, most of the cycle inside the partition
+     - 400
+     - 741
+     - The top's reset flop and its spread, then the scanner's own reset tree
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - The top's scan pins or flops
+     - Set by the stitching
+     - 700
+     - 441
+     - The top's 400 ps and 300 ps of top wiring. The pins only need to stay
+       timed in functional mode.
 
 .. list-table:: ``btb_bank``
    :header-rows: 1
+   :widths: 18 5 14 12 8 8 35
 
    * - Pins
      - Dir
      - Other end
      - Longest route in the top
-     - Budget
+     - Outside (ps)
+     - Inside (ps)
+     - Reason
    * - ``insert_valid``, ``sweep``, ``insert_*``
      - in
      - T3 insert register, middle of the south channel
      - About 190 um (bank 0)
-     - Set in the constraints
+     - 1,000
+     - 141
+     - The insert register at the end of T3 and the insert bus along the south
+       channel. The bank needs a pin buffer and the B4 setup.
    * - ``lookup_valid``, ``lookup_tag``, ``lookup_set``, ``lookup_word``
      - in
      - E0 register, west strip
      - About 360 um (bank 3)
-     - Set in the constraints
+     - 1,000
+     - 141
+     - E0 in the west strip and the broadcast along the north channel. The bank
+       needs a pin buffer and the E1 setup.
    * - ``result_hit``, ``result_same_page``, ``result_slot``
      - out
      - Page table and E4
      - About 350 um to the east strip (bank 0)
-     - Set in the constraints
+     - 980
+     - 161
+     - E4 in the top (OR of the four banks, page read and target assembly). The
+       bank needs the E3 clock-to-output and a pin buffer.
    * - ``rst_n``
      - in
      - The partition's copy of the last core reset flop
      - Set by where that copy is placed
-     - Set in the constraints, most of the cycle inside the partition
+     - 400
+     - 741
+     - The top's reset flop and its spread, then the bank's own reset tree
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - The top's scan pins or flops
+     - Set by the stitching
+     - 700
+     - 441
+     - The top's 400 ps and 300 ps of top wiring. The pins only need to stay
+       timed in functional mode.
+
+Between the partitions this leaves the top most of each cycle. The scanner's line
+outputs are on its pins 161 ps after the clock, so T3 has 980 ps from those pins to
+the insert register, that register's setup included. In the next cycle the insert
+register has 1,000 ps to reach the banks' insert pins, and the E0 register the same
+to reach their lookup pins. A bank's result is on its pins at 161 ps, which leaves
+E4 980 ps from there to the prediction register.
 
 Floorplan
 ---------
 
-The die is about 412 x 217 um, with the origin at its south-west corner. It is
-twice as wide as it is tall, because the core places the predictor west of the
+The die is 411.972 x 213.84 um, with the origin at its south-west corner. It is
+about twice as wide as it is tall, because the core places the predictor west of the
 fetch queue. The scanner lies along the south edge under the row of four banks,
 and the top's own logic fills the channels and strips around them. No channel is
 wider than 12 um.
@@ -432,36 +525,36 @@ wider than 12 um.
      - y (um)
      - Contents
    * - South edge strip
-     - 12 to 400
+     - 12 to 399.99
      - 0 to 3
      - Fill pins, routed straight up into the scanner
    * - ``btb_scanner``
-     - 12 to 400
-     - 3 to 17
+     - 12 to 399.99
+     - 3 to 13.8
      - Lanes 0 to 15, west to east
    * - South channel
-     - 12 to 400
-     - 17 to 29
+     - 12 to 399.972
+     - 13.8 to 25.8
      - Page table, skid, T3, insert bus, result buses, clock trunk
    * - ``btb_bank`` 0 to 3
-     - 12 to 100, 112 to 200, 212 to 300, 312 to 400
-     - 29 to 205
-     - One layout in R0, 88 x 176 um each
+     - 12, 111.984, 211.968 and 311.952, each 88.02 wide
+     - 25.8 to 201.84
+     - One layout in R0
    * - Gaps between banks
-     - 100 to 112, 200 to 212, 300 to 312
-     - 29 to 205
+     - 100.02 to 111.984, 200.004 to 211.968, 299.988 to 311.952
+     - 25.8 to 201.84
      - North-south wires of the top
    * - North channel
-     - 12 to 400
-     - 205 to 217
+     - 12 to 399.972
+     - 201.84 to 213.84
      - Lookup bus, lookup page pipeline, register bridge
    * - West strip
      - 0 to 12
-     - 0 to 217
+     - 0 to 213.84
      - E0, clock entry, reset synchronizers
    * - East strip
-     - 400 to 412
-     - 0 to 217
+     - 399.972 to 411.972 (399.99 beside the scanner)
+     - 0 to 213.84
      - E4 and the prediction register
 
 The scanner's lanes run west to east in word order, each under the ``fill_data``
@@ -555,12 +648,67 @@ west-to-east bus of the top stays in a channel.
 
 The utilization targets are 52% for a bank, SRAMs included, and 50% for the
 scanner, which is wire-bound. Both are measured on the core area. The outlines
-follow from the synthesized cell area. A bank's height is held at 176 um by the
-two stacked SRAMs (168 um) and the strip, so its width is (SRAM area + cell area) /
-(0.52 x 176). The scanner's width is held at 388 um by the banks above it, so its
-height is cell area / (0.50 x 388). The outlines above hold 2,436 um² of cells in a
-bank and 2,716 um² in the scanner, about 0.13 um² a cell at the planned sizes.
-**The outlines are derived at first synthesis** and frozen at RTL freeze.
+follow from the cell area of the first synthesis, with the scan flops added, the
+growth seen at placement, and 8% more for the clock tree, hold buffers and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area (um²)
+     - ``btb_bank``
+     - ``btb_scanner``
+   * - Cells at first synthesis
+     - 1,708
+     - 1,487
+   * - Added for scan flops
+     - 225
+     - 150
+   * - Cells as placed
+     - 2,080
+     - 1,722
+   * - With 8% for clock tree, hold and repair
+     - 2,246
+     - 1,860
+   * - Tap cells
+     - 57
+     - 10
+   * - SRAMs
+     - 5,618
+     -
+   * - Core area
+     - 15,400 (88.02 x 174.96)
+     - 3,771 (387.99 x 9.72)
+   * - Utilization expected at the end
+     - 51.4%
+     - 49.6%
+   * - Utilization as placed
+     - 50.4%
+     - 45.9%
+
+A bank's height is held at 176 um by the two stacked SRAMs (168 um) and the strip
+below them. At the first outline's width of 88 um it comes to 51.4% at the end,
+so the outline is kept at 88 x 176 um (die 88.02 x 176.04 um, with two rows of
+margin at the north and south edges of the core). Placement grew its cells by
+7.6% over the synthesized area with scan.
+
+The scanner's width is held at 388 um by the banks above it, so its height is what
+its cells need at 50%. For 1,870 um² of cells and taps that is
+1,870 / (0.50 x 388) = 9.6 um, which rounds up to 36 rows (9.72 um). With the same margins the die is
+387.99 x 10.80 um. The 14 um of the first plan would have left the scanner at 34%.
+We cut the height rather than the width, so that every lane stays under its fill
+pins and no pocket wider than 12 um is left under the banks. As placed, the scanner
+is at 45.9%, below its 50% target until the clock tree and the repair cells are in.
+This stands as an open miss until the final layout is measured.
+
+The top's die follows from the partitions and the 12 um channels. From west to
+east it holds the 12 um west strip, four banks of 88.02 um with three gaps of
+11.964 um, and the 12 um east strip, which makes 411.972 um. From south to north
+it holds the 3 um fill strip, the 10.8 um scanner, the 12 um south channel, the
+176.04 um banks and the 12 um north channel, which makes 213.84 um. The scanner is
+placed at (12, 3) and the banks at y = 25.8. The bank origins lie on the M5 pitch,
+so that the partitions' pins land on the top's tracks, and this makes the gaps
+between banks 11.96 um instead of 12. The strip beside the scanner's east end is
+11.98 um wide. The outlines are frozen at RTL freeze.
 
 Channel tracks
 --------------
@@ -730,12 +878,12 @@ arrive together. The top's own flops hang off the trunk and its branches and rea
 the north channel and the strips on M7.
 
 The scanner's tap is given an earlier arrival than the bank taps, because its tree
-is deeper. It spreads 1,700 flops along 388 um, while a bank's tree stays inside 88
-x 176 um. The planned split is about 250 ps inside a bank, more inside the scanner,
-and the rest in the top. Tap arrival plus the partition's own insertion is then
-about the same at every flop and SRAM clock pin. The SRAM clock pins are leaves of
-the bank's flop tree and are balanced with the flops. Each is a 25 fF load with its
-own leaf buffer, and the upper SRAMs' clock pins, near the north edge, are the
+is deeper. It spreads about 2,050 flops along 388 um, while a bank's tree stays
+inside 88 x 176 um. The planned split is about 250 ps inside a bank, more inside the
+scanner, and the rest in the top. Tap arrival plus the partition's own insertion is
+then about the same at every flop and SRAM clock pin. The SRAM clock pins are leaves
+of the bank's flop tree and are balanced with the flops. Each is a 25 fF load with
+its own leaf buffer, and the upper SRAMs' clock pins, near the north edge, are the
 longest branches of the bank.
 
 .. list-table::
@@ -837,21 +985,22 @@ the inverse of its input.
 
    * - Chains
      - Level
-     - Flops per chain (estimate)
+     - Flops per chain, as stitched
    * - 12
      - ``btb_bank``, three in each
-     - 1,020
+     - 1,029, 1,029 and 1,028
    * - 2
      - ``btb_scanner``, each continued through some of the top's flops
-     - 1,020
+     - At most 1,091
    * - 2
-     - ``btb`` own flops, one ending with the register-domain flops behind a
-       lockup latch
-     - 1,030
+     - ``btb`` own flops, the last ending with the register-domain flops behind
+       a lockup latch (DLLx1)
+     - At most 1,091
 
-The mean is about 1,020 flops, and no chain may be more than 10% longer than the
-mean. The top's flops are divided so that the four chains outside the banks
-come out alike. The following rules hold in shift mode:
+No chain may be more than 10% longer than the mean. The top's flops are divided
+so that the four chains outside the banks come out alike. As stitched after global
+placement, the 16 chains hold 1,036.1 flops on average and the longest has 1,091,
+which is 5.3% above the mean. The following rules hold in shift mode:
 
 - ``scan_en`` and ``test_mode`` are 1, and every clock gate is held open through
   its test enable.
@@ -860,6 +1009,11 @@ come out alike. The following rules hold in shift mode:
 - No chain ends on the first stage of a synchronizer.
 - ``test_mode`` bypasses the reset synchronizers, so that a pattern controls the
   internal resets directly.
+
+The scan shift simulation (``make check-scan-shift``) shifts a pattern through
+every chain of a netlist and compares what comes out. It passes on the three
+chains of the stitched, placed bank. The run through all 16 chains of the top is
+still to be made on the final netlist.
 
 Resets
 ------
@@ -901,7 +1055,8 @@ Margins
    * - Tightest stage, T3 page-table loop
      - 933 ps
      - About 820 ps
-     - About 110 ps
+     - About 110 ps estimated. The first placement with ideal clocks misses by
+       216 ps (section Stage timing).
    * - Tightest port path, T3 issue
      - 580 ps
      - About 440 ps
@@ -920,12 +1075,13 @@ Margins
      - Split, not a margin
    * - Longest scan chain
      - 10% over the mean
-     - About 1% over
-     - About 9%
+     - 5.3% over, as stitched
+     - 4.7 points
    * - Utilization
      - 52% bank, 50% scanner
-     - Derived at first synthesis
-     - Pending
+     - 51.4% bank, 49.6% scanner at the end
+     - 0.6 and 0.4 points under. As placed the scanner is at 45.9%, an open
+       miss until the clock tree and repair cells are in.
 
 Partition interfaces
 --------------------
