@@ -1,0 +1,72 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner; "placed"
+means ideal clocks and no extracted parasitics. Records are in the files named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 01
+     - all
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,487 / 1,708 / 2,572
+   * - 02
+     - ``btb_bank``
+     - placed
+     - +6.4
+     - 0
+     - -390
+     - not run
+     - not run
+     - 2,079
+   * - 02
+     - ``btb_scanner``
+     - placed
+     - +16.6
+     - 0
+     - -502
+     - not run
+     - not run
+     - 1,723
+   * - 02
+     - ``btb``, first
+     - placed
+     - -362
+     - -227
+     - +15
+     - not run
+     - not run
+     - 2,905
+   * - 02
+     - ``btb``, count registered
+     - placed
+     - -216
+     - -183
+     -
+     - not run
+     - not run
+     -
+   * - 03
+     - ``btb``
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
