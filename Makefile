@@ -83,24 +83,53 @@ $(foreach level,$(LEVELS),$(eval $(call stage,$(level),place,place,global_place,
 	do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,\
 	$(call results,$(level))/3_place.odb $(call results,$(level))/3_place.sdc)))
 
-# Timing views of a placed partition for the top, one corner a session, since with
-# both corners loaded the fast view gets the slow clock-to-output
+# Clock tree, then setup and hold repair against the built tree
+$(foreach level,$(PARTITIONS),$(eval $(call stage,$(level),cts,cts,place,\
+	do-4_1_cts do-4_cts,\
+	$(call results,$(level))/4_cts.odb $(call results,$(level))/4_cts.sdc)))
+
+# Global route with repair, then detailed route and fill
+$(foreach level,$(PARTITIONS),$(eval $(call stage,$(level),global_route,grt,cts,\
+	do-5_1_grt,\
+	$(call results,$(level))/5_1_grt.odb $(call results,$(level))/5_1_grt.sdc)))
+$(foreach level,$(PARTITIONS),$(eval $(call stage,$(level),route,route,global_route,\
+	do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
+	$(call results,$(level))/5_route.odb $(call results,$(level))/5_route.sdc)))
+
+# Final database, netlist, parasitics and GDS
+$(foreach level,$(PARTITIONS),$(eval $(call stage,$(level),final,final,route,\
+	do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,\
+	$(foreach file,6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc,$(call results,$(level))/$(file)))))
+
+# Timing views of a routed partition for the top, one corner a session, since with
+# several corners loaded the fast view gets the slow clock-to-output
+VIEW_CORNERS := slow typical fast
 define views
-$(call stamps,$(1))/views.in: $(call stamps,$(1))/place.out FORCE
+$(call stamps,$(1))/views.in: $(call stamps,$(1))/final.out FORCE
 	@$(STAMP) $$@ $$< flow/lib/views.tcl
 	@for result in $(BUILD)/$(1)/views/$(1).lef; do [ -e $$$$result ] || touch $$@; done
 
 $(call stamps,$(1))/views.out: $(call stamps,$(1))/views.in
 	mkdir -p $(BUILD)/$(1)/views
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
-	@$(STAMP) $$@ $(foreach file,$(1).lef $(1)_slow.lib $(1)_fast.lib,$(BUILD)/$(1)/views/$(file))
+	$(foreach corner,$(VIEW_CORNERS),$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl \
+		RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) \
+		TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)'
+	)
+	@$(STAMP) $$@ $(foreach file,$(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib),$(BUILD)/$(1)/views/$(file))
 	@touch $$@
 
 .PHONY: $(1)-views
 $(1)-views: $(call stamps,$(1))/views.out
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call views,$(partition))))
+
+# Timing of the final partition at each corner, with its own extracted parasitics
+define timing
+.PHONY: $(1)-timing
+$(1)-timing: $(call stamps,$(1))/final.out
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/timing.tcl RUN_LOG_NAME_STEM=timing_final
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call timing,$(partition))))
 
 # Reports of the placed design: worst paths, area, Vt mix and a picture
 define report
@@ -112,10 +141,11 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call report,$(level))))
 
 # Every level
-.PHONY: synth floorplan place report
+.PHONY: synth floorplan place report partitions
 synth: $(foreach level,$(LEVELS),$(level)-synth)
 floorplan: $(foreach level,$(LEVELS),$(level)-power_grid)
 place: $(foreach level,$(LEVELS),$(level)-place)
+partitions: $(foreach partition,$(PARTITIONS),$(partition)-views)
 report: $(foreach level,$(LEVELS),$(level)-report)
 
 # CI: the bank through global placement, held to its constraints, macros and supplies

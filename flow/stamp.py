@@ -32,7 +32,7 @@ def stage_settings(vars_file, stage, work_home):
             # RESULTS_* list what the flow has written so far
             if name == "DESIGN_CONFIG" or name.startswith("RESULTS_"):
                 continue
-            stages = known.get(name, {}).get("stages") or LATER_STAGES.get(name)
+            stages = LATER_STAGES.get(name) or known.get(name, {}).get("stages")
             if stages and stage not in stages and "All stages" not in stages:
                 continue
             settings.append(f"{name}={value}")
@@ -58,7 +58,7 @@ def digest(settings, files):
 OPENROAD_STAGES = ["floorplan", "place", "cts", "grt", "route", "final", "generate_abstract"]
 LATER_STAGES = {name: OPENROAD_STAGES for name in (
     "LAYER_PARASITICS_FILE", "ADDITIONAL_LEFS", "CORNERS", "SLOW_LIB_FILES", "FAST_LIB_FILES",
-    "LEVEL_SLOW_LIBS", "LEVEL_FAST_LIBS")}
+    "LEVEL_SLOW_LIBS", "LEVEL_FAST_LIBS", "OPENROAD_ARGS", "NUM_CORES")}
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.realpath(__file__)))
 

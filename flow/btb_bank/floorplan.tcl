@@ -34,7 +34,11 @@ set ram_width [ord::dbu_to_microns [$master getWidth]]
 set ram_height [ord::dbu_to_microns [$master getHeight]]
 set pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
 set upper_y [expr { floor(($core_north - $ram_height) / $pitch) * $pitch }]
-set lower_y [expr { $upper_y - $ram_height }]
+
+# The lowest rd_out pin of the upper SRAM lies 48 nm above its edge, closer than
+# the 72 nm that M4 needs to the lower SRAM's wide M4 blockage, so the stacks are
+# kept two M4 tracks apart.
+set lower_y [expr { $upper_y - $ram_height - 2 * $pitch }]
 set east_x [expr { $core_east - $ram_width }]
 
 lassign $rams way0 way1 way2 way3

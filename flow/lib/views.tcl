@@ -1,14 +1,14 @@
-# Abstract views of a placed partition for the top: LEF, and Liberty for the one
+# Abstract views of a routed partition for the top: LEF, and Liberty for the one
 # corner that the session has loaded (CORNERS)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 
 # The model would count the clock port's driving cell into every arc, so the views
-# are written from the placed SDC without set_driving_cell.
-set source [open $::env(RESULTS_DIR)/3_place.sdc]
+# are written from the final SDC without set_driving_cell.
+set source [open $::env(RESULTS_DIR)/6_final.sdc]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
 set views_sdc $::env(OBJECTS_DIR)/views.sdc
@@ -21,8 +21,8 @@ foreach line [split $text "\n"] {
 close $sink
 read_sdc $views_sdc
 
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set views $::env(WORK_HOME)/views
