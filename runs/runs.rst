@@ -70,3 +70,21 @@ means ideal clocks and no extracted parasitics. Records are in the files named.
      -
      -
      -
+   * - 04
+     - ``btb_bank``
+     - routed, sign-off run
+     - +7.5
+     - 0
+     - -16.9 (FF)
+     - 0
+     - 2
+     - 2,360
+   * - 04
+     - ``btb_scanner``
+     - global route, stopped
+     - +6.8 (after tree)
+     - 0
+     - +7.9
+     - 47,655
+     - not run
+     - 1,959

@@ -14,9 +14,9 @@ The top after placement (run 02 in `runs/`): the scanner along the south edge, t
 four banks in a row above it, and the top's own logic in the 12 um channels.
 
 **Status: not signed off.** Every level is synthesized at full size and placed on
-its designed floorplan. The partitions meet timing at placement; the top does not
-yet (see the table). Clock trees, routing, GDS and the sign-off runs of the layout
-are the next work, and no `signoff` run of a layout has passed.
+its designed floorplan. The bank is routed and its sign-off run fails on three
+items only; the scanner does not route at its committed height, and the top is
+placed but misses timing (see the table). No `signoff` run of a layout has passed.
 
 ## Targets and results
 
@@ -36,11 +36,12 @@ marked "placed" have ideal clocks and no extracted parasitics.
 | Channels at the top | at most 12 um | 12.0 um widest | 02 |
 | SLVT share | at most 32% of cells | 18.6% (placed) | 02 |
 | Longest scan chain | at most 10% over the mean | 5.3% over (16 chains, placed) | 02 |
-| Setup and hold, both modes, SS and FF, extracted | no negative slack | not run: no routed layout | |
-| Clock insertion, skew | 600 ps, 100 ps flat | not run: no clock tree | |
-| Hold buffers | under 10% of cell area | not run: no clock tree | |
-| Static IR drop | 1% per partition, 2% at the top | not run | |
-| DRC, LVS | clean | not run: no GDS | |
+| Setup and hold, both modes, SS and FF, extracted | no negative slack | bank: setup +7.5 ps, hold -16.9 ps at FF (input ports); scanner and top not routed | 04 |
+| Clock insertion, skew | 600 ps, 100 ps flat | bank alone 232 ps, 25 ps; flat not run (top has no tree) | 04 |
+| Hold buffers | under 10% of cell area | bank 6.9%, scanner 8.4% after the tree | 04 |
+| Static IR drop | 1% per partition, 2% at the top | bank 0.29%; scanner and top not run | 04 |
+| DRC, LVS | clean | bank: DRC and LVS pass, 2 router markers open; others no GDS | 04 |
+| Bank sign-off run | SIGNOFF PASS | FAIL: routing (2 markers), slack (hold), record; 25 checks pass | 04 |
 
 ## Using it
 
@@ -79,6 +80,12 @@ A stage is redone only when the content of its inputs changes.
   enable bit's path into the page table, and the lookup's bank compare into the
   insert count. These are RTL fixes.
 - The scanner's placed utilization is 45.9% against 50%.
-- No level has a clock tree, routing or GDS, so no sign-off run of a layout exists.
+- The scanner overflows at global route at 388 x 10.8 um (runs/04). Its outline,
+  or the first-four select that crosses its middle, has to change, and with it the
+  top's floorplan.
+- The bank's hold at its input ports (-16.9 ps at FF) needs a stated minimum input
+  delay in its budget, and its two M4 markers need the rerun with spaced SRAMs.
+- The top has no clock tree or routing yet, so flat timing, the flat clock report
+  and the scan shift through all 16 chains have not run on a final netlist.
 - Four mutants survive; `runs/03-bench-and-mutants.rst` gives why no port-level test
   can catch them.
