@@ -71,7 +71,7 @@ module btb (
     wire [35:0]   first_page;
     wire          second_valid;
     wire [35:0]   second_page;
-    wire          hold;
+    wire          live;
     wire          issue;
     wire [4:0]    first_pointer;
     wire [4:0]    second_pointer;
@@ -213,7 +213,7 @@ module btb (
         .first_page(first_page),
         .second_valid(second_valid),
         .second_page(second_page),
-        .hold(hold),
+        .live(live),
         .issue(issue),
         .first_pointer(first_pointer),
         .second_pointer(second_pointer),
@@ -236,7 +236,7 @@ module btb (
         .first_page(first_page),
         .second_valid(second_valid),
         .second_page(second_page),
-        .hold(hold),
+        .live(live),
         .issue(issue),
         .first_pointer(first_pointer),
         .second_pointer(second_pointer),

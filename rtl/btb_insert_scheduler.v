@@ -4,7 +4,9 @@
 // lookup to its bank pass, it moves into a one-entry skid, and line_hold keeps
 // the next line in the scanner until the skid is empty again. A finished line
 // and every sweep cycle load the issue register, which drives the banks'
-// insert pins.
+// insert pins. The lookup arrives late in the cycle, so the issue decision
+// only reaches insert_valid and a few single flops, and every wide register
+// is loaded by signals that do not wait for it.
 module btb_insert_scheduler (
     input  wire          clk,
     input  wire          core_rst_n,
@@ -33,7 +35,7 @@ module btb_insert_scheduler (
     output wire [35:0]   first_page,
     output wire          second_valid,
     output wire [35:0]   second_page,
-    output wire          hold,
+    output wire          live,
     output wire          issue,
     input  wire [4:0]    first_pointer,
     input  wire [4:0]    second_pointer,
@@ -51,13 +53,14 @@ module btb_insert_scheduler (
 
     // skid
     reg          held_valid;
+    wire [3:0]   held_operand;
     reg  [41:0]  held_addr;
     reg  [3:0]   held_slot_valid;
     reg  [11:0]  held_class;
     reg  [15:0]  held_position;
     reg  [39:0]  held_offset;
     reg  [3:0]   held_same_page;
-    reg  [35:0]  held_page2;
+    reg  [35:0]  held_first_page;
     reg  [35:0]  held_page3;
     reg  [19:0]  held_pointer;
     reg          held_waited;
@@ -92,7 +95,8 @@ module btb_insert_scheduler (
 
     // drop in the first cycle
     wire drop = !held_valid && (!(|slot_valid) || !enable);
-    wire live = current_valid && !drop && !discard && core_rst_n;
+
+    assign live = current_valid && !drop && !discard && core_rst_n;
 
     // A new line has its first two cross-page slots compared now and the
     // rest, which can only be slots 2 and 3, in the next cycle from the skid.
@@ -119,20 +123,22 @@ module btb_insert_scheduler (
     assign first_valid = live && (|first_select);
     assign second_valid = live && (|second_select);
 
-    wire [3:0] scanner_first = fresh_first & {4{!held_valid}};
-    wire [3:1] scanner_second = fresh_second[3:1] & {3{!held_valid}};
+    // Page operands, two 2:1 levels each from the scanner pins. A page is
+    // only read while its valid is set, so the selects need not be exact
+    // otherwise. The skid keeps the page of its next compare ready, and its
+    // own copies of held_valid drive these selects.
+    wire first_upper = held_operand[1] | cross_page[0] | cross_page[1];
+    wire [35:0] first_upper_page = held_operand[0] ? held_first_page : (cross_page[0] ? slot_page[35:0] : slot_page[71:36]);
+    wire [35:0] first_lower_page = cross_page[2] ? slot_page[107:72] : slot_page[143:108];
 
-    assign first_page = ({36{scanner_first[0]}} & slot_page[35:0])
-                      | ({36{scanner_first[1]}} & slot_page[71:36])
-                      | ({36{scanner_first[2]}} & slot_page[107:72])
-                      | ({36{scanner_first[3]}} & slot_page[143:108])
-                      | ({36{held_first2}} & held_page2)
-                      | ({36{held_first3}} & held_page3);
+    assign first_page = first_upper ? first_upper_page : first_lower_page;
 
-    assign second_page = ({36{scanner_second[1]}} & slot_page[71:36])
-                       | ({36{scanner_second[2]}} & slot_page[107:72])
-                       | ({36{scanner_second[3]}} & slot_page[143:108])
-                       | ({36{held_second3}} & held_page3);
+    wire second_upper = held_operand[3] | (cross_page[0] & cross_page[1]);
+    wire second_third = cross_page[2] & (cross_page[0] | cross_page[1]);
+    wire [35:0] second_upper_page = held_operand[2] ? held_page3 : slot_page[71:36];
+    wire [35:0] second_lower_page = second_third ? slot_page[107:72] : slot_page[143:108];
+
+    assign second_page = second_upper ? second_upper_page : second_lower_page;
 
     // a line from the skid always finishes its compares
     wire pages_done = held_valid || !(|fresh_rest);
@@ -141,8 +147,11 @@ module btb_insert_scheduler (
     wire conflict = lookup_valid && (lookup_bank == current_addr[1:0]);
     wire waited = held_valid && held_waited;
 
-    assign issue = live && pages_done && (waited || !conflict);
-    assign hold = live && !issue;
+    wire finished = live && pages_done;
+
+    assign issue = finished && (waited || !conflict);
+
+    wire hold = live && !issue;
 
     // slots with their pointers, 0 for same-page slots
     generate
@@ -161,8 +170,26 @@ module btb_insert_scheduler (
         end
     end
 
+    // Copies of held_valid for the page operand selects, one for each wide
+    // mux and one for each select term. They carry keep because synthesis
+    // would otherwise merge flops with the same input. hold is low in reset,
+    // so they need no reset of their own.
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : held_copy
+            reg copy;
+
+            (* keep *)
+            always @(posedge clk) begin
+                copy <= hold;
+            end
+
+            assign held_operand[s] = copy;
+        end
+    endgenerate
+
+    // a live new line with compares left over always goes to the skid
     always @(posedge clk) begin
-        if (!core_rst_n || !hold || held_valid) begin
+        if (!core_rst_n || !live || held_valid) begin
             held_first2 <= 1'b0;
             held_first3 <= 1'b0;
             held_second3 <= 1'b0;
@@ -173,24 +200,23 @@ module btb_insert_scheduler (
         end
     end
 
+    // The skid takes every new line and is read only once held_valid is set.
     always @(posedge clk) begin
-        if (hold && !held_valid) begin
+        if (line_valid && !held_valid) begin
             held_addr <= line_addr;
             held_slot_valid <= slot_valid;
             held_class <= slot_class;
             held_position <= slot_position;
             held_offset <= slot_offset;
             held_same_page <= slot_same_page;
-            held_page2 <= slot_page[107:72];
+            held_first_page <= fresh_rest[2] ? slot_page[107:72] : slot_page[143:108];
             held_page3 <= slot_page[143:108];
         end
     end
 
     always @(posedge clk) begin
-        if (hold) begin
-            held_pointer <= pointer;
-            held_waited <= pages_done;
-        end
+        held_pointer <= pointer;
+        held_waited <= pages_done;
     end
 
     // issue register
@@ -209,14 +235,16 @@ module btb_insert_scheduler (
         end
     end
 
+    // The bank reads its insert fields only with insert_valid, so a finished
+    // line loads them whether it issues or waits.
     always @(posedge clk) begin
-        if (issue || sweep_active) begin
+        if (finished || sweep_active) begin
             insert_set <= sweep_active ? sweep_set : current_addr[9:2];
         end
     end
 
     always @(posedge clk) begin
-        if (issue) begin
+        if (finished) begin
             insert_slots <= slots;
             insert_tag <= current_addr[41:10];
             insert_slot_valid <= current_slot_valid;

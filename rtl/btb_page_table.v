@@ -15,7 +15,7 @@ module btb_page_table (
     input  wire [35:0] first_page,
     input  wire        second_valid,
     input  wire [35:0] second_page,
-    input  wire        hold,
+    input  wire        live,
     input  wire        issue,
     output wire [4:0]  first_pointer,
     output wire [4:0]  second_pointer,
@@ -30,17 +30,26 @@ module btb_page_table (
     reg  [31:0] head;
     reg  [31:0] head_mask;
 
-    // entries that the line in T3 points to from its earlier cycles
-    reg  [31:0] line_mask;
-
-    // pointer masks of the last four issued lines
+    // Entries of the line in T3, and the pointer masks of the last four
+    // issued lines, recent0 the newest. The issue decision waits for the
+    // lookup, so it loads only line_issued. The masks move up one cycle
+    // later, and until then line_last stands for the newest issued line.
+    reg  [31:0] line_last;
+    reg         line_live;
+    reg         line_issued;
     reg  [31:0] recent0;
     reg  [31:0] recent1;
     reg  [31:0] recent2;
     reg  [31:0] recent3;
 
-    wire [31:0] first_matches;
-    wire [31:0] second_matches;
+    // Protected entries, registered so that the victim pick starts from
+    // flops. This cycle's victims, the latest term, have their own register.
+    // The oldest issued line is left out in the cycle after an issue.
+    reg  [31:0] protect_written;
+    reg  [31:0] protect_newer;
+    reg  [31:0] protect_oldest;
+    wire [3:0]  keep_oldest;
+
     wire [31:0] free;
     wire [31:0] first_candidate;
     wire [31:0] second_candidate;
@@ -48,17 +57,12 @@ module btb_page_table (
     wire [31:0] above_second_candidate;
     wire [4:0]  first_candidate_pointer;
     wire [4:0]  second_candidate_pointer;
+    wire [31:0] first_matches;
+    wire [31:0] second_matches;
     wire [4:0]  first_match_pointer;
     wire [4:0]  second_match_pointer;
-    wire [31:0] first_victim;
-    wire [4:0]  first_victim_pointer;
     wire [31:0] entry_write;
     wire [31:0] entry_clk;
-    wire [35:0] first_victim_page;
-    wire [35:0] second_victim_page;
-    wire [31:0] first_entry;
-    wire [31:0] second_entry;
-    wire [31:0] last_victim;
     wire [31:0] line_entries;
 
     genvar j;
@@ -68,7 +72,7 @@ module btb_page_table (
     // allocations has no match, and a cycle with one has at most one matched
     // entry, so the first victim moves to the second candidate only when that
     // match hits the first candidate.
-    assign free = ~(line_mask | recent0 | recent1 | recent2 | recent3);
+    assign free = ~(protect_written | protect_newer | ({8{keep_oldest}} & protect_oldest));
 
     btb_victim_select victim_select (
         .head_mask(head_mask),
@@ -114,30 +118,36 @@ module btb_page_table (
 
     // allocate
     wire first_allocate = first_valid & !first_hit;
-    wire second_shares = first_allocate & same_page;
-    wire second_allocate = second_valid & !second_hit & !second_shares;
-    wire two_allocations = first_allocate & second_allocate;
-    wire any_allocation = first_allocate | second_allocate;
-    wire second_takes_first = (second_allocate & !first_allocate) | (second_valid & second_shares);
+    wire second_misses = second_valid & !second_hit;
+    wire any_allocation = first_allocate | second_misses;
+    wire two_allocations = first_allocate & second_misses & !same_page;
+    wire second_allocate = second_misses & !(first_allocate & same_page);
+    wire second_takes_first = (second_allocate & !first_allocate) | (second_valid & first_allocate & same_page);
 
-    assign first_victim = first_taken ? second_candidate : first_candidate;
-    assign first_victim_pointer = first_taken ? second_candidate_pointer : first_candidate_pointer;
-
+    // Both candidates are written when two targets allocate, and the second
+    // one alone when a match took the first.
     wire write_first_candidate = any_allocation & !first_taken;
     wire write_second_candidate = (any_allocation & first_taken) | two_allocations;
 
     assign entry_write = (first_candidate & {32{write_first_candidate}}) | (second_candidate & {32{write_second_candidate}});
-    assign first_victim_page = first_allocate ? first_page : second_page;
-    assign second_victim_page = two_allocations ? second_page : first_victim_page;
 
-    // one-hot entries the two targets end up in
-    assign first_entry = first_matches | (first_victim & {32{first_allocate}});
-    assign second_entry = second_matches | (first_victim & {32{second_takes_first}}) | (second_candidate & {32{two_allocations}});
-    assign line_entries = line_mask | first_entry | second_entry;
+    // The first candidate takes the second page only when the first target
+    // hit, and the second candidate takes the first page only when it is the
+    // one victim and the first target allocates.
+    wire first_candidate_second_page = !first_allocate;
+    wire second_candidate_first_page = first_allocate & !second_allocate;
+
+    // entries the line in T3 points to, including this cycle's victims
+    wire line_held = line_live & !line_issued;
+    wire [31:0] line_found = ({32{line_held}} & line_last) | first_matches | second_matches;
+
+    assign line_entries = line_found | entry_write;
 
     // pointers
-    assign first_pointer = first_match_pointer | (first_victim_pointer & {5{first_allocate}});
-    assign second_pointer = second_match_pointer | (first_victim_pointer & {5{second_takes_first}}) | (second_candidate_pointer & {5{two_allocations}});
+    wire [4:0] victim_pointer = first_taken ? second_candidate_pointer : first_candidate_pointer;
+
+    assign first_pointer = first_match_pointer | (victim_pointer & {5{first_allocate}});
+    assign second_pointer = second_match_pointer | (victim_pointer & {5{second_takes_first}}) | (second_candidate_pointer & {5{two_allocations}});
 
     // entries
     always @(posedge clk) begin
@@ -152,6 +162,8 @@ module btb_page_table (
         for (j = 0; j < 32; j = j + 1) begin : entry
             reg [35:0] page;
 
+            wire take_second = first_candidate[j] ? first_candidate_second_page : !second_candidate_first_page;
+
             btb_clock_gate page_gate (
                 .clk(clk),
                 .enable(entry_write[j]),
@@ -160,7 +172,7 @@ module btb_page_table (
             );
 
             always @(posedge entry_clk[j]) begin
-                page <= first_candidate[j] ? first_victim_page : second_victim_page;
+                page <= take_second ? second_page : first_page;
             end
 
             assign entry_pages[36*j +: 36] = page;
@@ -172,8 +184,6 @@ module btb_page_table (
     // entry 31 moves the head round to entry 0.
     wire head_matched = |(head & (first_matches | second_matches));
 
-    assign last_victim = write_second_candidate ? second_candidate : first_candidate;
-
     wire [31:0] mask_after_first = above_first_candidate | {32{first_candidate[31]}};
     wire [31:0] mask_after_second = above_second_candidate | {32{second_candidate[31]}};
     wire [31:0] mask_after_head = (head_mask & ~head) | {32{head[31]}};
@@ -182,9 +192,12 @@ module btb_page_table (
         if (!core_rst_n || clear) begin
             head <= 32'h1;
             head_mask <= 32'hFFFFFFFF;
-        end else if (any_allocation) begin
-            head <= {last_victim[30:0], last_victim[31]};
-            head_mask <= write_second_candidate ? mask_after_second : mask_after_first;
+        end else if (write_second_candidate) begin
+            head <= {second_candidate[30:0], second_candidate[31]};
+            head_mask <= mask_after_second;
+        end else if (write_first_candidate) begin
+            head <= {first_candidate[30:0], first_candidate[31]};
+            head_mask <= mask_after_first;
         end else if (head_matched) begin
             head <= {head[30:0], head[31]};
             head_mask <= mask_after_head;
@@ -193,27 +206,66 @@ module btb_page_table (
 
     // line in T3
     always @(posedge clk) begin
-        if (!core_rst_n || clear || !hold) begin
-            line_mask <= 32'b0;
+        line_last <= line_entries;
+    end
+
+    always @(posedge clk) begin
+        if (!core_rst_n || clear) begin
+            line_live <= 1'b0;
+            line_issued <= 1'b0;
         end else begin
-            line_mask <= line_entries;
+            line_live <= live;
+            line_issued <= issue;
         end
     end
 
-    // issued lines
+    // issued lines, shifted in the cycle after the issue
     always @(posedge clk) begin
         if (!core_rst_n || clear) begin
             recent0 <= 32'b0;
             recent1 <= 32'b0;
             recent2 <= 32'b0;
             recent3 <= 32'b0;
-        end else if (issue) begin
-            recent0 <= line_entries;
+        end else if (line_issued) begin
+            recent0 <= line_last;
             recent1 <= recent0;
             recent2 <= recent1;
             recent3 <= recent2;
         end
     end
+
+    // protection in the next cycle
+    wire [31:0] issued_newer = recent0 | recent1 | (line_issued ? line_last : recent2);
+    wire [31:0] issued_oldest = line_issued ? recent2 : recent3;
+
+    always @(posedge clk) begin
+        if (!core_rst_n || clear) begin
+            protect_written <= 32'b0;
+            protect_newer <= 32'b0;
+            protect_oldest <= 32'b0;
+        end else begin
+            protect_written <= entry_write;
+            protect_newer <= ({32{live}} & line_found) | issued_newer;
+            protect_oldest <= issued_oldest;
+        end
+    end
+
+    // Four copies, each gating eight entries, so that this flop needs no
+    // buffer in front of the victim pick. They carry keep because synthesis
+    // would otherwise merge flops with the same input. They need no reset,
+    // since protect_oldest is cleared with them.
+    generate
+        for (j = 0; j < 4; j = j + 1) begin : keep_copy
+            reg copy;
+
+            (* keep *)
+            always @(posedge clk) begin
+                copy <= !issue;
+            end
+
+            assign keep_oldest[j] = copy;
+        end
+    endgenerate
 
     // read
     assign read_page = entry_pages[36*read_pointer +: 36];

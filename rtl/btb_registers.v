@@ -23,6 +23,7 @@ module btb_registers (
 
     reg  [31:0] hits;
     reg  [31:0] inserts;
+    reg         insert_counted;
 
     wire write = access && access_write;
     wire write_ctrl = write && (access_addr == ADDR_CTRL);
@@ -52,12 +53,23 @@ module btb_registers (
         end
     end
 
+    // An issue is counted a cycle late, because the issue decision waits for
+    // the lookup. A write in the cycle of the issue still wins over it, and a
+    // write in the next cycle overwrites it, as it overwrote the count before.
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            insert_counted <= 1'b0;
+        end else begin
+            insert_counted <= count_insert && !write_inserts;
+        end
+    end
+
     always @(posedge clk) begin
         if (!core_rst_n) begin
             inserts <= 32'b0;
         end else if (write_inserts) begin
             inserts <= access_wdata;
-        end else if (count_insert) begin
+        end else if (insert_counted) begin
             inserts <= inserts + 32'd1;
         end
     end

@@ -1,10 +1,10 @@
 // Page-table victim pick.
 // The first two free entries going round from the head are searched for among
 // the entries at or after the head and among all entries in parallel, and the
-// second search fills in where the first finds fewer than two. An entry with a
-// free entry below it is a second or later one, so each search is two prefix
-// ORs deep. The pick also gives the entries above each victim, which become
-// the head mask once that victim is taken.
+// second search fills in where the first finds fewer than two. One prefix
+// pass over each search marks the entries with at least one and at least two
+// free entries below them. These marks also give the entries above each
+// victim, which become the head mask once that victim is taken.
 module btb_victim_select (
     input  wire [31:0] head_mask,
     input  wire [31:0] free,
@@ -22,25 +22,17 @@ module btb_victim_select (
     wire [31:0] all_two_below;
 
     // from the head up
-    btb_prefix_or upper_one_prefix (
+    btb_prefix_or upper_prefix (
         .in(upper[30:0]),
-        .below(upper_one_below)
-    );
-
-    btb_prefix_or upper_two_prefix (
-        .in(upper[30:0] & upper_one_below[30:0]),
-        .below(upper_two_below)
+        .below(upper_one_below),
+        .two_below(upper_two_below)
     );
 
     // all entries, once round
-    btb_prefix_or all_one_prefix (
+    btb_prefix_or all_prefix (
         .in(free[30:0]),
-        .below(all_one_below)
-    );
-
-    btb_prefix_or all_two_prefix (
-        .in(free[30:0] & all_one_below[30:0]),
-        .below(all_two_below)
+        .below(all_one_below),
+        .two_below(all_two_below)
     );
 
     wire upper_any = upper_one_below[31] | upper[31];
