@@ -234,8 +234,11 @@ if { $level == "btb_bank" } {
     if { $gap < 0 || $gap > $pitch } {
       lappend findings "the $side stack ends [um $gap] um below the core's north edge, more than one M4 pitch"
     }
-    if { [[$lower getBBox] yMax] != [[$upper getBBox] yMin] } {
-      lappend findings "the $side SRAMs [$lower getName] and [$upper getName] do not abut"
+    # The stack keeps two M4 tracks between its SRAMs, since the upper one's lowest
+    # pin would otherwise sit closer to the lower one's blockage than M4 spacing allows.
+    set stack_gap [expr { [[$upper getBBox] yMin] - [[$lower getBBox] yMax] }]
+    if { $stack_gap < 0 || $stack_gap > 2 * $pitch } {
+      lappend findings "the $side SRAMs [$lower getName] and [$upper getName] are [um $stack_gap] um apart, not stacked within two M4 tracks"
     }
   }
 }
