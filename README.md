@@ -29,8 +29,8 @@ marked "placed" have ideal clocks and no extracted parasitics.
 | Sustained fill rate | 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, commit 33ad82e |
 | Lookup latency | at most 5 cycles | 5 | bench `test=workload`, commit 33ad82e |
 | Testbench | 12 runs pass | 12 of 12 (and 4 of 4 at 8 lanes) | 03 |
-| Coverage | 90% lines and branches | 100% lines, 97.0% branches | 03 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 03 |
+| Coverage | 90% lines and branches | 100% lines, 97.2% branches | `make ci` at commit 266d6e3 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 at commit 266d6e3 (28 and 18 before the T3 rework, run 03) | `make ci` |
 | Cells (synthesis) | scanner 40,000, bank 38,000, top 30,000 (locked, x1.5) | 10,278, 11,269, 21,419 | 01 |
 | Utilization | bank 52%, scanner 50% | bank 50.4%, scanner 45.9% (placed, miss) | 02 |
 | Channels at the top | at most 12 um | 12.0 um widest | 02 |
@@ -87,5 +87,9 @@ A stage is redone only when the content of its inputs changes.
   delay in its budget, and its two M4 markers need the rerun with spaced SRAMs.
 - The top has no clock tree or routing yet, so flat timing, the flat clock report
   and the scan shift through all 16 chains have not run on a final netlist.
-- Four mutants survive; `runs/03-bench-and-mutants.rst` gives why no port-level test
-  can catch them.
+- Five mutants survive. For four of them `runs/03-bench-and-mutants.rst` gives why
+  no port-level test can catch them; the fifth, a bit of the wrap-round victim
+  search that came with the T3 rework, is a test gap (protected entries 0 to 8 with
+  entry 9 free) still to be closed.
+- The T3 rework has not been placed yet, so the top's placed figure in the table is
+  from the RTL before it.
