@@ -100,7 +100,7 @@ proc stitch { chain core_order other_order } {
     set latch [add_cell DLLx1_ASAP7_75t_L scan_lockup_$chain [$last getLocation]]
     [$latch findITerm D] connect $previous
     [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-    set previous [odb::dbNet_create $block scan_lockup_$chain]
+    set previous [odb::dbNet_create $block scan_lockup_${chain}_q]
     [$latch findITerm Q] connect $previous
     foreach flop $other_order {
       [$flop findITerm SI] connect $previous
