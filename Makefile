@@ -81,7 +81,8 @@ $(foreach level,$(LEVELS),$(eval $(call stage,$(level),global_place,place,power_
 	$(call results,$(level))/3_3_place_gp.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),place,place,global_place,\
 	do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,\
-	$(call results,$(level))/3_place.odb $(call results,$(level))/3_place.sdc)))
+	$(call results,$(level))/3_place.odb $(call results,$(level))/3_place.sdc,\
+	flow/lib/place_repair.tcl)))
 
 # Clock tree, then setup and hold repair against the built tree
 $(foreach level,$(PARTITIONS),$(eval $(call stage,$(level),cts,cts,place,\

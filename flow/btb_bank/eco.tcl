@@ -1,17 +1,3 @@
-# Placement ECO: setup repair on the legal placement, then legalize again
+# Placement ECO of this level; make counts the sourced file as an input of the place stage
 
-estimate_parasitics -placement
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-
-repair_timing -setup -repair_tns 100 -skip_last_gasp
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# Supplies of the cells added since global placement
-global_connect
-
-estimate_parasitics -placement
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
+source $::env(FLOW_LIB)/place_repair.tcl
