@@ -85,20 +85,20 @@ $(foreach level,$(LEVELS),$(eval $(call stage,$(level),place,place,global_place,
 	flow/lib/place_repair.tcl)))
 
 # Clock tree, then setup and hold repair against the built tree
-$(foreach level,$(PARTITIONS),$(eval $(call stage,$(level),cts,cts,place,\
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),cts,cts,place,\
 	do-4_1_cts do-4_cts,\
 	$(call results,$(level))/4_cts.odb $(call results,$(level))/4_cts.sdc)))
 
 # Global route with repair, then detailed route and fill
-$(foreach level,$(PARTITIONS),$(eval $(call stage,$(level),global_route,grt,cts,\
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),global_route,grt,cts,\
 	do-5_1_grt,\
 	$(call results,$(level))/5_1_grt.odb $(call results,$(level))/5_1_grt.sdc)))
-$(foreach level,$(PARTITIONS),$(eval $(call stage,$(level),route,route,global_route,\
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),route,route,global_route,\
 	do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
 	$(call results,$(level))/5_route.odb $(call results,$(level))/5_route.sdc)))
 
 # Final database, netlist, parasitics and GDS
-$(foreach level,$(PARTITIONS),$(eval $(call stage,$(level),final,final,route,\
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),final,final,route,\
 	do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,\
 	$(foreach file,6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc,$(call results,$(level))/$(file)))))
 
@@ -185,6 +185,22 @@ ci:
 	$(MAKE) check-ci bench-lanes8
 
 include checks/checks.mk
+
+# Sign-off from a clean checkout: every level to GDS, the sign-off command on each,
+# then the project's own checks on the final layouts. It runs outside CI. Every step
+# runs even when one before it fails, and the target fails if any did.
+SIGNOFF_LEVELS := btb_bank btb_scanner btb
+.PHONY: signoff
+signoff: partitions btb-final
+	@status=0; \
+	$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml -j $(NUM_CORES) --out $(BUILD)/signoff/$(level) || status=1;) \
+	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) check-floorplan LEVEL=$(level) || status=1;) \
+	for check in check-targets check-flat-timing check-clock-report check-scan-shift; do \
+		$(MAKE) $$check || status=1; \
+	done; \
+	$(MAKE) check-four-state FOUR_STATE=final || status=1; \
+	exit $$status
+
 
 .PHONY: clean
 clean:

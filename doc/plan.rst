@@ -511,7 +511,7 @@ E4 980 ps from there to the prediction register.
 Floorplan
 ---------
 
-The die is 411.972 x 213.84 um, with the origin at its south-west corner. It is
+The die is 411.972 x 224.64 um, with the origin at its south-west corner. It is
 about twice as wide as it is tall, because the core places the predictor west of the
 fetch queue. The scanner lies along the south edge under the row of four banks,
 and the top's own logic fills the channels and strips around them. No channel is
@@ -530,31 +530,31 @@ wider than 12 um.
      - Fill pins, routed straight up into the scanner
    * - ``btb_scanner``
      - 12 to 399.99
-     - 3 to 13.8
+     - 3 to 24.6
      - Lanes 0 to 15, west to east
    * - South channel
      - 12 to 399.972
-     - 13.8 to 25.8
+     - 24.6 to 36.6
      - Page table, skid, T3, insert bus, result buses, clock trunk
    * - ``btb_bank`` 0 to 3
      - 12, 111.984, 211.968 and 311.952, each 88.02 wide
-     - 25.8 to 201.84
+     - 36.6 to 212.64
      - One layout in R0
    * - Gaps between banks
      - 100.02 to 111.984, 200.004 to 211.968, 299.988 to 311.952
-     - 25.8 to 201.84
+     - 36.6 to 212.64
      - North-south wires of the top
    * - North channel
      - 12 to 399.972
-     - 201.84 to 213.84
+     - 212.64 to 224.64
      - Lookup bus, lookup page pipeline, register bridge
    * - West strip
      - 0 to 12
-     - 0 to 213.84
+     - 0 to 224.64
      - E0, clock entry, reset synchronizers
    * - East strip
      - 399.972 to 411.972 (399.99 beside the scanner)
-     - 0 to 213.84
+     - 0 to 224.64
      - E4 and the prediction register
 
 The scanner's lanes run west to east in word order, each under the ``fill_data``
@@ -677,10 +677,10 @@ growth seen at placement, and 8% more for the clock tree, hold buffers and repai
      -
    * - Core area
      - 15,400 (88.02 x 174.96)
-     - 3,771 (387.99 x 9.72)
+     - 7,962 (387.99 x 20.52)
    * - Utilization expected at the end
      - 51.4%
-     - 49.6%
+     - 23.5%
    * - Utilization as placed
      - 50.4%
      - 45.9%
@@ -691,21 +691,25 @@ so the outline is kept at 88 x 176 um (die 88.02 x 176.04 um, with two rows of
 margin at the north and south edges of the core). Placement grew its cells by
 7.6% over the synthesized area with scan.
 
-The scanner's width is held at 388 um by the banks above it, so its height is what
-its cells need at 50%. For 1,870 um² of cells and taps that is
-1,870 / (0.50 x 388) = 9.6 um, which rounds up to 36 rows (9.72 um). With the same margins the die is
-387.99 x 10.80 um. The 14 um of the first plan would have left the scanner at 34%.
-We cut the height rather than the width, so that every lane stays under its fill
-pins and no pocket wider than 12 um is left under the banks. As placed, the scanner
-is at 45.9%, below its 50% target until the clock tree and the repair cells are in.
-This stands as an open miss until the final layout is measured.
+The scanner's width is held at 388 um by the banks above it. At 50% its cells
+would need 1,870 / (0.50 x 388) = 9.6 um of core, and our first outline was
+387.99 x 10.80 um with a 9.72 um core. That outline cannot be routed, because every
+lane sends its results to the first-four select in the middle: 625 nets cross the
+line x = 220 um, against 603 horizontal tracks on M2, M4 and M6 before the router's
+derating. A 16.2 um outline still overflowed at global route, and a 21.6 um one
+routed clean (runs/05). The scanner is therefore 387.99 x 21.60 um, with a core of
+387.99 x 20.52 um (76 rows), and its utilization comes to about 24% instead of 50%.
+The track count sets the height here, not the cell area. The specification's 50%
+is missed, and the miss is listed in signoff/pending. Reaching it would take a
+first-four select that merges the two halves of the line before the middle, so
+that about half as many wires cross it, which is a change of the scanner's RTL.
 
 The top's die follows from the partitions and the 12 um channels. From west to
 east it holds the 12 um west strip, four banks of 88.02 um with three gaps of
 11.964 um, and the 12 um east strip, which makes 411.972 um. From south to north
-it holds the 3 um fill strip, the 10.8 um scanner, the 12 um south channel, the
-176.04 um banks and the 12 um north channel, which makes 213.84 um. The scanner is
-placed at (12, 3) and the banks at y = 25.8. The bank origins lie on the M5 pitch,
+it holds the 3 um fill strip, the 21.6 um scanner, the 12 um south channel, the
+176.04 um banks and the 12 um north channel, which makes 224.64 um. The scanner is
+placed at (12, 3) and the banks at y = 36.6. The bank origins lie on the M5 pitch,
 so that the partitions' pins land on the top's tracks, and this makes the gaps
 between banks 11.96 um instead of 12. The strip beside the scanner's east end is
 11.98 um wide. The outlines are frozen at RTL freeze.

@@ -27,6 +27,13 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LEVEL_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LEVEL_FAST_LIBS)
 
+# Repair
+# Slew and capacitance are repaired to 85% of their limits, because routed wires
+# came out longer than the placement estimate (a port buffer of the scanner was 12%
+# over its slew limit at sign-off).
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
+
 # Synthesis
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc

@@ -17,10 +17,12 @@ VIEWS = $(foreach partition,btb_scanner btb_bank,$(PROJECT_DIR)/build/$(partitio
 export ADDITIONAL_LEFS = $(addsuffix .lef,$(VIEWS))
 LEVEL_SLOW_LIBS = $(addsuffix _slow.lib,$(VIEWS))
 LEVEL_FAST_LIBS = $(addsuffix _fast.lib,$(VIEWS))
+export ADDITIONAL_GDS = $(foreach partition,btb_scanner btb_bank,\
+  $(PROJECT_DIR)/build/$(partition)/results/asap7/$(partition)/base/6_final.gds)
 
 # Floorplan
-export DIE_AREA = 0 0 411.972 213.84
-export CORE_AREA = 0.54 0.54 411.432 213.30
+export DIE_AREA = 0 0 411.972 224.64
+export CORE_AREA = 0.54 0.54 411.432 224.10
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 
@@ -31,6 +33,24 @@ export MACRO_ROWS_HALO_Y = 1
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Repair margins
+# The top's flops meet the partitions' pins, whose views carry their own margins.
+export HOLD_SLACK_MARGIN = 8
+export SETUP_SLACK_MARGIN = 5
+
+# Clock tree
+# The partitions' clock pins are sinks of the tree like the top's flops, and the
+# tree builder takes each one's insertion delay (the clock tree path of its timing
+# view) into account, so the scanner's tap comes earlier than the banks' and the
+# banks' taps come earlier than the top's own leaves.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_LIB)/clock.tcl
+
 # Routing
+# Only M7 crosses the partitions, so every west-to-east wire keeps to a channel.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

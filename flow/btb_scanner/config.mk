@@ -9,8 +9,8 @@ export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/btb_scanner*.v)) \
                        $(RTL_DIR)/btb_clock_gate.v $(RTL_DIR)/btb_sync.v
 
 # Floorplan
-export DIE_AREA = 0 0 387.99 10.80
-export CORE_AREA = 0 0.54 387.99 10.26
+export DIE_AREA = 0 0 387.99 21.60
+export CORE_AREA = 0 0.54 387.99 21.06
 
 # Placement
 export PLACE_DENSITY = 0.60
