@@ -271,6 +271,15 @@ package btb_bench;
       return p;
     endfunction
 
+    function bit contains(int values [$], int value);
+      foreach (values[k]) begin
+        if (values[k] == value) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     // A line with the given number of branches, of which the first few kept ones leave the page
     function bit [511:0] gen_line(bit [41:0] addr, int branches, int crossing);
       bit [511:0] data;
@@ -283,15 +292,8 @@ package btb_bench;
       end
       while (positions.size() < branches && positions.size() < 16) begin
         int p;
-        bit seen;
         p = urand(0, 15);
-        seen = 1'b0;
-        foreach (positions[k]) begin
-          if (positions[k] == p) begin
-            seen = 1'b1;
-          end
-        end
-        if (!seen) begin
+        if (!contains(positions, p)) begin
           positions.push_back(p);
         end
       end
@@ -448,6 +450,15 @@ package btb_bench;
       return 1'b1;
     endfunction
 
+    // Level of a reset pin in the next cycle, low while some of its length is left
+    function bit reset_pin(inout int left);
+      if (left > 0) begin
+        left--;
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
     // One core cycle: outputs are sampled and inputs driven at the falling edge
     task cycle();
       bit o_pred_valid;
@@ -474,12 +485,7 @@ package btb_bench;
       o_fill_ready = vif.fill_ready;
 
       // Reset pin
-      if (core_reset_left > 0) begin
-        core_rst_value = 1'b0;
-        core_reset_left--;
-      end else begin
-        core_rst_value = 1'b1;
-      end
+      core_rst_value = reset_pin(core_reset_left);
       vif.rst_n = core_rst_value;
       hist_rst[n] = core_rst_value;
       if (!core_rst_value && n > 1 && hist_rst[n - 1]) begin
@@ -742,12 +748,7 @@ package btb_bench;
         s_rdata = vif.reg_rdata;
 
         // Reset pin
-        if (reg_reset_left > 0) begin
-          pin = 1'b0;
-          reg_reset_left--;
-        end else begin
-          pin = 1'b1;
-        end
+        pin = reset_pin(reg_reset_left);
         if (!pin && prev_pin) begin
           reg_g = reg_m;
           reg_q = NEVER;
@@ -961,21 +962,29 @@ package btb_bench;
       reg_wait(id);
     endtask
 
-    // Counters read with no traffic, so the window holds no count
-    task quiet_counters();
+    task read_counters();
       bit [31:0] value;
-      fill_mode_t saved_fill;
-      look_mode_t saved_look;
-      saved_fill = fill_mode;
-      saved_look = look_mode;
-      fill_mode = FILL_OFF;
-      look_mode = LOOK_OFF;
-      fill_queue.delete();
-      run(45);
       reg_read(8'h08, value);
       reg_read(8'h0C, value);
-      fill_mode = saved_fill;
-      look_mode = saved_look;
+    endtask
+
+    // Counters read with no traffic, so the window holds no count
+    task quiet_counters();
+      quiet(45, 1'b1);
+    endtask
+
+    function void random_traffic(int fills, int lookups, int crossing);
+      fill_mode = FILL_RANDOM;
+      fill_percent = fills;
+      look_mode = LOOK_RANDOM;
+      look_percent = lookups;
+      max_cross = crossing;
+    endfunction
+
+    task wait_fills_taken();
+      while (fill_queue.size() > 0) begin
+        cycle();
+      end
     endtask
 
     task wait_invalidate_done();
@@ -1060,13 +1069,12 @@ package btb_bench;
     task take_now(bit [41:0] addr, bit [511:0] data, output int c);
       fill_queue.delete();
       fill_queue.push_back('{addr: addr, data: data});
-      while (fill_queue.size() > 0) begin
-        cycle();
-      end
+      wait_fills_taken();
       c = last_take;
     endtask
 
-    task quiet(int cycles);
+    // No fills or lookups for some cycles, optionally ending with a read of the counters
+    task quiet(int cycles, bit counters = 1'b0);
       fill_mode_t saved_fill;
       look_mode_t saved_look;
       saved_fill = fill_mode;
@@ -1075,6 +1083,9 @@ package btb_bench;
       look_mode = LOOK_OFF;
       fill_queue.delete();
       run(cycles);
+      if (counters) begin
+        read_counters();
+      end
       fill_mode = saved_fill;
       look_mode = saved_look;
     endtask
@@ -1154,6 +1165,14 @@ package btb_bench;
       return data;
     endfunction
 
+    // Lookups of the slots of a line_to_pages line, one a cycle from cycle `from`, each expecting its page
+    function void expect_pages(bit [41:0] addr, bit [35:0] targets [$], int from);
+      foreach (targets[k]) begin
+        direct_page[from + k] = targets[k];
+        lookup_plan[from + k] = {addr, 4'(1 + 3 * k), 2'd0};
+      end
+    endfunction
+
     function bit [35:0] fresh_page();
       new_page_count++;
       return region + 36'd30000 + 36'(new_page_count * 3);
@@ -1189,6 +1208,52 @@ package btb_bench;
       take_now(a, line_to_pages(a, targets), c);
     endtask
 
+    // Head at 28, a marker line to the given entries, then lines to entries 28 to 7
+    task protect_round(int entries [$], output bit [41:0] marker);
+      bit [41:0] a;
+      head_to(28);
+      point_to(entries, marker);
+      point_to('{31, 30, 29, 28}, a);
+      point_to('{0, 1, 2, 3}, a);
+      point_to('{4, 5, 6, 7}, a);
+    endtask
+
+    // A line to two new pages, which must take the given entries, looked up in
+    // its T3 cycle + 3 and again 40 cycles after it was taken
+    task two_new_pages(int first, int second, output int c);
+      bit [35:0] targets [$];
+      bit [41:0] a;
+      targets.push_back(fresh_page());
+      targets.push_back(fresh_page());
+      a = random_line_addr(-1);
+      take_now(a, line_to_pages(a, targets), c);
+      if (pointer_of(a, 0) != first || pointer_of(a, 1) != second || model.pages.head != 5'(second + 1)) begin
+        fail($sformatf("model: two new pages must take entries %0d and %0d", first, second));
+      end
+      expect_pages(a, targets, c + T3_DELAY + 3);
+      expect_pages(a, targets, c + 40);
+    endtask
+
+    // A line of three or four targets whose third hits the head in its second T3 cycle
+    task third_hits_head(int count);
+      bit [35:0] targets [$];
+      bit [41:0] a;
+      int c;
+      int h;
+      warm_up();
+      h = model.pages.head;
+      targets.push_back(fresh_page());
+      targets.push_back(fresh_page());
+      targets.push_back(model.pages.page[(h + 2) % 32]);
+      if (count == 4) begin
+        targets.push_back(fresh_page());
+      end
+      a = random_line_addr(-1);
+      take_now(a, line_to_pages(a, targets), c);
+      expect_pages(a, targets, c + T3_DELAY + 3);
+      run(14);
+    endtask
+
     // Page-table entry that slot k of a line in L1 points to, from the model
     function int pointer_of(bit [41:0] a, int k);
       int e;
@@ -1198,6 +1263,44 @@ package btb_bench;
       end
       return int'(model.head.l1_row[a[1:0]][e][22*k +: 5]);
     endfunction
+
+    // Sixteen lines of a bank in the sets from first_set on, which push its older lines out of L1
+    task push_out_of_l1(int bank, int first_set);
+      bit [41:0] a;
+      for (int i = 0; i < 16; i++) begin
+        a = make_addr(bank, (first_set + i) % 256, random_tag());
+        fill_queue.push_back('{addr: a, data: gen_line(a, 2, 0)});
+      end
+      wait_fills_taken();
+    endtask
+
+    // Four new lines in one set, tags offset from a random one
+    task fill_set(int bank, int set, int offset);
+      bit [41:0] a;
+      for (int k = 0; k < 4; k++) begin
+        a = make_addr(bank, set, random_tag() + 32'(offset + k));
+        fill_queue.push_back('{addr: a, data: gen_line(a, 2, 0)});
+      end
+      wait_fills_taken();
+    endtask
+
+    // Every word of a line looked up once the insert path has settled
+    task look_up_words(bit [41:0] addr);
+      run(40);
+      plan_words(addr, n + 1);
+      run(20);
+    endtask
+
+    // A counter written close to its wrap, read under traffic, then written again
+    task counter_wrap(bit [7:0] addr, bit [31:0] start, int cycles, bit [31:0] again);
+      bit [31:0] value;
+      reg_write_wait(addr, start);
+      run(cycles);
+      reg_read(addr, value);
+      quiet_counters();
+      reg_write_wait(addr, again);
+      reg_read(addr, value);
+    endtask
 
     // Four same-page lines, so the last four issued lines hold no page pointer
     task warm_up();
@@ -1217,7 +1320,6 @@ package btb_bench;
       int first;
       int lines;
       int rate;
-      bit [31:0] value;
       budget = 4500;
       window = 2000;
       start_up();
@@ -1236,8 +1338,7 @@ package btb_bench;
       run(40);
       look_mode = LOOK_OFF;
       run(10);
-      reg_read(8'h08, value);
-      reg_read(8'h0C, value);
+      read_counters();
       $display("FIGURE lines_per_kcycle %0d", rate);
       $display("FIGURE lookup_latency_cycles %0d", max_latency);
       if (rate < ((LANES == 8) ? 500 : 1000)) begin
@@ -1280,15 +1381,8 @@ package btb_bench;
       set_b = (set_a + 1) % 256;
       while (sets.size() < 16) begin
         int s;
-        bit seen;
         s = urand(0, 255);
-        seen = (s == set_a || s == set_b);
-        foreach (sets[i]) begin
-          if (sets[i] == s) begin
-            seen = 1'b1;
-          end
-        end
-        if (!seen) begin
+        if (s != set_a && s != set_b && !contains(sets, s)) begin
           sets.push_back(s);
         end
       end
@@ -1302,9 +1396,7 @@ package btb_bench;
         a = make_addr(b, sets[i], random_tag());
         fill_queue.push_back('{addr: a, data: gen_line(a, urand(1, 3), urand(0, 1))});
       end
-      while (fill_queue.size() > 0) begin
-        cycle();
-      end
+      wait_fills_taken();
 
       // The insert replaces the L1 entry that the forced lookup matches
       p = model.head.l1_addr[b][model.head.fifo[b]];
@@ -1365,11 +1457,8 @@ package btb_bench;
       for (int b = 0; b < 4; b++) begin
         collide_bank(b);
       end
-      fill_mode = FILL_RANDOM;
-      fill_percent = 45;
+      random_traffic(45, 95, 3);
       look_mode = LOOK_COLLIDE;
-      look_percent = 95;
-      max_cross = 3;
       run(2000);
       quiet_counters();
       quiet(40);
@@ -1407,11 +1496,7 @@ package btb_bench;
 
       // Wrap: more than 32 new pages, then lookups of the early lines
       pool_percent = 0;
-      fill_mode = FILL_RANDOM;
-      fill_percent = 100;
-      max_cross = 2;
-      look_mode = LOOK_RANDOM;
-      look_percent = 60;
+      random_traffic(100, 60, 2);
       run(80);
       fill_mode = FILL_OFF;
       fill_queue.delete();
@@ -1453,9 +1538,7 @@ package btb_bench;
       targets.push_back(fresh_page());
       a = random_line_addr(2);
       fill_queue.push_back('{addr: a, data: line_to_pages(a, targets)});
-      while (fill_queue.size() > 0) begin
-        cycle();
-      end
+      wait_fills_taken();
       for (int i = 0; i < 3; i++) begin
         plan_words(taken_addr[last_take - 2 + i], last_take + 8 + 16 * i);
       end
@@ -1463,47 +1546,17 @@ package btb_bench;
 
       // Second T3 cycle of a four-target line hits the head
       quiet(40);
-      warm_up();
-      h = model.pages.head;
-      targets.delete();
-      targets.push_back(fresh_page());
-      targets.push_back(fresh_page());
-      targets.push_back(model.pages.page[(h + 2) % 32]);
-      targets.push_back(fresh_page());
-      a = random_line_addr(-1);
-      take_now(a, line_to_pages(a, targets), c);
-      for (int k = 0; k < 4; k++) begin
-        direct_page[c + T3_DELAY + 3 + k] = targets[k];
-        lookup_plan[c + T3_DELAY + 3 + k] = {a, 4'(1 + 3 * k), 2'd0};
-      end
-      run(14);
+      third_hits_head(4);
 
       // Three targets, the third hits the head in the second cycle
       quiet(20);
-      warm_up();
-      h = model.pages.head;
-      targets.delete();
-      targets.push_back(fresh_page());
-      targets.push_back(fresh_page());
-      targets.push_back(model.pages.page[(h + 2) % 32]);
-      a = random_line_addr(-1);
-      take_now(a, line_to_pages(a, targets), c);
-      for (int k = 0; k < 3; k++) begin
-        direct_page[c + T3_DELAY + 3 + k] = targets[k];
-        lookup_plan[c + T3_DELAY + 3 + k] = {a, 4'(1 + 3 * k), 2'd0};
-      end
-      run(14);
+      third_hits_head(3);
 
       // Head 4 and entry 5 holding page A: a line to A, B and C must leave entry 5 to A
       quiet(20);
-      for (int i = 0; i < 40 && model.pages.head != 5'd4; i++) begin
-        targets.delete();
-        targets.push_back(fresh_page());
-        a = random_line_addr(-1);
-        take_now(a, line_to_pages(a, targets), c);
-      end
-      if (model.pages.head != 5'd4 || !model.pages.valid[5]) begin
-        fail("bench: could not bring the page-table head to 4");
+      head_to(4);
+      if (!model.pages.valid[5]) begin
+        fail("bench: page-table entry 5 is not valid");
       end
       page_a = model.pages.page[5];
       page_b = fresh_page();
@@ -1518,10 +1571,7 @@ package btb_bench;
       if (model.head.l1_row[a[1:0]][e][4:0] != 5'd5 || model.head.l1_row[a[1:0]][e][48:44] == 5'd5) begin
         fail("model: page A must keep entry 5 and page C must not take it");
       end
-      for (int k = 0; k < 3; k++) begin
-        direct_page[c + T3_DELAY + 4 + k] = targets[k];
-        lookup_plan[c + T3_DELAY + 4 + k] = {a, 4'(1 + 3 * k), 2'd0};
-      end
+      expect_pages(a, targets, c + T3_DELAY + 4);
       for (int k = 0; k < 4; k++) begin
         direct_page[c + 40 + k] = page_a;
         lookup_plan[c + 40 + k] = {a, 4'(k / 2), 2'd0};
@@ -1532,29 +1582,12 @@ package btb_bench;
       // protected, so the pick wraps round and takes entries 10 and 11. An older
       // line points to entry 15, which must keep its page.
       quiet(20);
-      head_to(28);
-      point_to('{15, 12}, marker);
+      protect_round('{15, 12}, marker);
       page_a = model.pages.page[15];
       page_b = model.pages.page[12];
-      point_to('{31, 30, 29, 28}, a);
-      point_to('{0, 1, 2, 3}, a);
-      point_to('{4, 5, 6, 7}, a);
       point_to('{8, 9, 13, 14}, a);
       run(10);
-      targets.delete();
-      targets.push_back(fresh_page());
-      targets.push_back(fresh_page());
-      a = random_line_addr(-1);
-      take_now(a, line_to_pages(a, targets), c);
-      if (pointer_of(a, 0) != 10 || pointer_of(a, 1) != 11 || model.pages.head != 5'd12) begin
-        fail("model: two new pages with the head's side protected must take entries 10 and 11");
-      end
-      for (int k = 0; k < 2; k++) begin
-        direct_page[c + T3_DELAY + 3 + k] = targets[k];
-        lookup_plan[c + T3_DELAY + 3 + k] = {a, 4'(1 + 3 * k), 2'd0};
-        direct_page[c + 40 + k] = targets[k];
-        lookup_plan[c + 40 + k] = {a, 4'(1 + 3 * k), 2'd0};
-      end
+      two_new_pages(10, 11, c);
       direct_page[c + 42] = page_a;
       lookup_plan[c + 42] = {marker, 4'd1, 2'd0};
       direct_page[c + 43] = page_b;
@@ -1564,12 +1597,8 @@ package btb_bench;
       // One victim below the head (entry 11), then the next new page must take
       // entry 12, which an older line still points to
       quiet(20);
-      head_to(28);
-      point_to('{12, 13}, marker);
+      protect_round('{12, 13}, marker);
       page_a = model.pages.page[13];
-      point_to('{31, 30, 29, 28}, a);
-      point_to('{0, 1, 2, 3}, a);
-      point_to('{4, 5, 6, 7}, a);
       point_to('{8, 9, 10}, a);
       for (int k = 0; k < 2; k++) begin
         targets.delete();
@@ -1592,13 +1621,20 @@ package btb_bench;
       end
       run(12);
 
+      // Entries 28 to 31 and 0 to 8 are protected, so no entry is free from the
+      // head up and two new pages take entries 9 and 10 after the wrap
+      quiet(20);
+      protect_round('{8}, marker);
+      page_a = model.pages.page[8];
+      run(10);
+      two_new_pages(9, 10, c);
+      direct_page[c + 42] = page_a;
+      lookup_plan[c + 42] = {marker, 4'd1, 2'd0};
+      run(50);
+
       // Mixed traffic with 0 to 4 cross-page targets over a small page pool
-      fill_mode = FILL_RANDOM;
-      fill_percent = 70;
-      max_cross = 4;
+      random_traffic(70, 80, 4);
       pool_percent = 80;
-      look_mode = LOOK_RANDOM;
-      look_percent = 80;
       run(1600);
       quiet_counters();
       quiet(40);
@@ -1739,11 +1775,7 @@ package btb_bench;
       int ids [$];
       budget = 12000;
       start_up();
-      fill_mode = FILL_RANDOM;
-      fill_percent = 30;
-      look_mode = LOOK_RANDOM;
-      look_percent = 80;
-      max_cross = 2;
+      random_traffic(30, 80, 2);
       run(100);
       for (int a = 0; a < 16; a += 4) begin
         reg_read(8'(a), value);
@@ -1758,18 +1790,8 @@ package btb_bench;
       end
 
       // Counters: written values and the wrap
-      reg_write_wait(8'h08, 32'hFFFF_FFF0);
-      run(120);
-      reg_read(8'h08, value);
-      quiet_counters();
-      reg_write_wait(8'h08, 32'h0);
-      reg_read(8'h08, value);
-      reg_write_wait(8'h0C, 32'hFFFF_FFFE);
-      run(150);
-      reg_read(8'h0C, value);
-      quiet_counters();
-      reg_write_wait(8'h0C, 32'h1234_5678);
-      reg_read(8'h0C, value);
+      counter_wrap(8'h08, 32'hFFFF_FFF0, 120, 32'h0);
+      counter_wrap(8'h0C, 32'hFFFF_FFFE, 150, 32'h1234_5678);
       look_percent = 100;
       reg_write_wait(8'h08, 32'h5A5A_0000);
       reg_read(8'h08, value);
@@ -1815,8 +1837,7 @@ package btb_bench;
       reg_eager = 1'b0;
       run(20);
       quiet(40);
-      reg_read(8'h08, value);
-      reg_read(8'h0C, value);
+      read_counters();
     endtask
 
     // Invalidate against back-to-back fills
@@ -1825,11 +1846,7 @@ package btb_bench;
       int id;
       budget = 12000;
       start_up();
-      fill_mode = FILL_RANDOM;
-      fill_percent = 100;
-      look_mode = LOOK_RANDOM;
-      look_percent = 85;
-      max_cross = 3;
+      random_traffic(100, 85, 3);
       run(60);
       for (int i = 0; i < 9; i++) begin
         run(urand(5, 30) + 3 * i);
@@ -1868,11 +1885,7 @@ package btb_bench;
       int id;
       budget = 14000;
       start_up();
-      fill_mode = FILL_RANDOM;
-      fill_percent = 85;
-      look_mode = LOOK_RANDOM;
-      look_percent = 85;
-      max_cross = 3;
+      random_traffic(85, 85, 3);
       run(80);
       for (int i = 0; i < 9; i++) begin
         bit [41:0] a;
@@ -1947,10 +1960,7 @@ package btb_bench;
       bit [31:0] value;
       budget = 14000;
       start_up();
-      fill_mode = FILL_RANDOM;
-      fill_percent = 50;
-      look_mode = LOOK_RANDOM;
-      look_percent = 70;
+      random_traffic(50, 70, 2);
       run(60);
       for (int k = 0; k < 10; k++) begin
         reg_reset_during(1'b0, 8'(4 * (k % 4)), k, urand(4, 6), 1'b0);
@@ -1980,11 +1990,7 @@ package btb_bench;
       int id;
       budget = 16000;
       start_up();
-      fill_mode = FILL_RANDOM;
-      fill_percent = 80;
-      look_mode = LOOK_RANDOM;
-      look_percent = 80;
-      max_cross = 4;
+      random_traffic(80, 80, 4);
       run(300);
       core_reset(4);
       run(urand(20, 60));
@@ -2017,122 +2023,182 @@ package btb_bench;
       quiet_counters();
     endtask
 
+    // L2 way of a line in L1, from the model
+    function int way_of(bit [41:0] a);
+      int e;
+      e = model.head.find_l1(a);
+      if (e < 0) begin
+        return -1;
+      end
+      return int'(model.head.l1_way[a[1:0]][e]);
+    endfunction
+
+    // Ways of the line's set in the model that hold the line
+    function int l2_copies(bit [41:0] a);
+      int count;
+      count = 0;
+      for (int w = 0; w < 4; w++) begin
+        bit [127:0] row;
+        row = model.head.l2[a[1:0]][a[9:2]][w];
+        if (row[127:124] != 4'd0 && row[119:88] == a[41:10]) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // New content for a line whose lookup of word 0 gives another slot than the old content
+    function bit [511:0] other_line(bit [41:0] addr, bit [511:0] old);
+      direct_t old_slot;
+      direct_t new_slot;
+      bit [511:0] data;
+      old_slot = slot_of(addr, old, 0);
+      for (int tries = 0; tries < 64; tries++) begin
+        data = gen_line(addr, urand(1, 4), 0);
+        new_slot = slot_of(addr, data, 0);
+        if (new_slot.cls != old_slot.cls || new_slot.position != old_slot.position) begin
+          return data;
+        end
+      end
+      fail("bench: no new content differs from the old one at word 0");
+      return data;
+    endfunction
+
+    // Every word of a line looked up from cycle `from`, each expecting the slot of the given content
+    function void expect_words(bit [41:0] addr, bit [511:0] data, int from);
+      for (int w = 0; w < 16; w++) begin
+        lookup_plan[from + w] = {addr, 4'(w), 2'd0};
+        expect_slot(from + w, slot_of(addr, data, w));
+      end
+    endfunction
+
     // Refill, FIFO eviction, round-robin replacement and rewrites
     task test_refill();
+      int old_ways [8] = '{0, 1, 2, 0, 3, 2, 1, 3};
+      int new_ways [8] = '{1, 3, 3, 3, 2, 1, 0, 0};
       bit [41:0] x;
       bit [41:0] y;
+      bit [41:0] z;
       bit [41:0] a;
+      bit [31:0] tag;
       bit [511:0] data;
+      bit [511:0] old_data;
       int c;
       int set;
       int b;
+      int first;
       bit [35:0] targets [$];
-      budget = 10000;
+      bit [35:0] x_targets [$];
+      budget = 14000;
       start_up();
       warm_up();
-      for (int round = 0; round < 4; round++) begin
-        b = round;
-        set = urand(0, 255);
 
-        // Leave L1, stay in L2
-        x = make_addr(b, set, random_tag());
-        take_now(x, gen_line(x, urand(1, 4), 0), c);
-        for (int k = 0; k < round; k++) begin
-          a = make_addr(b, set, random_tag() + 32'(k + 1));
+      // Two rounds a bank, the newer copy of a line in a higher way than the older
+      // one and then in a lower way, so neither the lowest nor the highest hitting
+      // way is right. In rounds 3 to 6 the older copy is in the way at the counter,
+      // which is searched last.
+      for (int round = 0; round < 8; round++) begin
+        b = round % 4;
+        set = urand(0, 255);
+        tag = 32'h4000_0000 + 32'(16 * round);
+
+        // Old copy in its way, then lines of the set up to the refill's way
+        for (int k = 1; k <= 3 && int'(model.head.rr[b][set]) != old_ways[round]; k++) begin
+          a = make_addr(b, set, tag + 32'(k));
           take_now(a, gen_line(a, 2, 0), c);
         end
-        for (int i = 0; i < 16; i++) begin
-          a = make_addr(b, (set + 1 + i) % 256, random_tag());
-          fill_queue.push_back('{addr: a, data: gen_line(a, 2, 0)});
+        x = make_addr(b, set, tag);
+        old_data = gen_line(x, urand(1, 4), 0);
+        take_now(x, old_data, c);
+        for (int k = 1; k <= 3 && int'(model.head.rr[b][set]) != new_ways[round]; k++) begin
+          a = make_addr(b, set, tag + 32'(8 + k));
+          take_now(a, gen_line(a, 2, 0), c);
         end
-        while (fill_queue.size() > 0) begin
-          cycle();
+        if (way_of(x) != old_ways[round] || int'(model.head.rr[b][set]) != new_ways[round]) begin
+          fail($sformatf("bench: line %h must be in way %0d with the counter at %0d", x, old_ways[round],
+                         new_ways[round]));
         end
-        run(40);
-        plan_words(x, n + 1);
-        run(20);
 
-        // Refill with new content: two copies, the newer predicted in and out of L1
-        data = gen_line(x, urand(1, 4), 0);
+        // Out of L1, found in L2
+        push_out_of_l1(b, set + 1);
+        look_up_words(x);
+
+        // Refill with new slots: two copies, the newer predicted in L1 and after it has left L1
+        data = other_line(x, old_data);
         take_now(x, data, c);
+        if (way_of(x) != new_ways[round] || l2_copies(x) != 2) begin
+          fail($sformatf("bench: refilled line %h must be in way %0d and in L2 twice", x, new_ways[round]));
+        end
         plan_words(x, c + T3_DELAY + 3);
         run(22);
-        for (int i = 0; i < 16; i++) begin
-          a = make_addr(b, (set + 20 + i) % 256, random_tag());
-          fill_queue.push_back('{addr: a, data: gen_line(a, 2, 0)});
-        end
-        while (fill_queue.size() > 0) begin
-          cycle();
-        end
+        push_out_of_l1(b, set + 20);
         run(40);
-        for (int w = 0; w < 16; w++) begin
-          lookup_plan[n + 1 + w] = {x, 4'(w), 2'd0};
-          expect_slot(n + 1 + w, slot_of(x, data, w));
-        end
+        expect_words(x, data, n + 1);
         run(24);
 
         // Round-robin replacement: four more lines in the set push the old copies out
-        for (int k = 0; k < 4; k++) begin
-          a = make_addr(b, set, random_tag() + 32'(50 + k));
-          fill_queue.push_back('{addr: a, data: gen_line(a, 2, 0)});
-        end
-        while (fill_queue.size() > 0) begin
-          cycle();
-        end
-        run(40);
-        plan_words(x, n + 1);
-        run(20);
+        fill_set(b, set, 50);
+        look_up_words(x);
 
-        // Rewrite of a line in L1, then of one whose L2 way another line took
+        // Rewrite of a line in L1
         y = model.head.l1_addr[b][(model.head.fifo[b] + 15) % 16];
         take_now(y, gen_line(y, urand(1, 4), 0), c);
-        run(40);
-        plan_words(y, n + 1);
-        run(20);
+        look_up_words(y);
+
+        // Line y, still in L1, loses its L2 way to a newer line z and is rewritten.
+        // New lines stop at z, so the counter is past that way. Once both have left
+        // L1, y is found there with its new slots and z misses.
         y = model.head.l1_addr[b][(model.head.fifo[b] + 12) % 16];
-        for (int k = 0; k < 4; k++) begin
-          a = make_addr(b, y[9:2], random_tag() + 32'(90 + k));
-          fill_queue.push_back('{addr: a, data: gen_line(a, 2, 0)});
+        for (int k = 0; k < 4 && l2_copies(y) > 0; k++) begin
+          z = make_addr(b, y[9:2], random_tag() + 32'(90 + k));
+          take_now(z, gen_line(z, 2, 0), c);
         end
-        while (fill_queue.size() > 0) begin
-          cycle();
+        if (way_of(y) < 0 || l2_copies(y) != 0 || model.head.find_l1(z) < 0
+            || model.head.l2[b][y[9:2]][way_of(y)][119:88] != z[41:10]) begin
+          fail($sformatf("bench: no new line of set %0d took the way of line %h", y[9:2], y));
         end
-        take_now(y, gen_line(y, urand(1, 4), 0), c);
+        data = gen_line(y, urand(1, 4), 0);
+        take_now(y, data, c);
         run(40);
-        for (int k = 0; k < 4; k++) begin
-          plan_words(make_addr(b, y[9:2], random_tag() + 32'(90 + k)), n + 1 + 16 * k);
+        expect_words(y, data, n + 1);
+        plan_words(z, n + 17);
+        run(40);
+        push_out_of_l1(b, y[9:2] + 1);
+        run(40);
+        expect_words(y, data, n + 1);
+        for (int w = 0; w < 16; w++) begin
+          lookup_plan[n + 17 + w] = {z, 4'(w), 2'd0};
+          expect_slot(n + 17 + w, '{hit: 1'b0, cls: 3'd0, position: 4'd0});
         end
-        run(70);
+        run(40);
       end
 
-      // A refilled line with a cross-page target after its page-table entry was reused
+      // A line refilled after it has left L1 and its page-table entry was reused:
+      // the older copy points to another page now, the newer one to a new entry
       quiet(20);
       warm_up();
       x = random_line_addr(2);
-      targets.delete();
-      targets.push_back(fresh_page());
-      data = line_to_pages(x, targets);
+      x_targets.push_back(fresh_page());
+      data = line_to_pages(x, x_targets);
       take_now(x, data, c);
+      first = pointer_of(x, 0);
+      push_out_of_l1(2, x[9:2] + 1);
       for (int i = 0; i < 40; i++) begin
         a = random_line_addr(i % 4 == 2 ? 3 : i % 4);
         targets.delete();
         targets.push_back(fresh_page());
         fill_queue.push_back('{addr: a, data: line_to_pages(a, targets)});
       end
-      while (fill_queue.size() > 0) begin
-        cycle();
-      end
+      wait_fills_taken();
       take_now(x, data, c);
-      for (int i = 0; i < 16; i++) begin
-        a = make_addr(2, (x[9:2] + 1 + i) % 256, random_tag());
-        fill_queue.push_back('{addr: a, data: gen_line(a, 2, 0)});
+      if (l2_copies(x) != 2 || pointer_of(x, 0) == first || model.pages.page[first] == x_targets[0]) begin
+        fail($sformatf("bench: line %h must be in L2 twice, its old page-table entry %0d reused", x, first));
       end
-      while (fill_queue.size() > 0) begin
-        cycle();
-      end
+      push_out_of_l1(2, x[9:2] + 1);
       run(40);
-      plan_words(x, n + 1);
-      run(20);
+      expect_pages(x, x_targets, n + 1);
+      plan_words(x, n + 2);
+      run(24);
 
       // Every L1 entry of every bank: four newer lines of its set take the L2 way
       // of a line that is still in L1, which must then be found in L1. Five lines a
@@ -2151,9 +2217,7 @@ package btb_bench;
             fill_queue.push_back('{addr: a, data: gen_line(a, 2, 0)});
           end
         end
-        while (fill_queue.size() > 0) begin
-          cycle();
-        end
+        wait_fills_taken();
         run(40);
         for (int bank = 0; bank < 4; bank++) begin
           if (model.head.find_l1(kept[bank]) < 0) begin
@@ -2166,11 +2230,7 @@ package btb_bench;
       end
 
       // Lines revisited from a small pool
-      fill_mode = FILL_RANDOM;
-      fill_percent = 60;
-      max_cross = 2;
-      look_mode = LOOK_RANDOM;
-      look_percent = 85;
+      random_traffic(60, 85, 2);
       run(1500);
       quiet_counters();
       quiet(40);
@@ -2206,8 +2266,7 @@ package btb_bench;
         endcase
       end
       set_enable(1'b1);
-      reg_read(8'h08, value);
-      reg_read(8'h0C, value);
+      read_counters();
       quiet_counters();
       quiet(40);
     endtask
