@@ -21,10 +21,7 @@
 #                                                          in shift mode, and here they are only kept timed
 #   clk, scan_en, test_mode                                clock, and test pins held by case analysis
 #
-# Minimum input delays are 40 ps, the least that a top flop's clock-to-output at
-# the fast corner and its buffer can give. The top keeps its side of that with hold
-# buffers after the bus fork, read from the bank's timing views, and flat timing
-# checks the whole path. Output minimum delays are 0.
+# Minimum delays are 0, so the bank meets hold at its pins on its own.
 
 # clocks
 create_clock -name clk -period 1176 [get_ports clk]
@@ -59,12 +56,12 @@ set core [at_mean_arrival clk]
 # insert, south edge
 set insert [get_ports {insert_valid sweep insert_set[*] insert_tag[*] insert_slot_valid[*] insert_same_page[*] insert_slots[*]}]
 set_input_delay {*}$core -max 1000 $insert
-set_input_delay {*}$core -min 40 $insert
+set_input_delay {*}$core -min 0 $insert
 
 # lookup, north edge
 set lookup [get_ports {lookup_valid lookup_tag[*] lookup_set[*] lookup_word[*]}]
 set_input_delay {*}$core -max 1000 $lookup
-set_input_delay {*}$core -min 40 $lookup
+set_input_delay {*}$core -min 0 $lookup
 
 # result, south edge
 set result [get_ports {result_hit result_same_page result_slot[*]}]
@@ -73,12 +70,12 @@ set_output_delay {*}$core -min 0 $result
 
 # reset from the top
 set_input_delay {*}$core -max 400 [get_ports rst_n]
-set_input_delay {*}$core -min 40 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # scan chains
 # The chains only shift in shift mode, at 10 ns. Here they get the top's 400 ps plus
 # 300 ps of top wiring, so that no pin is left untimed and the flow repairs hold.
 set_input_delay {*}$core -max 700 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 40 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 700 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -42,14 +42,14 @@ set core [at_mean_arrival clk]
 
 # scan chains
 set_input_delay {*}$core -max 3000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 40 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # functional ports
 set inputs [get_ports {insert_valid sweep insert_set[*] insert_tag[*] insert_slot_valid[*] insert_same_page[*] insert_slots[*] lookup_valid lookup_tag[*] lookup_set[*] lookup_word[*]}]
 set_input_delay {*}$core -max 1000 $inputs
-set_input_delay {*}$core -min 40 $inputs
+set_input_delay {*}$core -min 0 $inputs
 set result [get_ports {result_hit result_same_page result_slot[*]}]
 set_output_delay {*}$core -max 980 $result
 set_output_delay {*}$core -min 0 $result

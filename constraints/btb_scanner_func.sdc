@@ -21,10 +21,7 @@
 #                                                             in shift mode, and here they are only kept timed
 #   clk, scan_en, test_mode                                   clock, and test pins held by case analysis
 #
-# Minimum input delays are 40 ps, about what a top flop's clock-to-output at the
-# fast corner and a buffer give (the fill port comes straight from the top's pins).
-# The top keeps its side of that with hold buffers, read from the scanner's timing
-# views, and flat timing checks the whole path. Output minimum delays are 0.
+# Minimum delays are 0, so the scanner meets hold at its pins on its own.
 
 # clocks
 create_clock -name clk -period 1176 [get_ports clk]
@@ -56,14 +53,14 @@ set core [at_mean_arrival clk]
 # fill port, south edge
 set fill [get_ports {fill_valid fill_addr[*] fill_data[*]}]
 set_input_delay {*}$core -max 700 $fill
-set_input_delay {*}$core -min 40 $fill
+set_input_delay {*}$core -min 0 $fill
 set_output_delay {*}$core -max 700 [get_ports fill_ready]
 set_output_delay {*}$core -min 0 [get_ports fill_ready]
 
 # controls from the top
 set control [get_ports {fill_stop flush line_hold}]
 set_input_delay {*}$core -max 300 $control
-set_input_delay {*}$core -min 40 $control
+set_input_delay {*}$core -min 0 $control
 
 # line to T3, north edge
 set line [get_ports {line_valid line_addr[*] slot_valid[*] slot_class[*] slot_position[*] slot_offset[*] slot_same_page[*] slot_page[*]}]
@@ -72,12 +69,12 @@ set_output_delay {*}$core -min 0 $line
 
 # reset from the top
 set_input_delay {*}$core -max 400 [get_ports rst_n]
-set_input_delay {*}$core -min 40 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # scan chains
 # The chains only shift in shift mode, at 10 ns. Here they get the top's 400 ps plus
 # 300 ps of top wiring, so that no pin is left untimed and the flow repairs hold.
 set_input_delay {*}$core -max 700 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 40 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 700 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

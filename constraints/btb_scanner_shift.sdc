@@ -42,19 +42,19 @@ set core [at_mean_arrival clk]
 
 # scan chains
 set_input_delay {*}$core -max 3000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 40 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # functional ports
 set fill [get_ports {fill_valid fill_addr[*] fill_data[*]}]
 set_input_delay {*}$core -max 700 $fill
-set_input_delay {*}$core -min 40 $fill
+set_input_delay {*}$core -min 0 $fill
 set_output_delay {*}$core -max 700 [get_ports fill_ready]
 set_output_delay {*}$core -min 0 [get_ports fill_ready]
 set control [get_ports {fill_stop flush line_hold}]
 set_input_delay {*}$core -max 300 $control
-set_input_delay {*}$core -min 40 $control
+set_input_delay {*}$core -min 0 $control
 set line [get_ports {line_valid line_addr[*] slot_valid[*] slot_class[*] slot_position[*] slot_offset[*] slot_same_page[*] slot_page[*]}]
 set_output_delay {*}$core -max 980 $line
 set_output_delay {*}$core -min 0 $line

@@ -160,10 +160,22 @@ module btb_scanner #(
 
             assign s0_data[32*word +: 32] = data;
 
+            // The copy is placed between its lane and the address pins in the
+            // middle, away from the word's data flops by the pins of that word, so
+            // it has a clock gate of its own. One gate for both spread its clock
+            // tree over 150 um, and the leaf slew broke its limit.
             if (word < LANES) begin : lane_address
+                wire address_clock;
                 reg [21:0] address;
 
-                always @(posedge word_clock) begin
+                btb_clock_gate address_gate (
+                    .clk(clk),
+                    .enable(take),
+                    .test_enable(test_enable),
+                    .gated_clk(address_clock)
+                );
+
+                always @(posedge address_clock) begin
                     address <= fill_addr[21:0];
                 end
 
