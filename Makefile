@@ -195,7 +195,7 @@ signoff: partitions btb-final
 	@status=0; \
 	$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml -j $(NUM_CORES) --out $(BUILD)/signoff/$(level) || status=1;) \
 	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) check-floorplan LEVEL=$(level) || status=1;) \
-	for check in check-targets check-flat-timing check-clock-report check-scan-shift; do \
+	for check in check-targets check-flat-timing check-clock-report check-scan-shift check-channel-cuts; do \
 		$(MAKE) $$check || status=1; \
 	done; \
 	$(MAKE) check-four-state FOUR_STATE=final || status=1; \

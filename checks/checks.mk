@@ -135,6 +135,18 @@ check-scan-shift: $(CHECKS_CELL_MODELS)
 		  echo "SCAN-SHIFT FAIL: cannot run, the netlists do not compile"; exit 1; }
 	vvp -n $(SCAN_BUILD)/shift.vvp
 
+# Nets across the channel cuts of the top's global route
+# The flow writes congestion.rpt only when the route has overflow.
+CHANNEL_GUIDE ?= $(call check_results,btb)/route.guide
+CHANNEL_LOG ?= $(CURDIR)/build/btb/logs/asap7/btb/base/5_1_grt.log
+CHANNEL_CONGESTION ?= $(CURDIR)/build/btb/reports/asap7/btb/base/congestion.rpt
+.PHONY: check-channel-cuts
+check-channel-cuts:
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 $(CHECKS_DIR)/channel_cuts.py --guide $(CHANNEL_GUIDE) --log $(CHANNEL_LOG) \
+		--congestion $(CHANNEL_CONGESTION) > $(CHECKS_BUILD)/channel_cuts.txt; \
+	status=$$?; cat $(CHECKS_BUILD)/channel_cuts.txt; exit $$status
+
 # Self-test: each check fails on a bad input with its own message
 # The bad inputs are copies of the placed bank (STAGE) made by
 # tests/cases/bank_cases.tcl, a copy of the RTL changed by
@@ -204,6 +216,19 @@ check-selftest: $(CHECKS_CELL_MODELS)
 		"CLOCK-REPORT FAIL: cannot run" \
 		-- $(check_make) check-clock-report CHECKS_BUILD=$(SELFTEST) \
 		FLAT_NETLISTS="btb $(SELFTEST)/missing.v btb_scanner $(SELFTEST)/missing.v btb_bank $(SELFTEST)/missing.v"
+	@python3 tests/cases/channel_cuts_crowded.py $(SELFTEST)/channel_crowded
+	@$(selftest_expect) check-channel-cuts $(SELFTEST)/channel_cuts.log \
+		"CHANNEL FAIL: south x = 206 um: 451 nets cross on 428 usable tracks" \
+		"CHANNEL FAIL: south x = 206 um: global route overflow 3" \
+		-- $(check_make) check-channel-cuts CHECKS_BUILD=$(SELFTEST) \
+		CHANNEL_GUIDE=$(SELFTEST)/channel_crowded/route.guide CHANNEL_LOG=$(SELFTEST)/channel_crowded/5_1_grt.log \
+		CHANNEL_CONGESTION=$(SELFTEST)/channel_crowded/congestion.rpt
+	@[ "$$(grep -c 'nets cross on' $(SELFTEST)/channel_cuts.log)" = 1 ] || \
+		{ echo "SELFTEST FAIL: check-channel-cuts also fails cuts other than south x = 206 um"; exit 1; }
+	@$(selftest_expect) check-channel-cuts-missing $(SELFTEST)/channel_cuts_missing.log \
+		"CHANNEL FAIL: cannot run" \
+		-- $(check_make) check-channel-cuts CHECKS_BUILD=$(SELFTEST) \
+		CHANNEL_GUIDE=$(SELFTEST)/missing.guide CHANNEL_LOG=$(SELFTEST)/missing.log
 	@echo "SELFTEST PASS: every check fails on its bad inputs"
 
 # Self-test of the flat checks on the final views, outside CI since each session

@@ -21,9 +21,12 @@ export PLACE_DENSITY = 0.60
 # parasitic estimates.
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
-# Inputs are repaired against a minimum delay of -30 ps (clock.tcl), because their
-# hold read 25 ps worse at sign-off than in the flow.
-export INPUT_HOLD_MARGIN = 30
+# Inputs are repaired against a minimum delay of -20 ps (clock.tcl), because their
+# hold read up to 25 ps worse at sign-off than in the flow.
+export INPUT_HOLD_MARGIN = 20
+
+# Placement ECO: port buffers at their pins (place_repair.tcl)
+export PORT_BUFFERS_AT_PINS = 1
 
 # Clock tree
 # The ports' budgets count from the registers' mean clock arrival, so the tree's

@@ -66,12 +66,13 @@ set_propagated_clock [all_clocks]
 # Hold at the input pins
 # Input paths of a partition read up to 25 ps worse in hold at sign-off than in
 # the flow's estimate, so the flow repairs them against a minimum input delay below
-# the SDC's. The SDC itself keeps 0, which sign-off requires.
+# the SDC's. The SDC itself keeps 0, which sign-off requires. rst_n is left out,
+# since its reset tree gives it room and it reaches every flop.
 if { [info exists ::env(INPUT_HOLD_MARGIN)] } {
   set inputs [get_ports -quiet * -filter "direction == input"]
   set data_inputs {}
   foreach port $inputs {
-    if { [lsearch -exact {clk scan_en test_mode} [get_full_name $port]] < 0 } {
+    if { [lsearch -exact {clk rst_n scan_en test_mode} [get_full_name $port]] < 0 } {
       lappend data_inputs $port
     }
   }
@@ -87,7 +88,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Repair
-repair_timing_helper
+# Scan paths between flops on different gated branches need many hold buffers,
+# more than the default cap of 20% of the cells in the scanner.
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 global_connect
