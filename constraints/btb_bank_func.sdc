@@ -7,9 +7,9 @@
 # top gets the rest of the 1176 ps cycle (less 35 ps of uncertainty).
 #
 #   ports                          delay       bank keeps  reason
-#   insert_*, sweep                in  1000 ps 141 ps      end of T3 in the top (page-table compare and insert
-#                                                          bus along the south channel); pin, buffer and B4 setup
-#   lookup_*                       in  1000 ps 141 ps      E0 register at the west edge, broadcast along the north
+#   insert_*, sweep                in  900 ps  241 ps      insert register at the end of T3 and the insert bus along
+#                                                          the south channel; pin, buffer, hold buffers, B4 setup
+#   lookup_*                       in  900 ps  241 ps      E0 register at the west edge, broadcast along the north
 #                                                          channel (bank 3 is about 350 um away); pin to E1
 #   result_*                       out 980 ps  161 ps      E4 in the top (OR of four banks, 32:1 page read, target
 #                                                          assembly, prediction register at the east edge, longest
@@ -21,7 +21,10 @@
 #                                                          in shift mode, and here they are only kept timed
 #   clk, scan_en, test_mode                                clock, and test pins held by case analysis
 #
-# Minimum delays are 0, so the bank meets hold at its pins on its own.
+# Minimum delays are 0, so the bank meets hold at its pins on its own. With 141 ps
+# inside, two hold buffers at the port registers broke setup at SS, so the inputs
+# keep 241 ps. Both are paths from one top register across a channel, for which
+# 900 ps is ample.
 
 # clocks
 create_clock -name clk -period 1176 [get_ports clk]
@@ -55,12 +58,12 @@ set core [at_mean_arrival clk]
 
 # insert, south edge
 set insert [get_ports {insert_valid sweep insert_set[*] insert_tag[*] insert_slot_valid[*] insert_same_page[*] insert_slots[*]}]
-set_input_delay {*}$core -max 1000 $insert
+set_input_delay {*}$core -max 900 $insert
 set_input_delay {*}$core -min 0 $insert
 
 # lookup, north edge
 set lookup [get_ports {lookup_valid lookup_tag[*] lookup_set[*] lookup_word[*]}]
-set_input_delay {*}$core -max 1000 $lookup
+set_input_delay {*}$core -max 900 $lookup
 set_input_delay {*}$core -min 0 $lookup
 
 # result, south edge

@@ -465,18 +465,18 @@ keeps its functional budget.
      - in
      - T3 insert register, middle of the south channel
      - About 190 um (bank 0)
-     - 1,000
-     - 141
+     - 900
+     - 241
      - The insert register at the end of T3 and the insert bus along the south
-       channel. The bank needs a pin buffer and the B4 setup.
+       channel. The bank needs a pin buffer, hold buffers and the B4 setup.
    * - ``lookup_valid``, ``lookup_tag``, ``lookup_set``, ``lookup_word``
      - in
      - E0 register, west strip
      - About 360 um (bank 3)
-     - 1,000
-     - 141
-     - E0 in the west strip and the broadcast along the north channel. The bank
-       needs a pin buffer and the E1 setup.
+     - 900
+     - 241
+     - E0 near the west edge and the broadcast along the north channel. The bank
+       needs a pin buffer, hold buffers and the E1 setup.
    * - ``result_hit``, ``result_same_page``, ``result_slot``
      - out
      - Page table and E4
@@ -504,8 +504,10 @@ keeps its functional budget.
 Between the partitions this leaves the top most of each cycle. The scanner's line
 outputs are on its pins 161 ps after the clock, so T3 has 980 ps from those pins to
 the insert register, that register's setup included. In the next cycle the insert
-register has 1,000 ps to reach the banks' insert pins, and the E0 register the same
-to reach their lookup pins. A bank's result is on its pins at 161 ps, which leaves
+register has 900 ps to reach the banks' insert pins, and the E0 register the same
+to reach their lookup pins. These inputs first had 1,000 ps, but with a minimum
+delay of 0 the bank's port registers need two hold buffers at the fast corner,
+which cost about 50 ps at the slow corner, more than the 141 ps inside left. A bank's result is on its pins at 161 ps, which leaves
 E4 980 ps from there to the prediction register.
 
 Floorplan
@@ -551,7 +553,7 @@ wider than 12 um.
    * - West strip
      - 0 to 12
      - 0 to 224.64
-     - E0, clock entry, reset synchronizers
+     - Clock and lookup pins, with the logic that the placer puts there
    * - East strip
      - 399.972 to 411.972 (399.99 beside the scanner)
      - 0 to 224.64

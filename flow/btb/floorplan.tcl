@@ -52,55 +52,6 @@ foreach bank $banks {
 set south_channel [list [expr { $south_strip + $scanner_height }] $bank_y]
 set north_channel [list [expr { $bank_y + $bank_height }] $die_height]
 
-# E0 in the west strip
-# The lookup port register is kept beside its pins, so that the lookup bus has a
-# whole cycle from the west edge to the banks' north edges. The region is inclusive:
-# other cells may use the strip too.
-set e0 [odb::dbRegion_create $block e0]
-$e0 setRegionType INCLUSIVE
-set core [$block getCoreArea]
-odb::dbBox_create $e0 [$core xMin] [ord::microns_to_dbu [expr { [lindex $north_channel 0] - 60 }]] \
-  [ord::microns_to_dbu [expr { $channel - 1 }]] [$core yMax]
-set e0_group [odb::dbGroup_create $e0 e0]
-set e0_cells 0
-foreach inst [$block getInsts] {
-  if { [regexp {^predict\.(address|word|accepted|bank_lookup_valid)\[?} [$inst getName]] } {
-    $e0_group addInst $inst
-    incr e0_cells
-  }
-}
-if { $e0_cells == 0 } {
-  error "no E0 register (predict.address, word, accepted, bank_lookup_valid) found"
-}
-puts "E0 region: $e0_cells cells"
-
-# T3 in the middle of the south channel
-# The page table and the insert scheduler are kept in the 160 um of the channel
-# opposite the scanner's line pins. Left to itself the placer spread the page
-# table's flops over 330 um of the channel, and the compare operands and the entry
-# write enables crossed that length within the one-cycle loop. Only their flops are
-# members (synthesis leaves the logic without names); the logic follows them.
-set t3_half_width 80.0
-set t3_middle [expr { $channel + $scanner_width / 2 }]
-set t3 [odb::dbRegion_create $block t3]
-$t3 setRegionType INCLUSIVE
-odb::dbBox_create $t3 [ord::microns_to_dbu [expr { $t3_middle - $t3_half_width }]] \
-  [ord::microns_to_dbu [lindex $south_channel 0]] \
-  [ord::microns_to_dbu [expr { $t3_middle + $t3_half_width }]] \
-  [ord::microns_to_dbu [lindex $south_channel 1]]
-set t3_group [odb::dbGroup_create $t3 t3]
-set t3_cells 0
-foreach inst [$block getInsts] {
-  if { [regexp {^(page_table|insert_scheduler)\.} [$inst getName]] } {
-    $t3_group addInst $inst
-    incr t3_cells
-  }
-}
-if { $t3_cells == 0 } {
-  error "no page_table or insert_scheduler flop found"
-}
-puts "T3 region: $t3_cells cells"
-
 # Fill port, south edge
 # Each fill pin sits straight under the scanner pin that it feeds.
 foreach bterm [[$scanner getMaster] getMTerms] {
