@@ -13,8 +13,11 @@ SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := place
 
+# Threads are pinned per level, because the tools' results follow the thread count
+# and a stage's stamp counts it. The top takes more, since it runs alone.
+CORES_btb ?= 12
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(or $(CORES_$(1)),$(NUM_CORES))
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 stamps = $(BUILD)/$(1)/stamps
 

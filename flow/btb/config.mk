@@ -32,6 +32,9 @@ export MACRO_ROWS_HALO_Y = 1
 # the global router instead.
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
+# Placement ECO: port buffers at their pins (place_repair.tcl), so that the fill
+# port's buffers stay in the strip under the scanner
+export PORT_BUFFERS_AT_PINS = 1
 
 # Repair margins
 # The top's flops meet the partitions' pins, whose views carry their own margins.

@@ -1,0 +1,95 @@
+05: Scanner outline, partition budgets and the second partition pass
+=====================================================================
+
+Runs: ``make btb_scanner-global_route`` at three scanner heights, then ``make
+btb_bank-views btb_scanner-views`` at 6 threads each, and ``signoff run
+signoff/LEVEL.toml -j 3`` on each partition. Commits c4797b1 to 12349a6.
+
+Scanner height
+--------------
+
+At 387.99 x 10.80 um the scanner's global route overflowed (run 04): 625 nets
+cross its middle against 603 horizontal tracks. We tried 16.2 um next. The
+placer's routability mode could not bring its congestion estimate under 1.0::
+
+    [INFO GPL-0089] Routability finished. Reverting to minimal observed routing
+    congestion, could not reach target.
+    [INFO GPL-1005] Routability final weighted congestion: 1.1065
+
+and global routing was still overflowing after 18 extra iterations, so the run
+was stopped. At 21.6 um the same netlist routed with no overflow (M4 the fullest
+layer at 32%) and no detailed-routing violation. The scanner is now 387.99 x 21.60
+um and the top's die 411.972 x 224.64 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Height
+     - Core rows
+     - Global route
+     - Utilization
+   * - 10.8 um (run 04)
+     - 36
+     - 47,655 overflow
+     - 45.9% placed
+   * - 16.2 um
+     - 56
+     - overflow, stopped
+     - not measured
+   * - 21.6 um
+     - 76
+     - 0 overflow, 0 DRC
+     - about 23%
+
+The specification's 50% is missed by the taller outline. A first-four select that
+merges the two halves of the line before the middle would halve the wires across
+it. That is an RTL change which we have not made.
+
+First sign-off runs of both partitions
+--------------------------------------
+
+With the partitions' minimum input delays at 40 ps (c4797b1), the bank passed every
+check except ``sdc`` and ``record``, and the scanner failed four:
+
+- ``sdc`` (both): sign-off allows a minimum input delay of at most 0. The 40 ps
+  went back to 0. The flow now repairs the inputs against -20 ps instead
+  (``INPUT_HOLD_MARGIN`` in ``flow/lib/clock.tcl``), since their hold read up to
+  25 ps worse at sign-off than in the flow.
+- ``electrical`` (scanner): two ``fill_data`` input buffers stood about 100 um from
+  their pins (0.359 ns of slew at SS against 0.32). The placement ECO now moves
+  every port buffer of the scanner to its pin before legalizing. The bank's global
+  route overflowed once its 210 port buffers stood at its pins between the SRAMs,
+  so the bank leaves them to the placer.
+- ``clocks`` (scanner): 26 flops had 93.5 ps of clock slew at TT against 60. The
+  clock gate of word 15 fed the word's data flops at the east end and the lane's
+  copy of the line address near the middle, 150 um apart, and one leaf buffer
+  drove flops 100 um away. The address copy now has a clock gate of its own.
+- ``record``: no row yet in ``runs/signoff.csv``.
+
+The bank's routing (the SRAMs of a stack now stand two M4 tracks apart) and its
+hold were clean in that run, so their rows left ``signoff/pending``.
+
+Bank input budget
+-----------------
+
+With the minimum input delay back at 0, the bank's tree repair ended at a worst
+hold of -64 ps against its margins (``RSZ-0064``, unable to repair all hold checks).
+The insert and lookup inputs had 141 ps inside the bank, and the two hold buffers
+that a port register needs at FF cost about 50 ps at SS. Both buses run from a
+single top register across a channel, so we moved 100 ps to the bank: 900 ps
+outside, 241 ps inside.
+
+Top regions
+-----------
+
+The top's floorplan script created an E0 region in the west strip, but a cell only
+joins a region through a group, so it had held no cell since run 02. With the
+groups in place, global placement diverged at its first iteration (``GPL-0304``),
+also with a smaller initial density penalty. With only a T3 region (the page
+table's and the insert scheduler's flops in the 160 um of the south channel
+opposite the scanner's pins), global placement ran but detailed placement failed on
+343 cells in the crowded channel (``DPL-0036``). Both regions were taken out.
+
+A second trial moved the page table's write decision from the entry clock gates'
+enables to a data multiplexer in front of the entry flops, which made the placed
+top worse (-183 ps against -103 ps) and was reverted.
