@@ -8,11 +8,16 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # test pins
 # Sign-off holds the test pins low here. The implementation flow reads this file
-# without SIGNOFF_MODE and leaves them free, so that scan paths get hold repair too.
+# without SIGNOFF_MODE and leaves scan_en free, so that scan paths get hold repair too.
 if {[info exists ::SIGNOFF_MODE]} {
     # scan enable is low in functional operation
     set_case_analysis 0 [get_ports scan_en]
     # test mode is low in functional operation, so resets come through their synchronizers
+    set_case_analysis 0 [get_ports test_mode]
+} else {
+    # The flow holds test_mode low too and leaves scan_en free. With test_mode
+    # free, rst_n's test bypass into the reset nets was timed in one core cycle,
+    # and the worst of those paths took the placement repair's effort.
     set_case_analysis 0 [get_ports test_mode]
 }
 
