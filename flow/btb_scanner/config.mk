@@ -36,6 +36,8 @@ export CTS_CLUSTER_SIZE = 12
 export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_LIB)/clock.tcl
+# Leaf clock buffers in the middle of their sinks (clock.tcl)
+export LEAF_BUFFERS_AT_SINKS = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route.tcl

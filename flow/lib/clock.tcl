@@ -54,6 +54,47 @@ if { [info exists ::macro_clocks] } {
   }
 }
 
+# Leaf buffers in the middle of their sinks
+# The tree builder leaves a leaf buffer at its branch point. In the scanner's flat
+# strip such a buffer stood up to 80 um from the flops it drives, and their clock
+# slew was 82 ps at TT against 60. Each buffer that drives only sinks is moved to
+# their mean position, and detailed placement legalizes it after the repair below.
+if { [info exists ::env(LEAF_BUFFERS_AT_SINKS)] && $::env(LEAF_BUFFERS_AT_SINKS) } {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach buffer [$block getInsts] {
+    if { ![string match clkbuf_* [$buffer getName]] } {
+      continue
+    }
+    set output [$buffer findITerm Y]
+    if { $output == "NULL" || [$output getNet] == "NULL" } {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    set leaf 1
+    foreach sink [[$output getNet] getITerms] {
+      if { [$sink isOutputSignal] } {
+        continue
+      }
+      if { [string match clkbuf_* [[$sink getInst] getName]] } {
+        set leaf 0
+        break
+      }
+      lassign [$sink getAvgXY] found x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      incr sinks
+    }
+    if { $leaf && $sinks > 0 } {
+      $buffer setLocation [expr { $sum_x / $sinks }] [expr { $sum_y / $sinks }]
+      incr moved
+    }
+  }
+  puts "Leaf clock buffers moved to their sinks: $moved"
+}
+
 # Constraints
 # The SDC is read again once the tree is built, so that the port delays count from
 # the registers' mean clock arrival. SDC_FILE is unset by this stage, so the path is
