@@ -1,4 +1,19 @@
 name,figure,value
+btb_bank,bench_cycles,2643
+btb_bank,bench_lines_per_kcycle,1000
+btb_bank,bench_lookup_latency_cycles,5
+btb_bank,cell_area_um2,2392.77
+btb_bank,core_area_um2,15400
+btb_bank,die_area_um2,15495
+btb_bank,excepted_endpoints,0
+btb_bank,exceptions,5
+btb_bank,hold_slack_ns,0.00301
+btb_bank,period_ns,1.176
+btb_bank,power_mw,28.023
+btb_bank,setup_slack_ns,0.007561
+btb_bank,synth_cells,11269
+btb_bank,timed_endpoints,13534
+btb_bank,wire_length_um,130858
 btb_scanner,bench_cycles,2643
 btb_scanner,bench_lines_per_kcycle,1000
 btb_scanner,bench_lookup_latency_cycles,5

@@ -34,7 +34,7 @@ load_ff = 5
 [[timing.port]]
 name = ["insert_valid", "sweep", "insert_set*", "insert_tag*", "insert_slot_valid*", "insert_same_page*", "insert_slots*",
         "lookup_valid", "lookup_tag*", "lookup_set*", "lookup_word*"]
-input_ns = [0.0, 1.0]
+input_ns = [0.0, 0.9]
 
 [[timing.port]]
 name = ["result_hit", "result_same_page", "result_slot*"]
