@@ -2072,6 +2072,55 @@ package btb_bench;
       end
     endfunction
 
+    // Lookups one line-address bit away from every L1 line of every bank, which
+    // must miss. The second round writes each entry with the inverse of its first
+    // line, so every bit of every entry is compared while it holds a 1 and a 0.
+    task look_up_neighbours();
+      bit [39:0] lines [4][16];
+      int entry [4][16];
+      bit [41:0] a;
+      bit [41:0] neighbour;
+      int t;
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < 16; i++) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            lines[bank][i] = (round == 0) ? 40'(rnd()) : ~lines[bank][i];
+            a = {lines[bank][i], 2'(bank)};
+            fill_queue.push_back('{addr: a, data: gen_line(a, 2, 0)});
+          end
+        end
+        wait_fills_taken();
+        run(40);
+
+        // every line in its planned entry
+        for (int bank = 0; bank < 4; bank++) begin
+          for (int i = 0; i < 16; i++) begin
+            int e;
+            e = model.head.find_l1({lines[bank][i], 2'(bank)});
+            if (e < 0 || (round == 1 && e != entry[bank][i])) begin
+              fail($sformatf("bench: line %0d of bank %0d is not in the L1 entry planned for it", i, bank));
+            end
+            entry[bank][i] = e;
+          end
+        end
+
+        t = n + 1;
+        for (int bank = 0; bank < 4; bank++) begin
+          for (int e = 0; e < 16; e++) begin
+            for (int k = 0; k < 40; k++) begin
+              neighbour = model.head.l1_addr[bank][e] ^ (42'd1 << (k + 2));
+              lookup_plan[t] = {neighbour, 6'd0};
+              if (model.head.find_l1(neighbour) < 0 && l2_copies(neighbour) == 0) begin
+                expect_slot(t, '{hit: 1'b0, cls: 3'd0, position: 4'd0});
+              end
+              t++;
+            end
+          end
+        end
+        run(t - n + 8);
+      end
+    endtask
+
     // Refill, FIFO eviction, round-robin replacement and rewrites
     task test_refill();
       int old_ways [8] = '{0, 1, 2, 0, 3, 2, 1, 3};
@@ -2089,7 +2138,7 @@ package btb_bench;
       int first;
       bit [35:0] targets [$];
       bit [35:0] x_targets [$];
-      budget = 14000;
+      budget = 16000;
       start_up();
       warm_up();
 
@@ -2228,6 +2277,7 @@ package btb_bench;
         end
         run(8);
       end
+      look_up_neighbours();
 
       // Lines revisited from a small pool
       random_traffic(60, 85, 2);
