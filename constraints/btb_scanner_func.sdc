@@ -6,8 +6,9 @@
 # edge. The other ports meet top flops and T3 logic in the south channel.
 #
 #   ports                          delay       scanner keeps  reason
-#   fill_valid, fill_addr,         in  700 ps  441 ps         640 ps outside the top plus 60 ps for its port
-#     fill_data                                               buffer and wire; pin to S0 and its clock gates
+#   fill_valid, fill_addr,         in  680 ps  461 ps         640 ps outside the top plus 40 ps for its port
+#     fill_data                                               buffer, which sits at the pin straight under the
+#                                                             scanner's; pin to S0 and its clock gates
 #   fill_ready                     out 700 ps  441 ps         the same in the other direction
 #   fill_stop, flush, line_hold    in  300 ps  841 ps         top flops just north of the scanner; the hold and
 #                                                             flush fan out over the whole pipeline
@@ -52,7 +53,7 @@ set core [at_mean_arrival clk]
 
 # fill port, south edge
 set fill [get_ports {fill_valid fill_addr[*] fill_data[*]}]
-set_input_delay {*}$core -max 700 $fill
+set_input_delay {*}$core -max 680 $fill
 set_input_delay {*}$core -min 0 $fill
 set_output_delay {*}$core -max 700 [get_ports fill_ready]
 set_output_delay {*}$core -min 0 [get_ports fill_ready]

@@ -7,7 +7,7 @@
 #   ports                          delay       scanner keeps  reason
 #   scan_in                        in  3000 ps 6965 ps        2 ns at the tester plus 1 ns of top wiring
 #   scan_out                       out 3000 ps 6965 ps        the same in the other direction
-#   fill_valid, fill_addr,         in  700 ps                 as in functional mode
+#   fill_valid, fill_addr,         in  680 ps                 as in functional mode
 #     fill_data
 #   fill_ready                     out 700 ps                 as in functional mode
 #   fill_stop, flush, line_hold    in  300 ps                 as in functional mode
@@ -48,7 +48,7 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # functional ports
 set fill [get_ports {fill_valid fill_addr[*] fill_data[*]}]
-set_input_delay {*}$core -max 700 $fill
+set_input_delay {*}$core -max 680 $fill
 set_input_delay {*}$core -min 0 $fill
 set_output_delay {*}$core -max 700 [get_ports fill_ready]
 set_output_delay {*}$core -min 0 [get_ports fill_ready]

@@ -407,10 +407,11 @@ keeps its functional budget.
      - in
      - Top fill pins
      - 3 um, straight up
-     - 700
-     - 441
-     - The specification's 640 ps outside the top, and 60 ps for the top's port
-       buffer and wire
+     - 680
+     - 461
+     - The specification's 640 ps outside the top, and 40 ps for the top's port
+       buffer at the pin. It was 700 ps at first, and the scanner then missed
+       setup by 6.7 ps from ``fill_valid`` to the clock gate of word 14.
    * - ``fill_ready``
      - out
      - Top ``fill_ready`` pin

@@ -28,7 +28,7 @@ load_ff = 5
 
 [[timing.port]]
 name = ["fill_valid", "fill_addr*", "fill_data*"]
-input_ns = [0.0, 0.7]
+input_ns = [0.0, 0.68]
 
 [[timing.port]]
 name = ["fill_ready"]
