@@ -77,7 +77,9 @@ found and fixed in the same way.
      - A lookup that hits two ways takes the newer, the first hit going back from
        the set's round-robin counter (the interface specification, section
        Lookups and predictions).
-     - ``test=refill``
+     - ``test=refill``: two rounds in every bank, with the newer copy once above
+       and once below the older one, and a cross-page line refilled after it left
+       L1. Four planted stale-copy faults fail it (runs/05).
    * - R7
      - A cut of the 12 um south channel east of the page table carried the lookup
        bus, the insert bus, two bank result buses, the page read, the lookup page
@@ -89,8 +91,11 @@ found and fixed in the same way.
        north edges, and the bank results are OR-combined along the south channel.
        The tracks are counted at every cut, with 77 spare at the worst one (the
        implementation plan, section Channel tracks).
-     - The top's global-route congestion map and overflow at each channel cut,
-       recorded in runs/. Pending, since the top is not yet routed.
+     - ``make check-channel-cuts`` counts the nets of the top's global route
+       across every cut against the usable tracks, and fails on a crowded
+       generated guide in the self-test. The top's first global route (run 06)
+       needed extra iterations against overflow and was stopped, so the count has
+       not run on a real route.
    * - R8
      - A RET is stored with offset 0 and the same-page flag, so it expands to the
        lookup's page with offset 0 instead of the stated target 0.

@@ -3,7 +3,7 @@
 
 Runs: ``make btb_scanner-global_route`` at three scanner heights, then ``make
 btb_bank-views btb_scanner-views`` at 6 threads each, and ``signoff run
-signoff/LEVEL.toml -j 3`` on each partition. Commits c4797b1 to 12349a6.
+signoff/LEVEL.toml --record`` on each partition. Commits c4797b1 to 7f49e20.
 
 Scanner height
 --------------
@@ -93,3 +93,39 @@ opposite the scanner's pins), global placement ran but detailed placement failed
 A second trial moved the page table's write decision from the entry clock gates'
 enables to a data multiplexer in front of the entry flops, which made the placed
 top worse (-183 ps against -103 ps) and was reverted.
+
+Bank sign-off
+-------------
+
+The bank built at 12349a6 gives SIGNOFF PASS, with 27 checks passed and its
+figures written to ``runs/signoff.csv``::
+
+    setup_slack_func_SS_ns  0.0076   hold_slack_func_FF_ns  0.0030
+    clock_latency_ns        0.233    clock_skew_ns          0.0235
+    utilisation_pct         52.39    ir_drop_pct            0.31
+    power_mw                28.02    router_violations      0
+    mutants_percent         96.7     control_mutants_percent 95.0
+
+The DRC deck ran on 36 of the die's 162 windows, which is the command's own
+sampling. The mutant run left two survivors. One (a stuck line bit of L1 entry 15)
+was a test gap, and the refill run now compares every L1 line bit at 1 and at 0
+(855bacc); a hand-made copy of the mutant fails it. The other, the reset of
+``b4_sweep`` stuck inactive, changes only the first cycle of a core reset, whose
+sweep clears the same state again before any lookup is answered, so no port shows
+it. The bench change came after this run, so the bank's pass was not repeated on it.
+
+Scanner sign-off
+----------------
+
+After the address gates and the leaf-buffer move (60b0258), the scanner passed
+every check but setup, which missed by 6.7 ps at SS on one path, ``fill_valid`` to
+the clock gate of word 14. Clock slew, the electrical limits and the SDC checks now
+pass. We tried to close the 6.7 ps with a threshold-voltage swap ECO on the routed
+database, before the final report. The flow saw +21 ps after three swaps, but
+sign-off then found 7 open nets, all at the swapped cells or their neighbours
+(the old wires did not reach the new masters' pins), and over 10,000 minimum-area
+and corner-spacing markers whose cause we did not trace. Its setup figure was
+unchanged, so the flow's worst path was not sign-off's.
+That ECO was dropped and the final stage rebuilt without it. Instead the fill
+inputs now have 680 ps outside and 461 ps inside the scanner (7f49e20), since the
+top's share of them is only its port buffer at a pin straight under the scanner's.

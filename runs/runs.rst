@@ -88,3 +88,48 @@ means ideal clocks and no extracted parasitics. Records are in the files named.
      - 47,655
      - not run
      - 1,959
+   * - 05
+     - ``btb_scanner``, 16.2 um
+     - global route, stopped
+     -
+     -
+     -
+     - not converging
+     - not run
+     -
+   * - 05
+     - ``btb_bank``
+     - routed, SIGNOFF PASS
+     - +7.6
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 2,393
+   * - 05
+     - ``btb_scanner``, 21.6 um, fill 700 ps
+     - routed, sign-off run
+     - -6.7
+     - -0.007
+     - +5.5
+     - 0
+     - 0
+     - 1,939
+   * - 06
+     - ``btb``
+     - placed
+     - -216
+     - -251
+     - -16.7
+     - not run
+     - not run
+     - 3,057
+   * - 06
+     - ``btb``
+     - clock tree (flow figures), global route stopped
+     - -383
+     - -313
+     - +7.6
+     - not converging
+     - not run
+     -
