@@ -1662,12 +1662,68 @@ package btb_bench;
       run(T3_DELAY + 20);
     endtask
 
+    // Four direct branches of one line, at the given words, each looked up right
+    // after the insert for its own slot and target page. A class of -1 takes any
+    // class whose immediate fits.
+    task target_line(bit [41:0] addr, int positions [$], bit [45:0] immediates [$], int cls);
+      bit [511:0] data;
+      int c;
+      while (used_addr.exists(addr)) begin
+        addr[41:22] = 20'(rnd());
+      end
+      used_addr[addr] = 1'b1;
+      for (int i = 0; i < 16; i++) begin
+        data[32*i +: 32] = filler();
+      end
+      foreach (positions[k]) begin
+        int pick;
+        int options [$];
+        pick = cls;
+        if (pick < 0) begin
+          for (int f = 0; f < 5; f++) begin
+            if (fits(f, immediates[k])) begin
+              options.push_back(f);
+            end
+          end
+          pick = options[urand(0, options.size() - 1)];
+        end
+        data[32*positions[k] +: 32] = encode(pick, immediates[k], 0);
+      end
+      take_now(addr, data, c);
+      foreach (positions[k]) begin
+        bit [45:0] target;
+        target = {addr, 4'(positions[k])} + immediates[k];
+        lookup_plan[c + T3_DELAY + 3 + k] = {addr, 4'(positions[k]), 2'd0};
+        expect_slot(c + T3_DELAY + 3 + k, slot_of(addr, data, positions[k]));
+        direct_page[c + T3_DELAY + 3 + k] = target[45:10];
+      end
+      run(T3_DELAY + 9);
+    endtask
+
+    // Signed immediate of the class, small or anywhere in its range
+    function bit [45:0] class_immediate(int cls);
+      int width;
+      bit [45:0] imm;
+      width = (cls == 2) ? 14 : (cls <= 1) ? 19 : 26;
+      imm = 46'(rnd());
+      if (chance(25)) begin
+        imm[45:10] = {36{imm[9]}};
+      end else begin
+        for (int b = width; b < 46; b++) begin
+          imm[b] = imm[width - 1];
+        end
+      end
+      return imm;
+    endfunction
+
     task test_encodings();
       bit [31:0] words [$];
       bit [41:0] a;
       bit [45:0] wa;
       bit [45:0] limits [5][2];
-      budget = 8000;
+      int positions [$];
+      bit [45:0] immediates [$];
+      budget = 14000;
       start_up();
       warm_up();
       limits[0][0] = 46'h0_0000_0003_FFFF;
@@ -1760,6 +1816,88 @@ package btb_bench;
         words.push_back(encode(3, 46'd1024, 0));
         words.push_back(encode(4, -46'd1024, 0));
         encoding_line(a, words);
+      end
+
+      // Every class in every word, immediates anywhere in the class's range
+      for (int cls = 0; cls < 5; cls++) begin
+        for (int rep = 0; rep < 2; rep++) begin
+          for (int first = 0; first < 16; first += 4) begin
+            positions.delete();
+            immediates.delete();
+            for (int w = first; w < first + 4; w++) begin
+              positions.push_back(w);
+              immediates.push_back(class_immediate(cls));
+            end
+            target_line({10'(rnd()), 32'(rnd())}, positions, immediates, cls);
+          end
+        end
+      end
+
+      // Page moves in every word and class: lines at the bottom and the top of
+      // an aligned 2^26-word block, with targets just outside it
+      for (int cls = 0; cls < 5; cls++) begin
+        for (int up = 0; up < 2; up++) begin
+          for (int first = 0; first < 16; first += 4) begin
+            int reach;
+            reach = (cls == 2) ? 8192 : (cls <= 1) ? 262144 : 33554432;
+            positions.delete();
+            immediates.delete();
+            a = {20'(rnd()), {22{up == 1}}};
+            for (int w = first; w < first + 4; w++) begin
+              int distance;
+              distance = chance(50) ? urand(0, 1000) : urand(0, reach - 20);
+              positions.push_back(w);
+              immediates.push_back(up ? 46'(16 - w + distance) : -46'(w + 1 + distance));
+            end
+            target_line(a, positions, immediates, cls);
+          end
+        end
+      end
+
+      // Carries in the upper target adder (word address bits 25:14) of every
+      // word. A carry starts at bit i, from the low bits when i is -1, runs
+      // through bits i+1 to j-1 and stops at bit j, or moves the page when j
+      // is 12. The bits outside the run are random.
+      for (int i = -1; i < 12; i++) begin
+        for (int j = i + 1; j <= 12; j++) begin
+          for (int first = 0; first < 16; first += 4) begin
+            bit [11:0] upper;
+            upper = 12'(rnd());
+            if (i >= 0) begin
+              upper[i] = 1'b1;
+            end
+            a = {20'(rnd()), upper, 10'(rnd())};
+            if (a[9:0] == 10'd0) begin
+              a[2] = 1'b1;
+            end
+            positions.delete();
+            immediates.delete();
+            for (int w = first; w < first + 4; w++) begin
+              bit [11:0] added;
+              bit [13:0] low;
+              bit [13:0] word_low;
+              added = 12'(rnd());
+              if (i >= 0) begin
+                added[i] = 1'b1;
+              end
+              for (int k = i + 1; k < j; k++) begin
+                added[k] = ~upper[k];
+              end
+              if (j < 12) begin
+                added[j] = upper[j];
+              end
+              word_low = {a[9:0], 4'(w)};
+              if (i < 0 || chance(50)) begin
+                low = 14'(urand(16384 - int'(word_low), 16383));
+              end else begin
+                low = 14'(urand(0, 16383 - int'(word_low)));
+              end
+              positions.push_back(w);
+              immediates.push_back({{20{added[11]}}, added, low});
+            end
+            target_line(a, positions, immediates, -1);
+          end
+        end
       end
 
       // A lookup of tag 0 where only swept rows are
