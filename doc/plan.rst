@@ -684,9 +684,9 @@ growth seen at placement, and 8% more for the clock tree, hold buffers and repai
    * - Utilization expected at the end
      - 51.4%
      - 23.5%
-   * - Utilization as placed
-     - 50.4%
-     - 45.9%
+   * - Utilization at sign-off (runs/05)
+     - 52.4%
+     - 24.6%
 
 A bank's height is held at 176 um by the two stacked SRAMs (168 um) and the strip
 below them. At the first outline's width of 88 um it comes to 51.4% at the end,

@@ -129,3 +129,19 @@ unchanged, so the flow's worst path was not sign-off's.
 That ECO was dropped and the final stage rebuilt without it. Instead the fill
 inputs now have 680 ps outside and 461 ps inside the scanner (7f49e20), since the
 top's share of them is only its port buffer at a pin straight under the scanner's.
+
+With 680 ps the scanner was rebuilt from synthesis (its global route needed ten
+extra iterations this time and then had no overflow; detailed routing ended with
+no violation) and its whole sign-off run gives SIGNOFF PASS, 26 checks::
+
+    setup_slack_func_SS_ns  0.0165   hold_slack_ns          0.0061
+    clock_latency_ns        0.262    clock_skew_ns          0.0432
+    clock_slew_ps           34.8     utilisation_pct        24.8
+    ir_drop_pct             0.28     power_mw               7.39
+    mutants_percent         100      control_mutants_percent 100
+
+The bank's sign-off run was repeated on the final bench (c744b71) without
+``--record``, so its figures were compared with ``runs/signoff.csv``: SIGNOFF PASS,
+28 checks, and the mutant run caught 30 of 30 and 19 of 20 (the survivor is the
+``b4_sweep`` reset above). Both runs' DRC covered sampled windows only (36 of 162
+for the bank, 36 of 117 for the scanner).

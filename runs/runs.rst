@@ -133,3 +133,12 @@ means ideal clocks and no extracted parasitics. Records are in the files named.
      - not converging
      - not run
      -
+   * - 05
+     - ``btb_scanner``, fill 680 ps
+     - routed, SIGNOFF PASS
+     - +16.5
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 1,954

@@ -17,15 +17,15 @@ btb_bank,wire_length_um,130858
 btb_scanner,bench_cycles,2643
 btb_scanner,bench_lines_per_kcycle,1000
 btb_scanner,bench_lookup_latency_cycles,5
-btb_scanner,cell_area_um2,1939.18
+btb_scanner,cell_area_um2,1954.14
 btb_scanner,core_area_um2,7961.55
 btb_scanner,die_area_um2,8380.58
 btb_scanner,excepted_endpoints,0
 btb_scanner,exceptions,5
-btb_scanner,hold_slack_ns,0.005483
+btb_scanner,hold_slack_ns,0.006089
 btb_scanner,period_ns,1.176
-btb_scanner,power_mw,7.40769
-btb_scanner,setup_slack_ns,-0.00671
+btb_scanner,power_mw,7.39378
+btb_scanner,setup_slack_ns,0.01655
 btb_scanner,synth_cells,10400
 btb_scanner,timed_endpoints,8840
-btb_scanner,wire_length_um,125177
+btb_scanner,wire_length_um,124549

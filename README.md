@@ -10,38 +10,42 @@ four 256 x 128 SRAMs.
 
 ![Top level after placement](doc/images/btb_placed.png)
 
-The top after placement (run 02 in `runs/`): the scanner along the south edge, the
+The top after placement (run 06 in `runs/`): the scanner along the south edge, the
 four banks in a row above it, and the top's own logic in the 12 um channels.
 
-**Status: not signed off.** Every level is synthesized at full size and placed on
-its designed floorplan. The bank is routed and its sign-off run fails on three
-items only; the scanner does not route at its committed height, and the top is
-placed but misses timing (see the table). No `signoff` run of a layout has passed.
+**Status: not signed off.** Both partitions are signed off: the whole sign-off run
+of `btb_bank` and of `btb_scanner` gives SIGNOFF PASS (run 05, at commit c744b71).
+The top is placed and has a clock tree, but misses timing by about 0.2 to 0.4 ns
+and has no routed layout, so the design as a whole is not signed off. RTL freeze is
+not declared, because the top's T3 loop still needs an RTL change.
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are described in `runs/`. Figures
-marked "placed" have ideal clocks and no extracted parasitics.
+marked "placed" have ideal clocks and no extracted parasitics. SRAM figures rest on
+the SRAM's typical-only model and are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock `clk` | 1.176 ns at SS, 0.63 V, 100 C | bank +6 ps, scanner +17 ps, top -216 ps WNS (placed) | 02 |
-| Sustained fill rate | 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, commit 33ad82e |
-| Lookup latency | at most 5 cycles | 5 | bench `test=workload`, commit 33ad82e |
-| Testbench | 12 runs pass | 12 of 12 (and 4 of 4 at 8 lanes) | 03 |
-| Coverage | 90% lines and branches | 100% lines, 97.2% branches | `make ci` at commit 266d6e3 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 at commit 266d6e3 (28 and 18 before the T3 rework, run 03) | `make ci` |
-| Cells (synthesis) | scanner 40,000, bank 38,000, top 30,000 (locked, x1.5) | 10,278, 11,269, 21,419 | 01 |
-| Utilization | bank 52%, scanner 50% | bank 50.4%, scanner 45.9% (placed, miss) | 02 |
+| Clock `clk` | 1.176 ns at SS, 0.63 V, 100 C | bank +7.6 ps (sign-off); scanner +16.5 ps (sign-off); top -216 ps (placed), -383 ps after the tree (flow) | 05, 06 |
+| Sustained fill rate | 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, run 05 |
+| Lookup latency | at most 5 cycles | 5 | bench `test=workload`, run 05 |
+| Testbench | 12 runs pass | 12 of 12 (and 4 of 4 at 8 lanes) | 05 |
+| Coverage | 90% lines and branches | 100% lines and branches on each partition's run; 100% lines, 97.2% branches on the whole design | 05 |
+| Mutants | 26 of 30, 14 of 20 | bank run 30 of 30, 19 of 20; scanner run 30 of 30, 20 of 20; whole design 27 of 30, 18 of 20 | 05 |
+| Cells (synthesis) | scanner 40,000, bank 38,000, top 30,000 (locked, x1.5) | 10,400, 11,269, 21,419 | 05, 01 |
+| Utilization | bank 52%, scanner 50% | bank 52.4% (sign-off); scanner 24.8% (sign-off, miss: outline set by tracks) | 05 |
+| Die | about 412 x 217 um | 411.972 x 224.64 um | plan |
 | Channels at the top | at most 12 um | 12.0 um widest | 02 |
-| SLVT share | at most 32% of cells | 18.6% (placed) | 02 |
+| SLVT share | at most 32% of cells | top 20.4% (placed) | 06 |
 | Longest scan chain | at most 10% over the mean | 5.3% over (16 chains, placed) | 02 |
-| Setup and hold, both modes, SS and FF, extracted | no negative slack | bank: setup +7.5 ps, hold -16.9 ps at FF (input ports); scanner and top not routed | 04 |
-| Clock insertion, skew | 600 ps, 100 ps flat | bank alone 232 ps, 25 ps; flat not run (top has no tree) | 04 |
-| Hold buffers | under 10% of cell area | bank 6.9%, scanner 8.4% after the tree | 04 |
-| Static IR drop | 1% per partition, 2% at the top | bank 0.29%; scanner and top not run | 04 |
-| DRC, LVS | clean | bank: DRC and LVS pass, 2 router markers open; others no GDS | 04 |
-| Bank sign-off run | SIGNOFF PASS | FAIL: routing (2 markers), slack (hold), record; 25 checks pass | 04 |
+| Setup and hold, both modes, SS and FF, extracted | no negative slack | bank: setup +7.6 ps, hold +3.0 ps (sign-off); scanner: setup +16.5 ps, hold +6.1 ps (sign-off); top not routed | 05 |
+| Clock insertion, skew | 600 ps, 100 ps flat | bank 233 ps, 23.5 ps; scanner 262 ps, 43 ps (sign-off, alone); top tree 288 to 691 ps (flow, miss); flat not run | 05, 06 |
+| Hold buffers | under 10% of cell area | not measured on the final layouts (`make check-targets` needs the top) | |
+| Static IR drop | 1% per partition, 2% at the top | bank 0.31%, scanner 0.28%; top not run | 05 |
+| Power at the workload's activity | | bank 28.0 mW (23.7 of it the SRAM estimate), scanner 7.39 mW (sign-off, TT) | 05 |
+| DRC, LVS | clean | bank and scanner: DRC (sampled windows) and LVS pass | 05 |
+| Sign-off runs | SIGNOFF PASS | bank PASS, scanner PASS; top not run | 05 |
 
 ## Using it
 
@@ -53,12 +57,14 @@ OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`, ASAP7 platform), Yosys with
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants on the RTL, the early sign-off run of every level, the bank through global placement with its checks, the project's own checks and the 8-lane bench |
-| `make place` | Every level through placement, in `build/LEVEL` |
-| `make LEVEL-STAGE` | One stage (`synth`, `floorplan`, `power_grid`, `global_place`, `place`) of one level |
+| `make signoff` | Every level to GDS, the sign-off command on each level, then the project's own checks on the final layouts (outside CI, several hours) |
+| `make partitions` | Both partitions to GDS and their timing views |
+| `make LEVEL-STAGE` | One stage (`synth`, `floorplan`, `power_grid`, `global_place`, `place`, `cts`, `global_route`, `route`, `final`, and `views` for a partition) of one level |
 | `make bench-lanes8` | The testbench on the 8-lane scanner |
 | `make check-…` | The project's own checks (`checks/checks.mk`) |
 
-A stage is redone only when the content of its inputs changes.
+A stage is redone only when the content of its inputs changes. Threads are pinned
+per level (6 for a partition, 12 for the top), since results follow the count.
 
 ## Layout of the repository
 
@@ -72,24 +78,31 @@ A stage is redone only when the content of its inputs changes.
 | `checks/` | The project's own checks |
 | `signoff/` | Sign-off configuration per level, with the locked limits |
 | `doc/` | Interface specification, plan, design review |
-| `runs/` | Run table and records |
+| `runs/` | Run table, run records, and `signoff.csv` with the recorded figures |
 
 ## What is open
 
-- The top misses 1.176 ns at placement by 216 ps, in the T3 page-table loop, the
-  enable bit's path into the page table, and the lookup's bank compare into the
-  insert count. These are RTL fixes.
-- The scanner's placed utilization is 45.9% against 50%.
-- The scanner overflows at global route at 388 x 10.8 um (runs/04). Its outline,
-  or the first-four select that crosses its middle, has to change, and with it the
-  top's floorplan.
-- The bank's hold at its input ports (-16.9 ps at FF) needs a stated minimum input
-  delay in its budget, and its two M4 markers need the rerun with spaced SRAMs.
-- The top has no clock tree or routing yet, so flat timing, the flat clock report
-  and the scan shift through all 16 chains have not run on a final netlist.
-- Five mutants survive. For four of them `runs/03-bench-and-mutants.rst` gives why
-  no port-level test can catch them; the fifth, a bit of the wrap-round victim
-  search that came with the T3 rework, is a test gap (protected entries 0 to 8 with
-  entry 9 free) still to be closed.
-- The T3 rework has not been placed yet, so the top's placed figure in the table is
-  from the RTL before it.
+- The top misses 1.176 ns by 216 ps at placement (run 06), in the T3 loop from
+  the scanner's slot outputs through the page-table compare to the entries' clock
+  gates. About 350 ps of that path is buffering of the compare operands across the
+  page table's 330 um spread. Two placement fixes failed (run 05); the loop needs
+  an RTL change, so RTL freeze is not declared.
+- The top's clock tree from the stock tree builder spreads the registers' clock
+  arrivals over 288 to 691 ps (run 06), against 100 ps of skew. The plan's own
+  trunk along the south channel, with taps to the partitions, is not built yet.
+  The top's global route was stopped while still removing overflow, so the top has
+  no routed layout, no GDS and no sign-off run. Flat timing, the flat clock
+  report, the channel-cut count and the scan shift through all 16 chains have not
+  run on final netlists.
+- The scanner misses the specification's 50% utilization: its outline is set by
+  the 625 wires that cross its middle (runs/05), which a first-four select that
+  merges the two halves before the middle would halve.
+- The flow counts the project's own settings (such as `INPUT_HOLD_MARGIN`) in
+  every stage's stamp, so changing one reruns a level from synthesis.
+- The three levels' `config.mk` files repeat their clock-tree and routing
+  settings, the four bank instances in `btb.v` are written out one by one, and the
+  two scanner adders repeat one prefix structure.
+- Surviving mutants and why no port-level test catches them are listed in
+  runs/03 and runs/05. The bench's addresses and pages use a narrow range, so the
+  page table's high page bits are seldom exercised; only the L1 line bits are now
+  swept at 1 and 0.
