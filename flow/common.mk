@@ -50,5 +50,25 @@ export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/setup.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/eco.tcl
 
+# Repair margins
+# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so a
+# block keeps 5 ps in hand at sign-off, and the flow asks 3 ps more for its own
+# parasitic estimates.
+export HOLD_SLACK_MARGIN = 8
+export SETUP_SLACK_MARGIN = 5
+
+# Clock tree
+# The ports' budgets count from the registers' mean clock arrival, so the tree's
+# own repair is skipped and clock.tcl repairs once the SDC has been read again.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_LIB)/clock.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route.tcl
+export MIN_ROUTING_LAYER = M2
+
 # Reports
 export SKIP_REPORT_METRICS = 1

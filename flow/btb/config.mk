@@ -36,24 +36,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # port's buffers stay in the strip under the scanner
 export PORT_BUFFERS_AT_PINS = 1
 
-# Repair margins
-# The top's flops meet the partitions' pins, whose views carry their own margins.
-export HOLD_SLACK_MARGIN = 8
-export SETUP_SLACK_MARGIN = 5
-
 # Clock tree
-# The partitions' clock pins are sinks of the tree like the top's flops, and the
-# tree builder takes each one's insertion delay (the clock tree path of its timing
-# view) into account, so the scanner's tap comes earlier than the banks' and the
-# banks' taps come earlier than the top's own leaves.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 12
-export CTS_CLUSTER_DIAMETER = 20
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_LIB)/clock.tcl
+# The partitions' clock pins are sinks of the stock tree like the top's flops. That
+# tree does not balance the top (runs/06), and the plan's own trunk replaces it.
 
 # Routing
 # Only M7 crosses the partitions, so every west-to-east wire keeps to a channel.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route.tcl
-export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -24,26 +24,13 @@ export MACRO_ROWS_HALO_Y = 2
 export PLACE_DENSITY = 0.60
 
 # Repair margins
-# Hold inside the block reads 4 to 6 ps worse in flat timing than alone, so the
-# block keeps 5 ps in hand at sign-off, and the flow asks 3 ps more for its own
-# parasitic estimates.
-export HOLD_SLACK_MARGIN = 8
-export SETUP_SLACK_MARGIN = 5
 # Inputs are repaired against a minimum delay of -20 ps (clock.tcl), because their
 # hold read up to 25 ps worse at sign-off than in the flow.
 export INPUT_HOLD_MARGIN = 20
 
 # Clock tree
-# The ports' budgets count from the registers' mean clock arrival, so the tree's
-# own repair is skipped and clock.tcl repairs once the SDC has been read again.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 12
-export CTS_CLUSTER_DIAMETER = 20
+# The SRAMs' clock pins come off before the tree and go onto the register tree after.
 export PRE_CTS_TCL = $(FLOW_LIB)/macro_clocks.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_LIB)/clock.tcl
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route.tcl
-export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
