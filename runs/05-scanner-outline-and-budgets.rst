@@ -145,3 +145,15 @@ The bank's sign-off run was repeated on the final bench (c744b71) without
 28 checks, and the mutant run caught 30 of 30 and 19 of 20 (the survivor is the
 ``b4_sweep`` reset above). Both runs' DRC covered sampled windows only (36 of 162
 for the bank, 36 of 117 for the scanner).
+
+Own checks on the partitions
+----------------------------
+
+``make check-scan-shift SCAN_LEVEL=btb_bank`` and ``SCAN_LEVEL=btb_scanner`` shift
+200 bits through every chain of the final netlists: 3 chains of up to 1,029 flops
+in the bank and 2 chains of up to 1,026 flops in the scanner, all pass.
+``make check-floorplan`` passes the placed bank and fails the placed scanner on
+utilization alone (21.5% against 50% +-2 points), the miss listed above. Flat
+timing, the flat clock report, the channel-cut count, the four-state simulation of
+the final netlists and the targets check need the top's final layout and were not
+run.

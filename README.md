@@ -39,6 +39,7 @@ the SRAM's typical-only model and are estimates.
 | Channels at the top | at most 12 um | 12.0 um widest | 02 |
 | SLVT share | at most 32% of cells | top 20.4% (placed) | 06 |
 | Longest scan chain | at most 10% over the mean | 5.3% over (16 chains, placed) | 02 |
+| Scan shift on the final netlist | every chain shifts | bank 3 chains, scanner 2 chains pass; top not routed | 05 |
 | Setup and hold, both modes, SS and FF, extracted | no negative slack | bank: setup +7.6 ps, hold +3.0 ps (sign-off); scanner: setup +16.5 ps, hold +6.1 ps (sign-off); top not routed | 05 |
 | Clock insertion, skew | 600 ps, 100 ps flat | bank 233 ps, 23.5 ps; scanner 262 ps, 43 ps (sign-off, alone); top tree 288 to 691 ps (flow, miss); flat not run | 05, 06 |
 | Hold buffers | under 10% of cell area | not measured on the final layouts (`make check-targets` needs the top) | |
