@@ -33,7 +33,7 @@ the SRAM's typical-only model and are estimates.
 | Testbench | 12 runs pass | 12 of 12 (and 4 of 4 at 8 lanes) | 05 |
 | Coverage | 90% lines and branches | 100% lines and branches on each partition's run; 100% lines, 97.2% branches on the whole design | 05 |
 | Mutants | 26 of 30, 14 of 20 | bank run 30 of 30, 19 of 20; scanner run 30 of 30, 20 of 20; whole design 27 of 30, 18 of 20 | 05 |
-| Cells (synthesis) | scanner 40,000, bank 38,000, top 30,000 (locked, x1.5) | 10,400, 11,269, 21,419 | 05, 01 |
+| Cells (synthesis) | scanner 40,000, bank 38,000, top 30,000 (locked, x1.5) | 10,400, 11,269, 19,464 (the top after the T3 rework; 21,419 at first) | 05, 06, 01 |
 | Utilization | bank 52%, scanner 50% | bank 52.4% (sign-off); scanner 24.8% (sign-off, miss: outline set by tracks) | 05 |
 | Die | about 412 x 217 um | 411.972 x 224.64 um | plan |
 | Channels at the top | at most 12 um | 12.0 um widest | 02 |
