@@ -157,3 +157,17 @@ utilization alone (21.5% against 50% +-2 points), the miss listed above. Flat
 timing, the flat clock report, the channel-cut count, the four-state simulation of
 the final netlists and the targets check need the top's final layout and were not
 run.
+
+Mutants of the whole design
+---------------------------
+
+``signoff run signoff/btb.toml --only lock,design,bench,coverage,mutants`` on the
+bench of c744b71 caught 27 of 30 and 18 of 20, with 100% of lines and 97.2% of
+branches covered. Four survivors have their reasons in runs/03. The fifth,
+``level_or[137]`` of the wrap-round victim search stuck at 1, forces one term of
+the prefix OR that feeds the search at entry 25, so it changes the victim only when
+entries 0 to 24 are all protected. The specification protects at most 20 entries
+(four issued lines of four and the line in T3), so no port can show it. The
+test=pages case that brings the head to 28 and protects entries 28 round to 8 does
+catch the same bit forced at its source (a hand-made copy of the RTL fails it), and
+that case was added for it.
