@@ -53,7 +53,7 @@ export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/eco.tcl
 # Repair margins
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so a
 # block keeps 5 ps in hand at sign-off, and the flow asks 3 ps more for its own
-# parasitic estimates.
+# parasitic estimates. The top uses the same margins.
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
 

@@ -38,7 +38,7 @@ export PORT_BUFFERS_AT_PINS = 1
 
 # Clock tree
 # The partitions' clock pins are sinks of the stock tree like the top's flops. That
-# tree does not balance the top (runs/06), and the plan's own trunk replaces it.
+# tree does not balance the top (runs/06); the plan's own trunk is not built yet.
 
 # Routing
 # Only M7 crosses the partitions, so every west-to-east wire keeps to a channel.
