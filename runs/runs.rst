@@ -142,3 +142,48 @@ means ideal clocks and no extracted parasitics. Records are in the files named.
      - 0
      - 0
      - 1,954
+   * - 05
+     - ``btb``, trial on the 10.8 um scanner
+     - placed
+     - -103
+     - -69
+     -
+     - not run
+     - not run
+     -
+   * - 05
+     - ``btb``, data-multiplexed entry write (reverted)
+     - placed
+     - -183
+     - -168
+     -
+     - not run
+     - not run
+     -
+   * - 05
+     - ``btb``, E0 and T3 regions (dropped)
+     - global placement diverged; detailed placement failed
+     -
+     -
+     -
+     - not run
+     - not run
+     -
+   * - 05
+     - ``btb_bank``, inputs min 40 ps
+     - routed, sign-off run (sdc failed)
+     - +13.8
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 2,335
+   * - 05
+     - ``btb_scanner``, threshold-voltage ECO (dropped)
+     - sign-off run (7 opens)
+     - -6.7
+     -
+     -
+     - 0
+     - 7 opens
+     -
