@@ -14,8 +14,8 @@ SHELL := /usr/bin/env bash
 .DEFAULT_GOAL := place
 
 # Threads are pinned per level, because the tools' results follow the thread count
-# and a stage's stamp counts it. The top takes more, since it runs alone.
-CORES_btb ?= 12
+# and a stage's stamp counts it. The top's floorplan was chosen on runs at 6.
+CORES_btb ?= 6
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(or $(CORES_$(1)),$(NUM_CORES))
 results = $(BUILD)/$(1)/results/asap7/$(1)/base

@@ -41,7 +41,9 @@ lassign [size [lindex $banks 0]] bank_width bank_height
 
 place_macro -macro_name [$scanner getName] -location [list $channel $south_strip] -orientation R0
 
-set bank_y [expr { $south_strip + $scanner_height + $channel }]
+# The banks sit one channel under the north edge, so the south channel takes the
+# rest of the die's height.
+set bank_y [expr { $die_height - $channel - $bank_height }]
 set bank_pitch [expr { floor(($bank_width + $channel) / $pitch) * $pitch }]
 set bank_x $channel
 foreach bank $banks {

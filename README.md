@@ -66,7 +66,7 @@ OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`, ASAP7 platform), Yosys with
 | `make check-…` | The project's own checks (`checks/checks.mk`) |
 
 A stage is redone only when the content of its inputs changes. Threads are pinned
-per level (6 for a partition, 12 for the top), since results follow the count.
+at 6 for every level, since results follow the count.
 
 ## Layout of the repository
 
