@@ -18,7 +18,7 @@ CHANNELS = [
         "name": "south",
         "low": 24.6,
         "high": 54.42,
-        "cuts": [(13, 1278), (106, 1278), (155, 1113), (206, 1113), (306, 1278), (399, 1278)],
+        "cuts": [(13, 1229), (106, 1229), (155, 1063), (206, 1063), (306, 1229), (399, 1229)],
     },
     {
         "name": "north",
@@ -206,6 +206,15 @@ def main():
                     findings.append(f"{channel['name']} x = {x} um: global route overflow {cut_overflow} in the channel at the cut")
         if crossed == 0:
             findings.append(f"cannot run, no net of {arguments.guide} crosses a channel cut on {', '.join(HORIZONTAL_LAYERS)}")
+
+    # Overflow between the cuts
+    if markers:
+        for channel in CHANNELS:
+            channel_overflow = sum(
+                marker[4] for marker in markers if marker[1] < channel["high"] and marker[3] > channel["low"]
+            )
+            if channel_overflow > 0:
+                findings.append(f"{channel['name']} channel: global route overflow {channel_overflow} in the channel")
 
     # Verdict
     cut_count = sum(len(channel["cuts"]) for channel in CHANNELS)

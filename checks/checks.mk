@@ -218,8 +218,9 @@ check-selftest: $(CHECKS_CELL_MODELS)
 		FLAT_NETLISTS="btb $(SELFTEST)/missing.v btb_scanner $(SELFTEST)/missing.v btb_bank $(SELFTEST)/missing.v"
 	@python3 tests/cases/channel_cuts_crowded.py $(SELFTEST)/channel_crowded
 	@$(selftest_expect) check-channel-cuts $(SELFTEST)/channel_cuts.log \
-		"CHANNEL FAIL: south x = 206 um: 1131 nets cross on 1113 usable tracks" \
+		"CHANNEL FAIL: south x = 206 um: 1131 nets cross on 1063 usable tracks" \
 		"CHANNEL FAIL: south x = 206 um: global route overflow 3" \
+		"CHANNEL FAIL: south channel: global route overflow 3 in the channel" \
 		-- $(check_make) check-channel-cuts CHECKS_BUILD=$(SELFTEST) \
 		CHANNEL_GUIDE=$(SELFTEST)/channel_crowded/route.guide CHANNEL_LOG=$(SELFTEST)/channel_crowded/5_1_grt.log \
 		CHANNEL_CONGESTION=$(SELFTEST)/channel_crowded/congestion.rpt

@@ -4,7 +4,8 @@ Uganda-BTB design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and each finding was worked through as a concrete
 failing case. The plan was fixed for every finding. R10 and R11 are later cases,
-found and fixed in the same way.
+found and fixed in the same way. R12 to R15 come from the review of the wider south
+channel (runs/08), made the same way by a reviewer who had no part in it.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +140,40 @@ found and fixed in the same way.
      - ``LANES`` is fixed at 16, and the planned scanner size is corrected instead
        (the implementation plan, section Scan lanes).
      - ``test=workload`` (figure ``lines_per_kcycle``)
+   * - R12
+     - At 29.82 um the south channel still does not route cleanly. About 1,140
+       placed nets cross x = 206 um against 1,063 usable tracks, and the global
+       route keeps 1,225 units of overflow at x = 210 to 240 um. The channel also
+       misses the specification's 12 um by 17.82 um.
+     - High
+     - Open. Within the specification this needs about half the wires across the
+       channel, for example the page table and T3 in a partition of their own.
+       Both misses are listed in signoff/pending.
+     - ``make check-channel-cuts``, ``make check-targets``
+   * - R13
+     - With repair after global routing skipped, nothing repairs setup or hold
+       after the tree's own repair (setup -7.0 ps after the tree, -246 ps at the
+       prediction register on the global route's detoured wires).
+     - High
+     - Open. A repair on the routed database is the next step; until then the
+       top's slack is a listed miss.
+     - The top's sign-off run (``slack``)
+   * - R14
+     - The top's clock nets lost the tree's non-default rule and route at
+       minimum spacing through the overflow at x = 210 to 240 um, where the trunk
+       meets the scanner's tap. The clock gates released for repair stay
+       released, although no repair follows in this pass.
+     - Medium
+     - The rule cost the router up to 204 tracks a gcell. Skew and insertion are
+       measured flat on the routed top (``make check-clock-report``); the gates'
+       release is to be undone once repair runs on the routed database.
+     - ``make check-clock-report``
+   * - R15
+     - The channel-cut check counted overflow only at its six cuts, so the
+       overflow at x = 210 to 240 um fell between the cuts at 206 and 306 um. The
+       channel's track counts also kept the 12 um channel's strap loss (1,278 and
+       1,113 usable instead of 1,229 and 1,063).
+     - Medium
+     - The check now fails on any overflow inside a channel, and the counts are
+       corrected in the plan and the check.
+     - ``make check-selftest`` (crowded channel case)

@@ -523,11 +523,13 @@ E4 980 ps from there to the prediction register.
 Floorplan
 ---------
 
-The die is 411.972 x 224.64 um, with the origin at its south-west corner. It is
-about twice as wide as it is tall, because the core places the predictor west of the
+The die is 411.972 x 242.46 um, with the origin at its south-west corner. It is
+1.7 times as wide as it is tall (about twice, as the specification asks), because the core places the predictor west of the
 fetch queue. The scanner lies along the south edge under the row of four banks,
-and the top's own logic fills the channels and strips around them. No channel is
-wider than 12 um.
+and the top's own logic fills the channels and strips around them. The south
+channel is 29.82 um wide and misses the specification's 12 um, because with 12 um
+the top's global route never converged (see Channel tracks). Every other channel is
+12 um wide or less.
 
 .. list-table::
    :header-rows: 1
@@ -546,27 +548,27 @@ wider than 12 um.
      - Lanes 0 to 15, west to east
    * - South channel
      - 12 to 399.972
-     - 24.6 to 36.6
+     - 24.6 to 54.42
      - Page table, skid, T3, insert bus, result buses, clock trunk
    * - ``btb_bank`` 0 to 3
      - 12, 111.984, 211.968 and 311.952, each 88.02 wide
-     - 36.6 to 212.64
+     - 54.42 to 230.46
      - One layout in R0
    * - Gaps between banks
      - 100.02 to 111.984, 200.004 to 211.968, 299.988 to 311.952
-     - 36.6 to 212.64
+     - 54.42 to 230.46
      - North-south wires of the top
    * - North channel
      - 12 to 399.972
-     - 212.64 to 224.64
+     - 230.46 to 242.46
      - Lookup bus, lookup page pipeline, register bridge
    * - West strip
      - 0 to 12
-     - 0 to 224.64
+     - 0 to 242.46
      - Clock and lookup pins, with the logic that the placer puts there
    * - East strip
      - 399.972 to 411.972 (399.99 beside the scanner)
-     - 0 to 224.64
+     - 0 to 242.46
      - E4 and the prediction register
 
 The scanner's lanes run west to east in word order, each under the ``fill_data``
@@ -716,12 +718,14 @@ is missed, and the miss is listed in signoff/pending. Reaching it would take a
 first-four select that merges the two halves of the line before the middle, so
 that about half as many wires cross it, which is a change of the scanner's RTL.
 
-The top's die follows from the partitions and the 12 um channels. From west to
+The top's die follows from the partitions and the channels. From west to
 east it holds the 12 um west strip, four banks of 88.02 um with three gaps of
 11.964 um, and the 12 um east strip, which makes 411.972 um. From south to north
-it holds the 3 um fill strip, the 21.6 um scanner, the 12 um south channel, the
-176.04 um banks and the 12 um north channel, which makes 224.64 um. The scanner is
-placed at (12, 3) and the banks at y = 36.6. The bank origins lie on the M5 pitch,
+it holds the 3 um fill strip, the 21.6 um scanner, the 29.82 um south channel, the
+176.04 um banks and the 12 um north channel, which makes 242.46 um. The scanner is
+placed at (12, 3) and the banks one channel under the north edge, at y = 54.42, so
+the south channel takes whatever height the die has beyond that. The flow's die
+height therefore sets the south channel's width. The bank origins lie on the M5 pitch,
 so that the partitions' pins land on the top's tracks, and this makes the gaps
 between banks 11.96 um instead of 12. The strip beside the scanner's east end is
 11.98 um wide. The outlines are frozen at RTL freeze.
@@ -771,6 +775,10 @@ half.
      - 494
      - 428
 
+Across the south channel's 29.82 um the same counts give 1,860 tracks. With 111
+rails, of which 55 belong to a strap's net, 1,229 of them are usable and 1,063
+among cells. The north channel keeps the 12 um figures.
+
 The page table (about 1,000 um² of cells) and T3 take the middle of the south
 channel, about x = 140 to 272. A bank's insert pins take the west half of its
 south edge and its result pins the east half, with its clock pin in the middle
@@ -779,7 +787,7 @@ the insert bus fans out both ways from T3, the result buses are OR-combined from
 west to east, the pointer bits of banks 2 and 3 come back west to the table, and
 the page read runs east to E4. The table's entries are columns, one bit a row, so
 the compare operands and the page read run along its length (37 rows of 0.27 um
-fit the 12 um channel).
+fit 12 um of channel).
 
 .. list-table:: South channel
    :header-rows: 1
@@ -795,43 +803,43 @@ fit the 12 um channel).
      - Clock trunk (3 tracks), reset and test controls (3), lookup valid and bank
        to T3 (3)
      - 9
-     - 494
-     - 485
+     - 1,229
+     - 1,220
    * - 106
      - Bank 0 and bank 1 pins
      - Insert bus to bank 0 (138), bank 0 result (24), controls (9)
      - 171
-     - 494
-     - 323
+     - 1,229
+     - 1,058
    * - 155
      - Bank 1 insert and result pins, in the page table
      - Insert bus to banks 0 and 1 (139), bank 0 result (24), lane pages
        (144), match and write-select lines of 16 entries (64), page read (36),
        pointer along the table (5), controls (9)
      - 421
-     - 428
-     - 7
+     - 1,063
+     - 642
    * - 206
      - Middle of T3, where the scanner outputs rise
      - Insert bus to banks 2 and 3 (139), results of banks 0 and 1 (24), pointer
        of banks 2 and 3 (5), lane pages (144), match and write-select lines
        (64), page read (36), pointer along the table (5), controls (6)
      - 423
-     - 428
-     - 5
+     - 1,063
+     - 640
    * - 306
      - Bank 2 and bank 3 pins
      - Insert bus to bank 3 (138), results of banks 0 to 2 without the pointer
        (19), pointer of bank 3 (5), page read (36), controls (6)
      - 204
-     - 494
-     - 290
+     - 1,229
+     - 1,025
    * - 399
      - Bank 3 pins and the east strip
      - Results of all banks without the pointer (19), page read (36), controls (6)
      - 61
-     - 494
-     - 433
+     - 1,229
+     - 1,168
 
 .. list-table:: North channel
    :header-rows: 1
@@ -874,21 +882,24 @@ fit the 12 um channel).
      - 494
      - 442
 
-The worst cut is the middle of T3, with 423 wires on 428 usable tracks since the
-page table compares on four lanes (351 with two operands). The scanner outputs are
+The worst cut is the middle of T3, with 423 long wires on 1,063 usable tracks (it
+was 428 at 12 um) since the page table compares on four lanes (351 with two
+operands). The scanner outputs are
 not counted there, because they rise on M3 and M5 into the skid directly above them.
 The north channel keeps the lookup bus and the lookup page, about 80 wires, out of
 the south channel.
 
-The placed top does not bear these counts out. The table counts only the long buses,
-but the placer spreads the page table and its compare logic, about four fifths of the
-top's cells, along the whole channel, and then about 1,250 placed nets cross the
-middle cuts against about 430 tracks. Global routing did not converge on any of six
-placements, with the table spread by the placer or its flops fixed in the channels
-between the banks (runs/07). Fencing the whole table into those channels is the next
-trial. If it does not route, the top needs a change of floorplan or partitioning,
-for example the page table and T3 in a partition of their own, and that decision is
-open.
+The placed top did not bear these counts out at 12 um. The table counts only the
+long buses, but the placer spreads the page table and its compare logic, about four
+fifths of the top's cells, along the channel, and about 1,250 placed nets crossed
+its middle against about 430 tracks. No placement of the 12 um channel routed
+(runs/07), and after 15 rounds of the global router 233,615 units of overflow were
+left (runs/08). Channels of 18.21, 23.88 and 29.82 um left 112,052, 24,949 and
+1,160 units after 10 rounds, so the south channel is now 29.82 um. The overflow
+that stays, about 1,200 units, lies at x = 210 to 240 um, where the scanner's
+outputs rise into the skid and T3. Keeping the channel at 12 um would need about
+half the wires across it, for example the page table and T3 in a partition of
+their own, or a table that compares fewer pages a cycle.
 
 Clocking
 --------
@@ -1086,9 +1097,9 @@ Margins
      - About 440 ps
      - About 140 ps
    * - Worst south channel cut
-     - 428 tracks
-     - 423 (four compare lanes)
-     - 5 tracks
+     - 1,063 tracks (29.82 um)
+     - 423 long wires (four compare lanes), about 1,250 placed nets
+     - 640 tracks on the long wires; the placed nets overflow (runs/08)
    * - Clock insertion
      - At most 600 ps
      - About 500 ps

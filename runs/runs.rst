@@ -268,3 +268,48 @@ means ideal clocks and no extracted parasitics. Records are in the files named.
      -
      -
      -
+   * - 08
+     - ``btb``, 12 um south channel (53e44cb), rule off the clock nets
+     - global route probe, 15 rounds
+     -
+     -
+     -
+     - 233,615
+     - not run
+     -
+   * - 08
+     - ``btb``, 18.21 um south channel
+     - clock tree, global route probe
+     - -100.7
+     -
+     - +8.0
+     - 112,052 after 10 rounds
+     - not run
+     -
+   * - 08
+     - ``btb``, 23.88 um south channel
+     - clock tree, global route probe
+     - +5.6
+     - 0
+     - +8.1
+     - 24,949 after 10 rounds
+     - not run
+     -
+   * - 08
+     - ``btb``, 29.82 um south channel (a8f2ae4)
+     - placed
+     - -8.2
+     - -0.01
+     -
+     -
+     -
+     - 3,199 (23,397 cells, 13.2% SLVT)
+   * - 08
+     - ``btb``, 29.82 um south channel (a8f2ae4)
+     - clock tree, repaired; global route
+     - -7.0
+     - -0.01
+     - +8.0
+     - 1,225 after 15 rounds
+     -
+     -

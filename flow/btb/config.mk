@@ -23,7 +23,8 @@ export ADDITIONAL_GDS = $(foreach partition,btb_scanner btb_bank,\
 # Floorplan
 # The south channel is 29.82 um, not the specification's 12, because with 12 um its
 # global route never converged (runs/07, runs/08): the page table and T3 need about
-# twice the horizontal tracks of 12 um. 18 and 24 um still overflowed; 30 routed.
+# twice the horizontal tracks of 12 um. 18 and 24 um kept far more overflow, and
+# 29.82 um came nearest, with about 1,200 units left.
 export DIE_AREA = 0 0 411.972 242.46
 export CORE_AREA = 0.54 0.54 411.432 241.92
 export MACRO_ROWS_HALO_X = 1
@@ -63,6 +64,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
 # to the 30th (runs/08). This first pass lets it stand after 15 rounds, so that
 # detailed routing and sign-off show where it lands.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Detailed routing stops after 20 rounds, which bounds the first pass's time where the
-# overflow leaves violations that no round removes.
-export DETAILED_ROUTE_END_ITERATION = 20
+# The global route keeps its overflow, and under it the flow's repair after global
+# routing ran for 45 minutes on detoured wires (-246 ps at the prediction register)
+# before the antenna step dropped the routes (EST-0005, runs/08). This first pass
+# routes without that repair, and the platform has no antenna diode to insert.
+# Setup and hold are therefore repaired only up to the tree in this pass.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+# Detailed routing stops after 3 rounds in this first pass. Its first round took 14
+# minutes and left 28,628 violations, and each later round about 12 minutes, so 20
+# rounds would not end within a working session (runs/08).
+export DETAILED_ROUTE_END_ITERATION = 3

@@ -21,7 +21,7 @@ os.makedirs(output, exist_ok=True)
 
 # Route guides
 # 20 nets run the length of the south channel and 1,111 only across the middle of
-# T3, so the cut at x = 206 um gets 1,131 nets on its 1,113 usable tracks and every
+# T3, so the cut at x = 206 um gets 1,131 nets on its 1,063 usable tracks and every
 # other cut stays within its count. One net drops over a bank on M7 and crosses
 # no cut.
 lines = []

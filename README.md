@@ -10,8 +10,9 @@ four 256 x 128 SRAMs.
 
 ![Top level after placement](doc/images/btb_placed.png)
 
-The top after placement (run 07 in `runs/`): the scanner along the south edge, the
-four banks in a row above it, and the top's own logic in the 12 um channels.
+The top after placement (run 08 in `runs/`, commit a8f2ae4): the scanner along the
+south edge, the four banks in a row above it, and the top's own logic in the
+29.82 um south channel and the 12 um north channel.
 
 **Status: not signed off.** Both partitions are signed off: the whole sign-off run
 of `btb_bank` and of `btb_scanner` gives SIGNOFF PASS (run 05, at commit c744b71).
@@ -36,9 +37,9 @@ the SRAM's typical-only model and are estimates.
 | Mutants | 26 of 30, 14 of 20 | bank run 30 of 30, 19 of 20; scanner run 30 of 30, 20 of 20; whole design 27 of 30, 18 of 20 (the same five survivors on the RTL of 74fe742) | 05, 07 |
 | Cells (synthesis) | scanner 40,000, bank 38,000, top 30,000 (locked, x1.5) | 10,400, 11,269, 22,542 (the top with compare lanes and the staged write) | 05, 07 |
 | Utilization | bank 52%, scanner 50% | bank 52.4% (sign-off); scanner 24.8% (sign-off, miss: outline set by tracks) | 05 |
-| Die | about 412 x 217 um | 411.972 x 224.64 um | plan |
-| Channels at the top | at most 12 um | 12.0 um widest | 02 |
-| SLVT share | at most 32% of cells | top 13.9% (placed) | 07 |
+| Die | about 412 x 217 um | 411.972 x 242.46 um (miss of the channel below) | 08 |
+| Channels at the top | at most 12 um | south channel 29.82 um (miss: at 12 um the global route kept 233,615 units of overflow, at 29.82 um 1,225); every other channel 12 um or less | 08 |
+| SLVT share | at most 32% of cells | top 13.2% (placed) | 08 |
 | Longest scan chain | at most 10% over the mean | 0.1% over (16 chains, placed; 21 of the top's flops ahead of each partition chain) | 07 |
 | Scan shift on the final netlist | every chain shifts | bank 3 chains, scanner 2 chains pass; top not routed | 05 |
 | Setup and hold, both modes, SS and FF, extracted | no negative slack | bank: setup +7.6 ps, hold +3.0 ps (sign-off); scanner: setup +16.5 ps, hold +6.1 ps (sign-off); top not routed | 05 |
