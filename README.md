@@ -16,10 +16,11 @@ south edge, the four banks in a row above it, and the top's own logic in the
 
 **Status: not signed off.** Both partitions are signed off: the whole sign-off run
 of `btb_bank` and of `btb_scanner` gives SIGNOFF PASS (run 05, at commit c744b71).
-The top places within 24 ps of its clock and has its own clock trunk, but its global
-route does not converge: the south channel has about half the horizontal tracks that
-the placed page table and T3 need (run 07). The top therefore has no routed layout,
-no GDS and no sign-off run, and RTL freeze is not declared.
+The top did not route with the specification's 12 um south channel, so its south
+channel is now 29.82 um, a listed miss (run 08). There its global route keeps 1,225
+units of overflow, and the top's first pass routes without repair after the
+global route and stops detailed routing after 3 rounds. RTL freeze is not
+declared.
 
 ## Targets and results
 
@@ -29,7 +30,7 @@ the SRAM's typical-only model and are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock `clk` | 1.176 ns at SS, 0.63 V, 100 C | bank +7.6 ps (sign-off); scanner +16.5 ps (sign-off); top -23.9 ps (placed) | 05, 07 |
+| Clock `clk` | 1.176 ns at SS, 0.63 V, 100 C | bank +7.6 ps (sign-off); scanner +16.5 ps (sign-off); top -8.2 ps placed, -7.0 ps after its tree (flow, placement parasitics) | 05, 08 |
 | Sustained fill rate | 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, run 05 |
 | Lookup latency | at most 5 cycles | 5 | bench `test=workload`, run 05 |
 | Testbench | 12 runs pass | 12 of 12 (and 4 of 4 at 8 lanes) | 05 |
@@ -43,7 +44,7 @@ the SRAM's typical-only model and are estimates.
 | Longest scan chain | at most 10% over the mean | 0.1% over (16 chains, placed; 21 of the top's flops ahead of each partition chain) | 07 |
 | Scan shift on the final netlist | every chain shifts | bank 3 chains, scanner 2 chains pass; top not routed | 05 |
 | Setup and hold, both modes, SS and FF, extracted | no negative slack | bank: setup +7.6 ps, hold +3.0 ps (sign-off); scanner: setup +16.5 ps, hold +6.1 ps (sign-off); top not routed | 05 |
-| Clock insertion, skew | 600 ps, 100 ps flat | bank 233 ps, 23.5 ps; scanner 262 ps, 43 ps (sign-off, alone); top's registers 479 to 507 ps and every tap plus its partition at 489 to 493 ps (own trunk, flow, placement parasitics); flat not run | 05, 07 |
+| Clock insertion, skew | 600 ps, 100 ps flat | bank 233 ps, 23.5 ps; scanner 262 ps, 43 ps (sign-off, alone); top's registers 469 to 510 ps and every tap plus its partition at 494 to 499 ps (own trunk, flow, placement parasitics, a8f2ae4); flat not run | 05, 08 |
 | Hold buffers | under 10% of cell area | not measured on the final layouts (`make check-targets` needs the top) | |
 | Static IR drop | 1% per partition, 2% at the top | bank 0.31%, scanner 0.28%; top not run | 05 |
 | Power at the workload's activity | | bank 28.0 mW (23.7 of it the SRAM estimate), scanner 7.39 mW (sign-off, TT) | 05 |
@@ -85,18 +86,22 @@ at 6 for every level, since results follow the count.
 
 ## What is open
 
-- The top does not route. Six placements of the top, with the page table spread by
-  the placer or its flops fixed in the channels between the banks, left 340,000 to
-  520,000 units of overflow at the global router's first pass, most of it on M2, M4
-  and M6 in the south channel: about 1,250 placed nets cross its middle against
-  about 430 tracks (run 07). The page table is about four fifths of the top's cells.
-  Fencing the whole table into the channels between the banks is the next trial
-  (its first try did not legalize); if that does not route, the top needs a change
-  that the specification fixes, such as the page table and T3 in a partition of
-  their own or a wider south channel.
-- Because of that the top has no routed layout, GDS or sign-off run, and flat
-  timing, the flat clock report, the channel-cut count and the scan shift through
-  all 16 chains have not run on final netlists. RTL freeze is not declared.
+- The top needs about half the wires across its south channel to route in the
+  specification's 12 um. At 12 um about 1,250 placed nets cross the channel's middle
+  against about 430 tracks, and after 15 rounds the global route kept 233,615 units
+  of overflow (runs/07, runs/08). The channel is therefore 29.82 um, which misses the
+  12 um target and makes the die 242.46 um tall. Even there 1,138 nets cross x = 206
+  um against 1,063 usable tracks, and 1,225 units of overflow stay where the
+  scanner's outputs rise into T3. Keeping 12 um needs the page table and T3 in a
+  partition of their own, or a table that compares fewer pages a cycle.
+- The top's first pass skips the flow's repair after global routing (it ran 38
+  minutes on detoured wires and then lost the routes in the antenna step) and stops
+  detailed routing after 3 rounds, so its setup, hold and DRC figures are those of
+  an unrepaired, unfinished route. A repair and a finishing route on the routed
+  database are the next step, and the page table's clock gates, released for that
+  repair, are kept untouched again once it has run.
+- The top's clock nets route without the tree's non-default rule, which the global
+  router booked at up to 204 tracks a gcell.
 - The scanner misses the specification's 50% utilization: its outline is set by
   the 625 wires that cross its middle (runs/05), which a first-four select that
   merges the two halves before the middle would halve.
