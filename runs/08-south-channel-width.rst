@@ -138,3 +138,92 @@ Detailed routing started from that global route with its limit of 20 rounds. The
 first round took 14 minutes and left 28,628 violations, and the second ran at about
 12 minutes a round, so 20 rounds would have taken about four hours. It was stopped,
 and this first pass stops detailed routing after 3 rounds.
+
+With 3 rounds the detailed route took 53 minutes and ended with 1,287 violations
+(28,628 after the first round, 10,212 after the second). Every one of them lies in
+the middle of the south channel, at x = 160 to 300 um and y = 20 to 60 um, over the
+global route's overflow::
+
+    249 Lef58EolKeepOut M2     189 Short M2     117 Lef58EolKeepOut M4
+    111 Metal Spacing M3       101 Short M3      81 Lef58EolKeepOut M3
+
+Fill, the final database, the merged GDS and the final netlist and parasitics were
+then written (``make btb-final``, commit e8d6f7f). The routed layout is in
+``runs/btb_routed.png``; the crosses in the south channel are the router's
+violations.
+
+First sign-off run of the top
+-----------------------------
+
+``signoff run signoff/btb.toml`` on that layout, and the project's own checks on
+the final netlists of all three levels (``make check-flat-timing
+check-clock-report check-scan-shift check-targets check-four-state
+FOUR_STATE=final``). What passed: lock, design, bench (16 of 16), coverage,
+mutants, gatesim, size, crossings, placement, macros, parasitics, corners, power,
+constrained, exceptions and sdc, and of the own checks the scan shift through all
+16 chains (200 bits each, chains of up to 1,050 flops) and the four-state run of
+the final netlists. What failed, with the figures that stand in signoff/pending:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack
+     - setup -566 ps at SS (``u_bank3/result_slot[1]`` to ``predict.target[19]``,
+       363 endpoints); hold -82.6 ps at SS, -99.4 ps at FF, -274 ps in shift mode
+     - no repair after the global route
+   * - electrical
+     - 628 pins over the slew limit at SS (worst 0.975 ns), 25 over capacitance
+     - the same
+   * - clocks
+     - prediction port registers spread 125 ps at SS (limit 58.8)
+     - routed tree unbalanced, no repair
+   * - routing, lvs
+     - 1,287 router violations, 126 shorts
+     - 3 detailed-route rounds over the channel's overflow
+   * - equiv, rtl
+     - 14 partition ``scan_in`` pins differ from the synthesized netlist
+     - the chain balance feeds them from the top's own flops, and ``[[inserted]]``
+       names only the top's ports
+   * - grid
+     - 1,120 supply pins on no net
+     - ``global_connect`` skips the clock cells that ``clock_taps.tcl`` marks
+       untouched (ODB-0383)
+   * - structure
+     - the reg_clk lockup latch, ``pred_target[1:0]`` and ``lookup_addr[1:0]``
+     - not listed under ``[[allow]]``; listed now
+   * - flat timing (own)
+     - setup -809.6 ps at SS; hold -82.6 ps at SS, -103.6 ps at FF, -274.1 ps in
+       shift mode
+     - as slack
+   * - clock report (own)
+     - insertion up to 652.1 ps (limit 600), skew 227.0 ps at SS and 166.2 ps at FF
+       (limit 100); bank taps 293 to 331 ps, scanner tap 224 ps
+     - the trunk was balanced on placement parasitics and routes without its rule
+   * - routing (top layer), drc
+     - 1,420 signal nets on M8; 218 M8 spacing and length markers in 210 of 1,050
+       windows, with M4, M5 and V3 spacing in the south channel
+     - route.tcl's M2-M8 range stayed in the block for detailed routing
+   * - ir
+     - could not run
+     - the supply pins of the grid row
+   * - levels
+     - the partitions' runs predate the top's RTL changes
+     - rerun of both partitions
+   * - targets (own)
+     - south channel 29.82 um (limit 12); scanner utilization 21.5%
+     - runs/05 and this record
+
+SLVT is 13.2% of the top's cells, and hold buffers are 0.94% of its cell area
+(``make check-targets``). The setup misses of the top are on the E4 path from the
+banks' result pins to the prediction register and on the insert bus, whose global
+routes ran around the congested middle; the hold misses are the short paths that
+the skipped repair would have padded.
+
+Two of these are faults of the flow's own scripts and are mended for the next
+build: ``flow/btb/route_end.tcl`` sets the signal layers back to M2-M7 after the
+global route (the block held M8 as its highest layer; the test on the routed
+database read 8 before and M7 after), and ``flow/btb/clock_taps.tcl`` runs
+``global_connect`` before it marks the clock cells untouched.

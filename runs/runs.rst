@@ -313,3 +313,12 @@ means ideal clocks and no extracted parasitics. Records are in the files named.
      - 1,225 after 15 rounds
      -
      -
+   * - 08
+     - ``btb``, first pass to GDS (e8d6f7f), sign-off run
+     - GDS, sign-off run (FAIL)
+     - -566
+     - -93.7
+     - -82.6 (SS), -99.4 (FF)
+     - 1,225 (global route)
+     - 1,287 (router), 341 shorts
+     - 3,346 (24,549 cells, 13.2% SLVT)

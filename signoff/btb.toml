@@ -92,6 +92,22 @@ scheme = "qualified"
 from = ["bridge.response"]
 reason = "read data register, loaded by the access before the acknowledge rises and then held; reg_clk takes it when the synchronized acknowledge rises"
 
+# structures that the function needs
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "lockup latch (DLLx1) that the scan stitch puts ahead of the reg_clk flops at the end of chain 15, so that the chain crosses from clk to reg_clk on the falling edge in shift mode"
+
+[[allow]]
+what = "constant_output"
+names = ["pred_target[0]", "pred_target[1]"]
+reason = "A64 instructions are word aligned, so every predicted target has its two low bits at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["lookup_addr[0]", "lookup_addr[1]"]
+reason = "A64 fetch addresses are word aligned, so a lookup reads address bits 47:2 only"
+
 # scan, stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -204,6 +204,11 @@ set arrivals [lsort -real $arrivals]
 puts [format "Core clock at the top's registers: %d, %.1f min, %.1f mean, %.1f max ps" \
   [llength $arrivals] [lindex $arrivals 0] [mean_arrival $registers] [lindex $arrivals end]]
 
+# Supplies of the trunk and tree
+# global_connect skips cells that are marked untouched (ODB-0383), so the clock
+# cells get their supply pins before they are marked.
+global_connect
+
 # Clock cells kept as balanced
 # The repair in clock.tcl swaps cells to a faster threshold voltage by slack, and it
 # took trunk, delay and tree buffers and 7 clock gates to SLVT, which spread the

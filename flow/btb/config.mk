@@ -59,6 +59,7 @@ export POST_CTS_TCL = $(LEVEL_DIR)/clock_taps.tcl
 # Only M7 crosses the partitions, so every west-to-east wire keeps to a channel.
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_end.tcl
 # The global route keeps about 1,300 units of overflow in the middle of the south
 # channel, where the page table is densest, and it stays there from the 10th round
 # to the 30th (runs/08). This first pass lets it stand after 15 rounds, so that

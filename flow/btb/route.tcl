@@ -7,7 +7,7 @@ source $::env(FLOW_LIB)/route.tcl
 # net off M7 over the partitions (their obstructions end on M6), where the plan runs
 # the top's north-south wires. M8 is therefore named as the highest layer here, with
 # no capacity, so that M7 stays open over the partitions and no guide reaches M8.
-# Detailed routing keeps MAX_ROUTING_LAYER (M7).
+# route_end.tcl sets the range back to MAX_ROUTING_LAYER (M7) for detailed routing.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
 set_global_routing_layer_adjustment M8 1.0
 

@@ -18,9 +18,11 @@ south edge, the four banks in a row above it, and the top's own logic in the
 of `btb_bank` and of `btb_scanner` gives SIGNOFF PASS (run 05, at commit c744b71).
 The top did not route with the specification's 12 um south channel, so its south
 channel is now 29.82 um, a listed miss (run 08). There its global route keeps 1,225
-units of overflow, and the top's first pass routes without repair after the
-global route and stops detailed routing after 3 rounds. RTL freeze is not
-declared.
+units of overflow. The top's first pass, without repair after the global route and
+with 3 detailed-route rounds, reached GDS and its first sign-off run (run 08,
+commit e8d6f7f): 17 checks pass, and setup (-566 ps), hold, slew, clock balance,
+routing, DRC and LVS fail, each listed with its figure in `signoff/pending`. RTL
+freeze is not declared.
 
 ## Targets and results
 
@@ -40,16 +42,16 @@ the SRAM's typical-only model and are estimates.
 | Utilization | bank 52%, scanner 50% | bank 52.4% (sign-off); scanner 24.8% (sign-off, miss: outline set by tracks) | 05 |
 | Die | about 412 x 217 um | 411.972 x 242.46 um (miss of the channel below) | 08 |
 | Channels at the top | at most 12 um | south channel 29.82 um (miss: at 12 um the global route kept 233,615 units of overflow, at 29.82 um 1,225); every other channel 12 um or less | 08 |
-| SLVT share | at most 32% of cells | top 13.2% (placed) | 08 |
+| SLVT share | at most 32% of cells | scanner 8.8%, bank 15.6%, top 13.2% (final layouts) | 08 |
 | Longest scan chain | at most 10% over the mean | 0.1% over (16 chains, placed; 21 of the top's flops ahead of each partition chain) | 07 |
-| Scan shift on the final netlist | every chain shifts | bank 3 chains, scanner 2 chains pass; top not routed | 05 |
-| Setup and hold, both modes, SS and FF, extracted | no negative slack | bank: setup +7.6 ps, hold +3.0 ps (sign-off); scanner: setup +16.5 ps, hold +6.1 ps (sign-off); top not routed | 05 |
-| Clock insertion, skew | 600 ps, 100 ps flat | bank 233 ps, 23.5 ps; scanner 262 ps, 43 ps (sign-off, alone); top's registers 469 to 510 ps and every tap plus its partition at 494 to 499 ps (own trunk, flow, placement parasitics, a8f2ae4); flat not run | 05, 08 |
-| Hold buffers | under 10% of cell area | not measured on the final layouts (`make check-targets` needs the top) | |
-| Static IR drop | 1% per partition, 2% at the top | bank 0.31%, scanner 0.28%; top not run | 05 |
+| Scan shift on the final netlist | every chain shifts | all 16 chains of the top with both partitions (200 bits each, up to 1,050 flops) pass | 08 |
+| Setup and hold, both modes, SS and FF, extracted | no negative slack | bank: setup +7.6 ps, hold +3.0 ps (sign-off); scanner: setup +16.5 ps, hold +6.1 ps (sign-off); top, first pass without post-route repair: setup -566 ps, hold -82.6 ps (SS), -99.4 ps (FF), -274 ps (shift) (sign-off); flat -809.6 ps setup at SS | 05, 08 |
+| Clock insertion, skew | 600 ps, 100 ps flat | bank 233 ps, 23.5 ps; scanner 262 ps, 43 ps (sign-off, alone); flat on the top's first pass: insertion up to 652.1 ps, skew 227.0 ps at SS and 166.2 ps at FF (miss) | 05, 08 |
+| Hold buffers | under 10% of cell area | scanner 9.23%, bank 8.14%, top 0.94% (final layouts; the top before its post-route repair) | 08 |
+| Static IR drop | 1% per partition, 2% at the top | bank 0.31%, scanner 0.28%; top could not run (supply pins of clock cells unconnected) | 05, 08 |
 | Power at the workload's activity | | bank 28.0 mW (23.7 of it the SRAM estimate), scanner 7.39 mW (sign-off, TT) | 05 |
-| DRC, LVS | clean | bank and scanner: DRC (sampled windows) and LVS pass | 05 |
-| Sign-off runs | SIGNOFF PASS | bank PASS, scanner PASS; top not run | 05 |
+| DRC, LVS | clean | bank and scanner: DRC (sampled windows) and LVS pass; top first pass: 1,287 router violations, 341 shorts, 1,420 nets on M8 (miss) | 05, 08 |
+| Sign-off runs | SIGNOFF PASS | bank PASS, scanner PASS (runs 05, being rerun on the current RTL); top FAIL on its first pass (17 checks pass) | 05, 08 |
 
 ## Using it
 
