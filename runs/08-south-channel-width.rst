@@ -211,7 +211,8 @@ the final netlists. What failed, with the figures that stand in signoff/pending:
      - the supply pins of the grid row
    * - levels
      - the partitions' runs predate the top's RTL changes
-     - rerun of both partitions
+     - both partitions were run again on the RTL of 200582f, and both give
+       SIGNOFF PASS (bank 28 checks, scanner 27)
    * - targets (own)
      - south channel 29.82 um (limit 12); scanner utilization 21.5%
      - runs/05 and this record

@@ -15,7 +15,8 @@ south edge, the four banks in a row above it, and the top's own logic in the
 29.82 um south channel and the 12 um north channel.
 
 **Status: not signed off.** Both partitions are signed off: the whole sign-off run
-of `btb_bank` and of `btb_scanner` gives SIGNOFF PASS (run 05, at commit c744b71).
+of `btb_bank` and of `btb_scanner` gives SIGNOFF PASS (run 05, and again on the RTL
+of commit 200582f, run 08).
 The top did not route with the specification's 12 um south channel, so its south
 channel is now 29.82 um, a listed miss (run 08). There its global route keeps 1,225
 units of overflow. The top's first pass, without repair after the global route and
@@ -51,7 +52,7 @@ the SRAM's typical-only model and are estimates.
 | Static IR drop | 1% per partition, 2% at the top | bank 0.31%, scanner 0.28%; top could not run (supply pins of clock cells unconnected) | 05, 08 |
 | Power at the workload's activity | | bank 28.0 mW (23.7 of it the SRAM estimate), scanner 7.39 mW (sign-off, TT) | 05 |
 | DRC, LVS | clean | bank and scanner: DRC (sampled windows) and LVS pass; top first pass: 1,287 router violations, 341 shorts, 1,420 nets on M8 (miss) | 05, 08 |
-| Sign-off runs | SIGNOFF PASS | bank PASS, scanner PASS (runs 05, being rerun on the current RTL); top FAIL on its first pass (17 checks pass) | 05, 08 |
+| Sign-off runs | SIGNOFF PASS | bank PASS, scanner PASS (rerun on the RTL of 200582f); top FAIL on its first pass (17 checks pass) | 05, 08 |
 
 ## Using it
 
