@@ -161,12 +161,13 @@ channel (runs/08), made the same way by a reviewer who had no part in it.
    * - R14
      - The top's clock nets lost the tree's non-default rule and route at
        minimum spacing through the overflow at x = 210 to 240 um, where the trunk
-       meets the scanner's tap. The clock gates released for repair stay
-       released, although no repair follows in this pass.
+       meets the scanner's tap. The first pass released the clock gates for
+       a repair that no longer runs.
      - Medium
      - The rule cost the router up to 204 tracks a gcell. Skew and insertion are
-       measured flat on the routed top (``make check-clock-report``); the gates'
-       release is to be undone once repair runs on the routed database.
+       measured flat on the routed top (``make check-clock-report``). The gates'
+       release was taken out of route.tcl; the repair on the routed database
+       releases them itself.
      - ``make check-clock-report``
    * - R15
      - The channel-cut check counted overflow only at its six cuts, so the

@@ -60,13 +60,13 @@ export POST_CTS_TCL = $(LEVEL_DIR)/clock_taps.tcl
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_end.tcl
-# The global route keeps about 1,300 units of overflow in the middle of the south
+# The global route keeps about 1,200 units of overflow in the middle of the south
 # channel, where the page table is densest, and it stays there from the 10th round
 # to the 30th (runs/08). This first pass lets it stand after 15 rounds, so that
 # detailed routing and sign-off show where it lands.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The global route keeps its overflow, and under it the flow's repair after global
-# routing ran for 45 minutes on detoured wires (-246 ps at the prediction register)
+# routing ran for 38 minutes on detoured wires (-246 ps at the prediction register)
 # before the antenna step dropped the routes (EST-0005, runs/08). This first pass
 # routes without that repair, and the platform has no antenna diode to insert.
 # Setup and hold are therefore repaired only up to the tree in this pass.

@@ -101,8 +101,8 @@ at 6 for every level, since results follow the count.
   minutes on detoured wires and then lost the routes in the antenna step) and stops
   detailed routing after 3 rounds, so its setup, hold and DRC figures are those of
   an unrepaired, unfinished route. A repair and a finishing route on the routed
-  database are the next step, and the page table's clock gates, released for that
-  repair, are kept untouched again once it has run.
+  database are the next step. That repair must release the page table's clock
+  gates, which clock_taps.tcl keeps untouched (RSZ-3006 otherwise).
 - The top's clock nets route without the tree's non-default rule, which the global
   router booked at up to 204 tracks a gcell.
 - The scanner misses the specification's 50% utilization: its outline is set by
