@@ -194,7 +194,7 @@ the final netlists. What failed, with the figures that stand in signoff/pending:
    * - structure
      - the reg_clk lockup latch, ``pred_target[1:0]`` and ``lookup_addr[1:0]``
      - not listed under ``[[allow]]``; listed now, and ``signoff run --only
-       structure`` on the same layout then passes (8 of 8 items)
+       structure`` on the same layout then passes (7 of 7 items)
    * - flat timing (own)
      - setup -809.6 ps at SS; hold -82.6 ps at SS, -103.6 ps at FF, -274.1 ps in
        shift mode
