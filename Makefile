@@ -170,14 +170,42 @@ btb-views: $(call stamps,btb)/eco.out
 		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(btb_typical_libs)' &&) true
 
 # Hand-off views of every level in build/handoff/LEVEL: GDS, LEF, Liberty at each
-# corner, netlist, SPEF and SDC of the final layout
+# corner, netlists, SPEF and SDC of the final layout, and a manifest. handoff-views
+# only copies and writes, so it can be run on the layouts of another build folder
+# (BUILD=...).
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
+HANDOFF_THREADS := 4
+HANDOFF_SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+.PHONY: handoff handoff-views
 handoff: partitions btb-views
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory check-clock-report CLOCK_REPORT_OUT=$(HANDOFF)/btb/clock_report.txt
+
+handoff-views:
+	rm -rf $(foreach level,$(LEVELS),$(HANDOFF)/$(level)) $(HANDOFF)/logs $(HANDOFF)/MANIFEST.txt
+	mkdir -p $(HANDOFF)/logs
+
 	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level) && \
-		cp $(foreach file,6_final.gds 6_final.v 6_final.spef 6_final.sdc,$(call final_results,$(level))/$(file)) \
-		$(BUILD)/$(level)/views/$(level).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib) \
-		$(HANDOFF)/$(level)/ &&) true
+		cp $(call final_results,$(level))/6_final.gds $(HANDOFF)/$(level)/$(level).gds && \
+		cp $(BUILD)/$(level)/views/$(level).lef \
+			$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib) \
+			constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(HANDOFF)/$(level)/ &&) true
+
+	$(foreach level,$(LEVELS),HANDOFF_ODB=$(call final_results,$(level))/6_final.odb HANDOFF_LEVEL=$(level) \
+		HANDOFF_DIR=$(HANDOFF)/$(level) HANDOFF_CORNERS="$(VIEW_CORNERS)" \
+		RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+		openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) $(CURDIR)/flow/lib/handoff.tcl \
+		> $(HANDOFF)/logs/$(level).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(level).log; exit 1; };)
+
+	klayout -b -r $(CURDIR)/flow/lib/handoff_gds.py -rd handoff=$(HANDOFF) -rd top=btb \
+		-rd partitions="$(PARTITIONS)" -rd macros=fakeram_256x128 > $(HANDOFF)/logs/gds.txt 2> $(HANDOFF)/logs/gds.log || \
+		{ cat $(HANDOFF)/logs/gds.log; exit 1; }
+
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_LEVELS="$(LEVELS)" HANDOFF_CORNERS="$(VIEW_CORNERS)" HANDOFF_BUILD=$(BUILD) \
+		HANDOFF_SOURCES="$(foreach level,$(LEVELS),$(level) $(call final_results,$(level)))" \
+		HANDOFF_GDS_REPORT=$(HANDOFF)/logs/gds.txt HANDOFF_SRAM_LIB=$(HANDOFF_SRAM_LIB) \
+		RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+		tclsh flow/lib/handoff_manifest.tcl
 	ls -l $(HANDOFF)/*
 
 # Timing of the final partition at each corner, with its own extracted parasitics
@@ -251,7 +279,7 @@ signoff: partitions btb-eco
 	@status=0; \
 	$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml -j $(NUM_CORES) --out $(BUILD)/signoff/$(level) || status=1;) \
 	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) check-floorplan LEVEL=$(level) || status=1;) \
-	for check in check-targets check-flat-timing check-clock-report check-scan-shift check-channel-cuts; do \
+	for check in check-targets check-flat-timing check-clock-report check-bank-budgets check-scan-shift check-channel-cuts; do \
 		$(MAKE) $$check || status=1; \
 	done; \
 	$(MAKE) check-four-state FOUR_STATE=final || status=1; \

@@ -9,28 +9,45 @@ import sys
 DBU_PER_UM = 1000
 HORIZONTAL_LAYERS = ("M2", "M4", "M6")
 
-# Channels and cuts
-# Extents from the Uganda-BTB implementation plan, section Floorplan, and the cuts
-# with their usable tracks from its section Channel tracks. That section counts no
-# tracks for the gaps between banks, so they have no cuts here.
-CHANNELS = [
-    {
-        "name": "south",
-        "low": 24.6,
-        "high": 60.36,
-        "cuts": [(13, 1473), (106, 1473), (155, 1275), (206, 1275), (306, 1473), (399, 1473)],
-    },
-    {
-        "name": "north",
-        "low": 236.4,
-        "high": 248.4,
-        "cuts": [(24, 494), (106, 494), (206, 428), (306, 494), (388, 494)],
-    },
-]
+# Tracks and cuts
+# Usable horizontal tracks per um of channel width, from the Uganda-BTB
+# implementation plan, section Channel tracks (494 in an open 12 um channel, 428
+# where the page table or the register bridge fill it with cells). The cuts are
+# that section's, with the kind of channel at each. The gaps between banks get no
+# cuts, since that section counts no tracks for them.
+TRACKS_PER_UM = {"open": 494 / 12, "cells": 428 / 12}
+CUTS = {
+    "south": [(13, "open"), (106, "open"), (155, "cells"), (206, "cells"), (306, "open"), (399, "open")],
+    "north": [(24, "open"), (106, "open"), (206, "cells"), (306, "open"), (388, "open")],
+}
 
 
 class InputError(Exception):
     pass
+
+
+def read_channels(path):
+    """Channel extents in um from lines 'NAME LOW HIGH', with the cuts of each."""
+    channels = []
+    with open(path) as extents:
+        for number, line in enumerate(extents, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 3 or fields[0] not in CUTS:
+                raise InputError(f"{path} line {number}: '{line.strip()}' is not 'south|north LOW HIGH'")
+            try:
+                low, high = float(fields[1]), float(fields[2])
+            except ValueError:
+                raise InputError(f"{path} line {number}: '{line.strip()}' has an extent that is not a number")
+            if high <= low:
+                raise InputError(f"{path} line {number}: the {fields[0]} channel is empty")
+            width = high - low
+            cuts = [(x, int(width * TRACKS_PER_UM[kind])) for x, kind in CUTS[fields[0]]]
+            channels.append({"name": fields[0], "low": low, "high": high, "cuts": cuts})
+    if sorted(channel["name"] for channel in channels) != sorted(CUTS):
+        raise InputError(f"{path} does not give both the south and the north channel once")
+    return channels
 
 
 def read_guides(path):
@@ -132,12 +149,22 @@ def read_congestion(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Nets of the top's global route across each channel cut")
+    parser.add_argument("--channels", required=True, help="channel extents, lines 'south|north LOW HIGH' in um")
     parser.add_argument("--guide", required=True, help="route.guide of the top's global route")
     parser.add_argument("--log", required=True, help="5_1_grt.log of the same run")
     parser.add_argument("--congestion", help="congestion.rpt, which the flow writes only on overflow")
     arguments = parser.parse_args()
 
     findings = []
+
+    # Channels
+    channels = []
+    try:
+        channels = read_channels(arguments.channels)
+        for channel in channels:
+            print(f"channel cuts: {channel['name']} channel from y = {channel['low']} to {channel['high']} um")
+    except (OSError, InputError) as error:
+        findings.append(f"cannot run, {error}")
 
     # Guides
     boxes = {}
@@ -186,7 +213,7 @@ def main():
     if boxes:
         print(f"{'channel':8} {'x (um)':>7} {'nets':>6} {'usable':>7} {'margin':>7} {'overflow':>9}")
         crossed = 0
-        for channel in CHANNELS:
+        for channel in channels:
             low = round(channel["low"] * DBU_PER_UM)
             high = round(channel["high"] * DBU_PER_UM)
             for x, usable in channel["cuts"]:
@@ -209,7 +236,7 @@ def main():
 
     # Overflow between the cuts
     if markers:
-        for channel in CHANNELS:
+        for channel in channels:
             channel_overflow = sum(
                 marker[4] for marker in markers if marker[1] < channel["high"] and marker[3] > channel["low"]
             )
@@ -217,7 +244,7 @@ def main():
                 findings.append(f"{channel['name']} channel: global route overflow {channel_overflow} in the channel")
 
     # Verdict
-    cut_count = sum(len(channel["cuts"]) for channel in CHANNELS)
+    cut_count = sum(len(channel["cuts"]) for channel in channels)
     if findings:
         for finding in findings:
             print(f"CHANNEL FAIL: {finding}")

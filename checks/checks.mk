@@ -2,13 +2,13 @@
 # Makefile and run from the project's root.
 
 CHECKS_DIR := $(CURDIR)/checks
-CHECKS_BUILD := $(CURDIR)/build/checks
+CHECKS_BUILD ?= $(BUILD)/checks
 CHECKS_THREADS ?= 4
 CHECKS_FLOW_HOME := $(or $(FLOW_HOME),/opt/orfs/flow)
 CHECKS_LEVELS := btb_scanner btb_bank btb
 CHECKS_BANK_CONFIG := $(CURDIR)/flow/btb_bank/config.mk
 
-check_results = $(CURDIR)/build/$(1)/results/asap7/$(1)/base
+check_results = $(BUILD)/$(1)/results/asap7/$(1)/base
 # Final results: final_results of the root Makefile, which takes the flow variant
 # eco for the levels in ECO_LEVELS (the top) and the base flow for the others.
 check_openroad = FLOW_HOME=$(CHECKS_FLOW_HOME) openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS)
@@ -17,9 +17,9 @@ check_make := $(MAKE) --no-print-directory -s -f $(firstword $(MAKEFILE_LIST))
 
 # Final views: signoff's own where it has run, else the flow's. ASAP7 has one RC
 # set, so the flow's single SPEF serves both corners.
-check_final_netlist = $(firstword $(wildcard $(CURDIR)/build/signoff/$(1)/layout/final.v) \
+check_final_netlist = $(firstword $(wildcard $(BUILD)/signoff/$(1)/layout/final.v) \
 	$(call final_results,$(1))/6_final.v)
-check_spef = $(firstword $(wildcard $(foreach name,$(2),$(CURDIR)/build/signoff/$(1)/parasitics/$(name).spef)) \
+check_spef = $(firstword $(wildcard $(foreach name,$(2),$(BUILD)/signoff/$(1)/parasitics/$(name).spef)) \
 	$(call final_results,$(1))/6_final.spef)
 
 .PHONY: check-floorplan check-targets check-four-state check-flat-timing check-clock-report \
@@ -112,13 +112,39 @@ check-flat-timing:
 	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(call flat_mode,$(session)),$(call flat_corner,$(session)),flat_timing,$(CHECKS_BUILD)/flat_timing_$(subst -,_,$(session)).rpt) || status=1;) \
 	exit $$status
 
+# The report goes to CLOCK_REPORT_OUT as well when it is given, for the hand-off
+# (make check-clock-report CLOCK_REPORT_OUT=build/handoff/btb/clock_report.txt). It
+# is copied whenever every session wrote its part, also when a limit is missed, so
+# that the figures travel with the layout.
+CLOCK_MODES ?= func shift
+CLOCK_REPORT_OUT ?=
+clock_parts = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CHECKS_BUILD)/clock_report_$(mode)_$(corner).txt))
 check-clock-report:
 	@mkdir -p $(CHECKS_BUILD)
-	@rm -f $(CHECKS_BUILD)/clock_report.txt
+	@rm -f $(CHECKS_BUILD)/clock_report.txt $(clock_parts)
 	@status=0; \
-	$(foreach corner,$(CLOCK_CORNERS),$(call flat_session,func,$(corner),clock_report,$(CHECKS_BUILD)/clock_report_$(corner).txt) || status=1;) \
-	cat $(foreach corner,$(CLOCK_CORNERS),$(CHECKS_BUILD)/clock_report_$(corner).txt) \
-		> $(CHECKS_BUILD)/clock_report.txt 2>/dev/null || status=1; \
+	$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(call flat_session,$(mode),$(corner),clock_report,$(CHECKS_BUILD)/clock_report_$(mode)_$(corner).txt) || status=1;)) \
+	cat $(clock_parts) > $(CHECKS_BUILD)/clock_report.txt 2>/dev/null || \
+		{ echo "CLOCK-REPORT FAIL: a part of the report was not written"; exit 1; }; \
+	if [ -n "$(CLOCK_REPORT_OUT)" ]; then \
+		mkdir -p $(dir $(CLOCK_REPORT_OUT)) && cp $(CHECKS_BUILD)/clock_report.txt $(CLOCK_REPORT_OUT) || status=1; \
+	fi; \
+	exit $$status
+
+# Bank port budgets held against the flat timing of the four placements, setup at
+# the slow corner and hold at the fast one
+BANK_BUDGET_SESSIONS ?= func-slow func-fast shift-slow shift-fast
+BANK_BUDGET_SDC_func ?= $(CURDIR)/constraints/btb_bank_func.sdc
+BANK_BUDGET_SDC_shift ?= $(CURDIR)/constraints/btb_bank_shift.sdc
+bank_budget_parts = $(foreach session,$(BANK_BUDGET_SESSIONS),$(CHECKS_BUILD)/bank_budgets_$(subst -,_,$(session)).txt)
+.PHONY: check-bank-budgets
+check-bank-budgets:
+	@mkdir -p $(CHECKS_BUILD)
+	@rm -f $(CHECKS_BUILD)/bank_budgets.txt $(bank_budget_parts)
+	@status=0; \
+	$(foreach session,$(BANK_BUDGET_SESSIONS),CHECK_BUDGETS=$(BANK_BUDGET_SDC_$(call flat_mode,$(session))) \
+		$(call flat_session,$(call flat_mode,$(session)),$(call flat_corner,$(session)),bank_budgets,$(CHECKS_BUILD)/bank_budgets_$(subst -,_,$(session)).txt) || status=1;) \
+	cat $(bank_budget_parts) > $(CHECKS_BUILD)/bank_budgets.txt 2>/dev/null || status=1; \
 	exit $$status
 
 # Scan shift through every chain of a level's final netlist (the top by default)
@@ -140,12 +166,23 @@ check-scan-shift: $(CHECKS_CELL_MODELS)
 # Nets across the channel cuts of the top's global route
 # The flow writes congestion.rpt only when the route has overflow.
 CHANNEL_GUIDE ?= $(call check_results,btb)/route.guide
-CHANNEL_LOG ?= $(CURDIR)/build/btb/logs/asap7/btb/base/5_1_grt.log
-CHANNEL_CONGESTION ?= $(CURDIR)/build/btb/reports/asap7/btb/base/congestion.rpt
+CHANNEL_LOG ?= $(BUILD)/btb/logs/asap7/btb/base/5_1_grt.log
+CHANNEL_CONGESTION ?= $(BUILD)/btb/reports/asap7/btb/base/congestion.rpt
+# The channels' extents come from the placed top, unless CHANNEL_EXTENTS names a file.
+CHANNEL_ODB ?= $(call check_results,btb)/3_place.odb
+CHANNEL_EXTENTS ?=
 .PHONY: check-channel-cuts
 check-channel-cuts:
 	@mkdir -p $(CHECKS_BUILD)
-	@python3 $(CHECKS_DIR)/channel_cuts.py --guide $(CHANNEL_GUIDE) --log $(CHANNEL_LOG) \
+	@if [ -z "$(CHANNEL_EXTENTS)" ]; then \
+		rm -f $(CHECKS_BUILD)/channel_extents.txt; \
+		CHECK_ODB=$(CHANNEL_ODB) CHECK_OUTPUT=$(CHECKS_BUILD)/channel_extents.txt \
+		$(check_openroad) $(CHECKS_DIR)/channel_extents.tcl > $(CHECKS_BUILD)/channel_extents.log 2>&1 || \
+		{ tail -n 3 $(CHECKS_BUILD)/channel_extents.log; \
+		  echo "CHANNEL FAIL: cannot run, no channel extents from $(CHANNEL_ODB)"; exit 1; }; \
+	fi
+	@python3 $(CHECKS_DIR)/channel_cuts.py --channels $(or $(CHANNEL_EXTENTS),$(CHECKS_BUILD)/channel_extents.txt) \
+		--guide $(CHANNEL_GUIDE) --log $(CHANNEL_LOG) \
 		--congestion $(CHANNEL_CONGESTION) > $(CHECKS_BUILD)/channel_cuts.txt; \
 	status=$$?; cat $(CHECKS_BUILD)/channel_cuts.txt; exit $$status
 
@@ -218,6 +255,10 @@ check-selftest: $(CHECKS_CELL_MODELS)
 		"CLOCK-REPORT FAIL: cannot run" \
 		-- $(check_make) check-clock-report CHECKS_BUILD=$(SELFTEST) \
 		FLAT_NETLISTS="btb $(SELFTEST)/missing.v btb_scanner $(SELFTEST)/missing.v btb_bank $(SELFTEST)/missing.v"
+	@$(selftest_expect) check-bank-budgets $(SELFTEST)/bank_budgets.log \
+		"BANK-BUDGETS FAIL: cannot run" \
+		-- $(check_make) check-bank-budgets CHECKS_BUILD=$(SELFTEST) \
+		BANK_BUDGET_SDC_func=$(SELFTEST)/missing.sdc BANK_BUDGET_SDC_shift=$(SELFTEST)/missing.sdc
 	@python3 tests/cases/channel_cuts_crowded.py $(SELFTEST)/channel_crowded
 	@$(selftest_expect) check-channel-cuts $(SELFTEST)/channel_cuts.log \
 		"CHANNEL FAIL: south x = 206 um: 1320 nets cross on 1275 usable tracks" \
@@ -225,7 +266,7 @@ check-selftest: $(CHECKS_CELL_MODELS)
 		"CHANNEL FAIL: south channel: global route overflow 3 in the channel" \
 		-- $(check_make) check-channel-cuts CHECKS_BUILD=$(SELFTEST) \
 		CHANNEL_GUIDE=$(SELFTEST)/channel_crowded/route.guide CHANNEL_LOG=$(SELFTEST)/channel_crowded/5_1_grt.log \
-		CHANNEL_CONGESTION=$(SELFTEST)/channel_crowded/congestion.rpt
+		CHANNEL_CONGESTION=$(SELFTEST)/channel_crowded/congestion.rpt CHANNEL_EXTENTS=$(SELFTEST)/channel_crowded/channels.txt
 	@[ "$$(grep -c 'nets cross on' $(SELFTEST)/channel_cuts.log)" = 1 ] || \
 		{ echo "SELFTEST FAIL: check-channel-cuts also fails cuts other than south x = 206 um"; exit 1; }
 	@$(selftest_expect) check-channel-cuts-missing $(SELFTEST)/channel_cuts_missing.log \
@@ -235,8 +276,9 @@ check-selftest: $(CHECKS_CELL_MODELS)
 	@echo "SELFTEST PASS: every check fails on its bad inputs"
 
 # Self-test of the flat checks on the final views, outside CI since each session
-# takes minutes: constraints with a setup uncertainty longer than the period, and
-# with 700 ps of source latency ahead of the tree
+# takes minutes: constraints with a setup uncertainty longer than the period, with
+# 700 ps of source latency ahead of the tree, and a bank budget of 100 ps outside
+# for the lookup inputs
 check-selftest-flat:
 	@mkdir -p $(SELFTEST)
 	@$(selftest_expect) check-flat-timing $(SELFTEST)/flat_timing_tight.log \
@@ -245,8 +287,15 @@ check-selftest-flat:
 		FLAT_SDC_func=$(CURDIR)/tests/cases/flat_timing_tight.sdc
 	@$(selftest_expect) check-clock-report $(SELFTEST)/clock_report_late.log \
 		"CLOCK-REPORT FAIL: insertion reaches" \
-		-- $(check_make) check-clock-report CLOCK_CORNERS=slow CHECKS_BUILD=$(SELFTEST) \
+		-- $(check_make) check-clock-report CLOCK_MODES=func CLOCK_CORNERS=slow CHECKS_BUILD=$(SELFTEST) \
 		FLAT_SDC_func=$(CURDIR)/tests/cases/clock_report_late.sdc
+	@$(selftest_expect) check-bank-budgets $(SELFTEST)/bank_budgets_tight.log \
+		"BANK-BUDGETS FAIL: u_bank0 lookup_* setup margin" \
+		"BANK-BUDGETS FAIL: u_bank3 lookup_* setup margin" \
+		-- $(check_make) check-bank-budgets BANK_BUDGET_SESSIONS=func-slow CHECKS_BUILD=$(SELFTEST) \
+		BANK_BUDGET_SDC_func=$(CURDIR)/tests/cases/bank_budgets_tight.sdc
+	@! grep -q "FAIL: u_bank[0-3] [^l]" $(SELFTEST)/bank_budgets_tight.log || \
+		{ echo "SELFTEST FAIL: check-bank-budgets also fails pin groups other than lookup_*"; exit 1; }
 
 # CI: the bank as placed globally, the four-state run and the self-test
 check-ci:

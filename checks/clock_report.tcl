@@ -1,5 +1,5 @@
-# Flat clock report of the core clock: insertion at each partition tap, at every SRAM clock pin and at every flop, and skew over the core domain
-# Run by make check-clock-report (checks/checks.mk), one session for each corner.
+# Flat clock report of the core clock in one mode at one corner: insertion at each partition tap and SRAM clock pin, and the spread over each level's flops
+# Run by make check-clock-report (checks/checks.mk), one session for each mode and corner.
 
 set check_name CLOCK-REPORT
 source [file join [file dirname [info script]] flat_design.tcl]
@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] flat_design.tcl]
 # Insertion is the latest arrival of the rising edge of clk at a pin, with the
 # SDC's derates, and skew is the spread of insertion over every flop and SRAM
 # clock pin of clk. The specification's limits are 600 ps and 100 ps, held here
-# at both corners.
+# in both modes and at both corners.
 sta::worst_slack_cmd max
 
 proc insertion { pin } {
@@ -29,11 +29,13 @@ proc insertion { pin } {
 }
 
 set findings {}
-set rows {}
-set unclocked 0
+set partitions {u_scanner u_bank0 u_bank1 u_bank2 u_bank3}
 
-# Partition taps: the first arrival among the loads of the partition's clk net
-foreach partition {u_scanner u_bank0 u_bank1 u_bank2 u_bank3} {
+# Partition taps
+# A partition's clk pin has no timing node of its own in the flat netlist, so the
+# tap is read at the first clock cell behind it.
+set taps {}
+foreach partition $partitions {
   set first {}
   foreach pin [get_pins -of_objects [get_nets $partition/clk]] {
     set time [insertion $pin]
@@ -45,11 +47,16 @@ foreach partition {u_scanner u_bank0 u_bank1 u_bank2 u_bank3} {
     lappend findings "the tap of $partition has no clk arrival"
     continue
   }
-  lappend rows [list "tap $partition/clk" 1 $first $first]
+  lappend taps [list $partition $first]
 }
 
 # Sinks of clk, grouped by level
-set groups [dict create]
+set srams {}
+set levels [dict create btb {}]
+foreach partition $partitions {
+  dict set levels $partition {}
+}
+set unclocked 0
 foreach pin [all_registers -clock clk -clock_pins] {
   set name [get_full_name $pin]
   set time [insertion $pin]
@@ -57,44 +64,71 @@ foreach pin [all_registers -clock clk -clock_pins] {
     incr unclocked
     continue
   }
-  if { [get_property [get_cells -of_objects $pin] ref_name] == "fakeram_256x128" } {
-    lappend rows [list "SRAM $name" 1 $time $time]
-    dict lappend groups "every flop and SRAM" $time
+  if { [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]] } {
+    lappend srams [list $name $time]
     continue
   }
   set level [expr { [regexp {^(u_[a-z0-9]+)/} $name -> instance] ? $instance : "btb" }]
-  dict lappend groups "flops of $level" $time
-  dict lappend groups "every flop and SRAM" $time
+  dict lappend levels $level $time
 }
 if { $unclocked } {
-  lappend findings "$unclocked register clock pins of clk have no clock arrival"
+  lappend findings "$unclocked register clock pins of clk have no rising clk arrival"
 }
-foreach group [lsort [dict keys $groups]] {
-  set times [dict get $groups $group]
-  lappend rows [list $group [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+if { [llength $srams] != 16 } {
+  lappend findings "[llength $srams] SRAM clock pins have a clk arrival, 16 are placed"
 }
 
+# Report
 set table [open $::env(CHECK_REPORT) w]
-puts $table "Core clock clk, $corner corner, functional mode: latest rising arrival (ps)"
-puts $table [format "%-52s %7s %9s %9s" point pins earliest latest]
-foreach row $rows {
-  puts $table [format "%-52s %7d %9.1f %9.1f" {*}$row]
+puts $table "Core clock clk, $mode mode, $corner corner: latest rising arrival (ps)"
+puts $table ""
+puts $table "Partition taps, at the first clock cell behind the clk pin"
+foreach tap $taps {
+  puts $table [format "  %-48s %9.1f" {*}$tap]
 }
-if { [dict exists $groups "every flop and SRAM"] } {
-  set times [dict get $groups "every flop and SRAM"]
+puts $table ""
+puts $table "SRAM clock pins"
+foreach sram [lsort -index 0 $srams] {
+  puts $table [format "  %-48s %9.1f" {*}$sram]
+}
+puts $table ""
+puts $table "Flops by level"
+puts $table [format "  %-20s %7s %9s %9s %9s" level flops earliest latest skew]
+set every [lmap sram $srams { lindex $sram 1 }]
+dict for {level times} $levels {
+  if { ![llength $times] } {
+    lappend findings "no flop of $level has a clk arrival"
+    continue
+  }
+  set earliest [tcl::mathfunc::min {*}$times]
   set latest [tcl::mathfunc::max {*}$times]
-  set skew [expr { $latest - [tcl::mathfunc::min {*}$times] }]
-  puts $table [format "insertion %.1f ps (limit 600), skew %.1f ps (limit 100)" $latest $skew]
+  puts $table [format "  %-20s %7d %9.1f %9.1f %9.1f" $level [llength $times] $earliest $latest [expr { $latest - $earliest }]]
+  lappend every {*}$times
+}
+if { [llength $every] } {
+  set earliest [tcl::mathfunc::min {*}$every]
+  set latest [tcl::mathfunc::max {*}$every]
+  set skew [expr { $latest - $earliest }]
+  puts $table [format "  %-20s %7d %9.1f %9.1f %9.1f" "flops and SRAMs" [llength $every] $earliest $latest $skew]
+  puts $table [format "Insertion %.1f ps (limit 600), skew %.1f ps (limit 100)" $latest $skew]
   if { $latest > 600.0 } {
-    lappend findings [format "insertion reaches %.1f ps at the %s corner, over 600 ps" $latest $corner]
+    lappend findings [format "insertion reaches %.1f ps in %s mode at the %s corner, over 600 ps" $latest $mode $corner]
   }
   if { $skew > 100.0 } {
-    lappend findings [format "skew over the core domain is %.1f ps at the %s corner, over 100 ps" $skew $corner]
+    lappend findings [format "skew over the core domain is %.1f ps in %s mode at the %s corner, over 100 ps" $skew $mode $corner]
   }
 } else {
   lappend findings "no flop or SRAM is clocked by clk"
 }
+if { [llength $findings] } {
+  foreach finding $findings {
+    puts $table "FAIL: $finding"
+  }
+} else {
+  puts $table "PASS"
+}
+puts $table ""
 close $table
 puts [exec cat $::env(CHECK_REPORT)]
 
-verdict CLOCK-REPORT "$corner corner" $findings
+verdict CLOCK-REPORT "$mode mode, $corner corner" $findings

@@ -52,4 +52,14 @@ set_propagated_clock [all_clocks]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
+# Clock gates
+# The timer drops the rising clock arc of the ASAP7 clock gate once its enable or
+# test enable is known to be 1, because the cell's Liberty gives that arc only as
+# the default beside conditional ones. In shift mode scan_en and test_mode hold
+# every test enable at 1, so no rising edge got past a gate. We hold the test
+# enables at 0 instead and leave the enables free, so that the clock takes the arc
+# of an open gate. Flops that were clocked before keep their arrivals exactly.
+suppress_msg 1521
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "name == SE"]
+
 puts "flat session: $mode mode, $corner corner, [llength [get_cells -hierarchical *]] instances"

@@ -392,32 +392,35 @@ and the flop's setup. At an output it is the flop's clock-to-output and the outp
 buffer. Most of a path between the top and a partition is the top's wire, and the
 budgets give the top the rest of the cycle.
 
-The budgets are input and output delays from the mean clock arrival, in the
-partitions' functional constraints. A partition keeps what the delay outside
-leaves of the 1,176 ps period after the 35 ps of setup uncertainty. One bank budget
-serves all four placements, so it takes the worst placement for each pin group:
-bank 3 for the lookup pins, which are farthest from E0, and bank 0 for the result
-pins, which are farthest from the east edge. In shift mode the scan pins get
-3,000 ps outside (the tester's 2 ns and 1 ns of top wiring), and every other pin
-keeps its functional budget.
+The budgets are input and output delays from the mean clock arrival at the
+partition's registers, set in the partition's constraints for each mode. A
+partition keeps what the delay outside leaves of the period after the 35 ps of
+setup uncertainty, which is 1,141 ps in functional mode and 9,965 ps in shift mode.
+Every minimum delay is 0, so each partition meets hold at its pins on its own, and
+the top must not deliver a signal to a partition pin before that partition's mean
+clock arrival. One bank budget serves all four placements, so each pin group takes
+the worst placement. In shift mode the scan pins get 3,000 ps outside (the tester's
+2 ns and 1 ns of top wiring), and every other timed pin keeps its functional
+budget. The test pins are held by case analysis in both modes, and so is ``rst_n``
+in shift mode, where the top holds the reset released.
 
 .. list-table:: ``btb_scanner``
    :header-rows: 1
-   :widths: 18 5 14 12 8 8 35
+   :widths: 18 5 14 12 10 10 31
 
    * - Pins
      - Dir
      - Other end
      - Longest route in the top
-     - Outside (ps)
-     - Inside (ps)
+     - Functional, outside / inside (ps)
+     - Shift, outside / inside (ps)
      - Reason
    * - ``fill_valid``, ``fill_addr``, ``fill_data``
      - in
      - Top fill pins
      - 3 um, straight up
-     - 680
-     - 461
+     - 680 / 461
+     - 680 / 9,285
      - The specification's 640 ps outside the top, and 40 ps for the top's port
        buffer at the pin. It was 700 ps at first, and the scanner then missed
        setup by 6.7 ps from ``fill_valid`` to the clock gate of word 14.
@@ -425,91 +428,123 @@ keeps its functional budget.
      - out
      - Top ``fill_ready`` pin
      - 3 um
-     - 700
-     - 441
+     - 700 / 441
+     - 700 / 9,265
      - The same in the other direction
    * - ``fill_stop``, ``flush``, ``line_hold``
      - in
      - T3 flops
      - About 20 um
-     - 300
-     - 841
+     - 300 / 841
+     - 300 / 9,665
      - The top's flops sit just north of the scanner, and the hold and flush
        fan out over the whole scanner pipeline.
-   * - ``line_valid``, ``line_addr``, ``slot_*``
+   * - ``line_valid``, ``line_addr``, ``slot_*``, ``cross_page``
      - out
      - T3 logic and the skid
      - About 30 um
-     - 980
-     - 161
+     - 980 / 161
+     - 980 / 8,985
      - T3 reads these pins directly for its page-table compare and allocate.
        The scanner needs only the S2 clock-to-output and a pin buffer.
    * - ``rst_n``
      - in
      - The partition's copy of the last core reset flop
      - Set by where that copy is placed
-     - 400
-     - 741
+     - 400 / 741
+     - Held at 1
      - The top's reset flop and its spread, then the scanner's own reset tree
    * - ``scan_in``, ``scan_out``
      - in, out
      - The top's scan pins or flops
      - Set by the stitching
-     - 700
-     - 441
-     - The top's 400 ps and 300 ps of top wiring. The pins only need to stay
-       timed in functional mode.
+     - 700 / 441
+     - 3,000 / 6,965
+     - In functional mode the top's 400 ps and 300 ps of top wiring, since the
+       pins only need to stay timed. In shift mode the tester's 2 ns and 1 ns of
+       top wiring.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - The top's test pins
+     -
+     - Held at 0
+     - Held at 1
+     - The implementation flow leaves them free in functional mode, so that the
+       scan paths get hold repair too.
+   * - ``clk``
+     - in
+     - The scanner's tap of the core clock
+     -
+     - Clock
+     - Clock
+     - See Clocking
 
 .. list-table:: ``btb_bank``
    :header-rows: 1
-   :widths: 18 5 14 12 8 8 35
+   :widths: 18 5 14 12 10 10 31
 
    * - Pins
      - Dir
      - Other end
      - Longest route in the top
-     - Outside (ps)
-     - Inside (ps)
+     - Functional, outside / inside (ps)
+     - Shift, outside / inside (ps)
      - Reason
    * - ``insert_valid``, ``sweep``, ``insert_*``
      - in
      - T3 insert register, middle of the south channel
      - About 190 um (bank 0)
-     - 900
-     - 241
+     - 900 / 241
+     - 900 / 9,065
      - The insert register at the end of T3 and the insert bus along the south
        channel. The bank needs a pin buffer, hold buffers and the B4 setup.
    * - ``lookup_valid``, ``lookup_tag``, ``lookup_set``, ``lookup_word``
      - in
      - E0 register, west strip
      - About 360 um (bank 3)
-     - 900
-     - 241
+     - 900 / 241
+     - 900 / 9,065
      - E0 near the west edge and the broadcast along the north channel. The bank
        needs a pin buffer, hold buffers and the E1 setup.
    * - ``result_hit``, ``result_same_page``, ``result_slot``
      - out
      - Page table and E4
      - About 350 um to the east strip (bank 0)
-     - 980
-     - 161
+     - 980 / 161
+     - 980 / 8,985
      - E4 in the top (OR of the four banks, page read and target assembly). The
        bank needs the E3 clock-to-output and a pin buffer.
    * - ``rst_n``
      - in
      - The partition's copy of the last core reset flop
      - Set by where that copy is placed
-     - 400
-     - 741
+     - 400 / 741
+     - Held at 1
      - The top's reset flop and its spread, then the bank's own reset tree
    * - ``scan_in``, ``scan_out``
      - in, out
      - The top's scan pins or flops
      - Set by the stitching
-     - 700
-     - 441
-     - The top's 400 ps and 300 ps of top wiring. The pins only need to stay
-       timed in functional mode.
+     - 700 / 441
+     - 3,000 / 6,965
+     - In functional mode the top's 400 ps and 300 ps of top wiring, since the
+       pins only need to stay timed. In shift mode the tester's 2 ns and 1 ns of
+       top wiring.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - The top's test pins
+     -
+     - Held at 0
+     - Held at 1
+     - The implementation flow leaves them free in functional mode, so that the
+       scan paths get hold repair too.
+   * - ``clk``
+     - in
+     - The bank's tap of the core clock
+     -
+     - Clock
+     - Clock
+     - See Clocking
 
 Between the partitions this leaves the top most of each cycle. The scanner's line
 outputs are on its pins 161 ps after the clock, so T3 has 980 ps from those pins to
@@ -517,8 +552,77 @@ the insert register, that register's setup included. In the next cycle the inser
 register has 900 ps to reach the banks' insert pins, and the E0 register the same
 to reach their lookup pins. These inputs first had 1,000 ps, but with a minimum
 delay of 0 the bank's port registers need two hold buffers at the fast corner,
-which cost about 50 ps at the slow corner, more than the 141 ps inside left. A bank's result is on its pins at 161 ps, which leaves
-E4 980 ps from there to the prediction register.
+which cost about 50 ps at the slow corner, more than the 141 ps inside left. A
+bank's result is on its pins at 161 ps, which leaves E4 980 ps from there to the
+prediction register.
+
+The bank budget is checked in all four placements on the flat layout by ``make
+check-bank-budgets``. It reads the flat timing of the final netlists and SPEF of
+the three levels, setup at SS and hold at FF in both modes, and turns each bank pin
+into the delay that the bank's constraints would need there. At an input that is
+the latest arrival at the pin less the bank's mean clock arrival (the earliest
+arrival for hold). At an output it is the mean arrival plus the period, less the
+setup uncertainty and the required time at the pin. For hold it is the mean
+arrival plus the hold uncertainty less the hold required time. The margin is the
+budget less this delay for setup, and the delay less the budget for hold. A pin
+has no timing node of its own in the flat netlist, so an input is read at the
+bank's first cell behind it and an output at the bank's driver, and the short wire
+between pin and cell counts as the top's. For example, bank 3's ``result_slot[0]``
+has its required time at 625.3 ps at SS and the bank's mean clock arrival is
+447.2 ps, so the flat layout needs 447.2 + 1,176 - 35 - 625.3 = 962.9 ps outside,
+17.1 ps less than the budget.
+
+The check fails where a placement breaks a budget, where a bank pin has no budget
+or no path from ``clk``, and where a pin that the bank's constraints hold constant
+is timed in the flat design. In shift mode it holds the test enable of every clock gate at 0 instead of
+1, as the flat clock report does, because the timer loses the rising clock edge
+behind an ASAP7 clock gate whose enable or test enable is held at 1. Run 12 meets
+every budget in every placement. The table gives the worst margin of each pin group
+over the four placements, and the placement where it occurs.
+
+.. list-table:: Bank budget margins, flat (run 12, ps)
+   :header-rows: 1
+
+   * - Pins
+     - Functional setup, SS
+     - Functional hold, FF
+     - Shift setup, SS
+     - Shift hold, FF
+   * - ``insert_valid``, ``sweep``, ``insert_*``
+     - 438.3 (bank 3)
+     - 20.2 (bank 1)
+     - 438.3 (bank 3)
+     - 20.2 (bank 1)
+   * - ``lookup_*``
+     - 383.4 (bank 3)
+     - 25.5 (bank 0)
+     - 383.4 (bank 3)
+     - 25.5 (bank 0)
+   * - ``result_*``
+     - 17.1 (bank 3)
+     - 41.2 (bank 2)
+     - 17.1 (bank 3)
+     - 41.2 (bank 2)
+   * - ``rst_n``
+     - 55.7 (bank 3)
+     - 23.0 (bank 1)
+     - Held
+     - Held
+   * - ``scan_in``
+     - 406.8 (bank 1)
+     - 45.4 (bank 1)
+     - 2,706.8 (bank 1)
+     - 45.4 (bank 1)
+   * - ``scan_out``
+     - 18.3 (bank 1)
+     - 137.7 (bank 2)
+     - 712.7 (bank 1)
+     - 135.6 (bank 2)
+
+The result and functional ``scan_out`` budgets are the tight ones. Banks 2 and 3
+see the clock about 20 ps later than banks 0 and 1 (a mean arrival of 449.6 and
+447.2 ps against 429.3 and 427.3 ps at SS), which gives their inputs more room and
+their outputs less. The scanner's budgets are not checked on the flat layout.
 
 Floorplan
 ---------
@@ -941,50 +1045,200 @@ a table that compares fewer pages a cycle.
 Clocking
 --------
 
-``clk`` enters at the west edge at the south channel. The top builds its own trunk
-east along the south channel to its middle (x = 206). From there one short tap
-goes down to the middle of the scanner's north edge, and a balanced split goes west
-and east to x = 106 and 306 and on to the middle of each bank's south edge (x = 56,
-156, 256 and 356). Every bank tap is 150 um of wire from the split, so the four
-arrive together. The top's own flops hang off the trunk and its branches and reach
-the north channel and the strips on M7.
+``clk`` enters at the west edge, at the south channel, and the top builds its own
+trunk from there. The figures below are from run 12, read flat over the three
+levels with their extracted parasitics, and they change with the final layout.
 
-The scanner's tap is given an earlier arrival than the bank taps, because its tree
-is deeper. It spreads about 2,050 flops along 388 um, while a bank's tree stays
-inside 88 x 176 um. The planned split is about 250 ps inside a bank, more inside the
-scanner, and the rest in the top. Tap arrival plus the partition's own insertion is
-then about the same at every flop and SRAM clock pin. The SRAM clock pins are leaves
-of the bank's flop tree and are balanced with the flops. Each is a 25 fF load with
-its own leaf buffer, and the upper SRAMs' clock pins, near the north edge, are the
-longest branches of the bank.
+The trunk is made of BUFx16f buffers along the middle of the south channel. The
+root stands beside the pin, one repeater stands at x = 103, and the centre buffer
+at x = 206, since repeaters may stand up to 110 um apart. The centre buffer drives
+one tap buffer for each pair of banks, at x = 107 for banks 0 and 1 and at x = 307
+for banks 2 and 3, and each tap drives the clock pins of its two banks in the
+middle of their south edges. The scanner's tap stands just below the centre
+buffer, above the middle of the scanner's north edge, but it is fed from the
+repeater at x = 103 and not from the centre buffer, so that its branch starts one
+stage earlier. Beside each pair's tap a feed buffer drives the top's own register
+groups of that half. Beside the centre a third one feeds the gap between banks 1
+and 2, and a buffer at the foot of that gap sends the clock up it to the north
+channel's groups, so that no clock buffer of the top stands over a bank or in a
+gap.
 
-.. list-table::
+The top's own registers and clock gates are grouped by region (the south channel
+by bank pair, the gaps, the east strip and the north channel), and each region is
+cut into tiles of 30 um along its channel. Each group gets a BUFx12 root at the
+middle of its sinks, and the tree builder grows only below the roots. Clock gates
+form groups of their own, because their branches run about 90 ps longer. Run 12
+has 20 register groups, 3 gate groups and the 32 gates of the page table.
+
+After the tree is built, ``flow/btb/clock_taps.tcl`` delays every branch (a
+partition's tap, a group root or a clock gate) with BUFx2 stages of about 20 ps up
+to the latest branch. It does this on the placement's parasitics. A partition
+counts as its pin's arrival plus its own insertion delay at SS, taken from the
+partition's own final timing (233 ps for a bank, 262 ps for the scanner), so the
+two numbers must follow any rebuild of a partition. In run 12 it added 165 delay
+stages in five rounds, to a target of 506.0 ps set by one of the page table's
+gates.
+
+.. list-table:: Taps and partitions at SS (run 12)
    :header-rows: 1
 
-   * - Segment (SS, estimate)
-     - To bank flops and SRAMs (ps)
-     - To scanner flops (ps)
-   * - Root at the west edge to the split
+   * - Partition
+     - Branch from the trunk
+     - Arrival at the partition's pin (ps)
+     - Its flops (ps)
+     - Its SRAMs (ps)
+   * - ``u_scanner``
+     - Repeater at x = 103, four BUFx2 stages and the tap
+     - 230.0
+     - 472.3 to 517.9
+     -
+   * - ``u_bank0``
+     - Centre, one BUFx2 stage and the west tap
+     - 231.0
+     - 444.8 to 471.9
+     - 474.2 to 478.4
+   * - ``u_bank1``
+     - Centre, one BUFx2 stage and the west tap
+     - 229.8
+     - 442.6 to 469.7
+     - 472.0 to 476.2
+   * - ``u_bank2``
+     - Centre, one BUFx2 stage and the east tap
+     - 251.8
+     - 466.4 to 493.4
+     - 495.7 to 500.0
+   * - ``u_bank3``
+     - Centre, one BUFx2 stage and the east tap
+     - 250.3
+     - 463.8 to 490.9
+     - 493.2 to 497.5
+   * - ``btb`` own (2,313 flops)
+     - Feed buffers, group roots and up to eight BUFx2 stages
+     -
+     - 449.9 to 528.0
+     -
+
+The scanner's tap was made the earliest branch. Its own tree spreads about
+2,050 flops along 388 um and takes about 30 ps more than a bank's, so its branch
+skips the centre buffer and carries four delay stages instead of one. On the
+placement's estimate this brought the scanner's registers to 495.0 ps and the
+banks' to 496.5 to 500.5 ps. The repair on the routed database then swapped the
+scanner's tap and its last delay stage to RVT, which made its pin later, because
+a fill input had missed its budget at the scanner's pin. The scanner's pin now
+arrives with those of banks 0 and 1.
+
+Banks 2 and 3 arrive about 21 ps after banks 0 and 1, where the placement's
+estimate had them 4 ps apart. The routed centre net reaches its east loads with
+about 99 ps of slew at SS against 48 ps at its driver, and the balance was done
+before routing, so it could not see this. The same happened to the north
+channel's groups, which came out up to 75.1 ps before the mean of the top's
+registers on the routed layout. The repair swapped 55 of their clock buffers to
+RVT, and every port register is now within 40.4 ps of the mean, inside the
+58.8 ps window of the port budgets.
+
+.. list-table:: Core clock, planned and as built (run 12, ps)
+   :header-rows: 1
+
+   * - Segment
+     - Planned
+     - Run 12 at SS
+   * - Pin to the centre buffer's output
      - 150
-     - 150
-   * - Split to the tap
+     - 137.1
+   * - Centre to a bank's pin
      - 100
-     - 20
-   * - Inside the partition
+     - 92.7 to 114.7
+   * - Repeater at x = 103 to the scanner's pin
+     - 20 (from the centre)
+     - 152.8
+   * - Inside a bank, pin to flops and SRAMs
      - 250
+     - 212.8 to 248.2
+   * - Inside the scanner, pin to flops
      - 330
-   * - Insertion
+     - 242.3 to 287.9
+   * - Insertion, every flop and SRAM
      - 500
-     - 500
+     - 442.6 to 528.0
 
-The top's own leaves are delayed to the same 500 ps. The targets, measured flat on
-the final layout, are an insertion of at most 600 ps to every flop and SRAM clock
-pin and a skew of at most 100 ps over the core domain, which leaves about 100 ps of
-margin on insertion.
+The specification's targets, measured flat on the final layout, are an insertion
+of at most 600 ps to every flop and SRAM clock pin and a skew of at most 100 ps
+over the core domain. Run 12 has 528.0 ps and 85.3 ps at SS, and 340.4 ps and
+57.8 ps at FF (``make check-clock-report``). The latest pins are the top's own
+registers and the earliest are bank 1's.
 
-``reg_clk`` has its own small tree for the bridge's register side, at the middle of
-the north channel next to the register pins. In shift mode both clocks run at
-10 ns and are timed as one group.
+Each partition's tree is the tree builder's, with BUFx12 buffers and sink
+clusters of 12 within 20 um (463 buffers and 16 clock gates in a bank, 307 buffers
+and 52 clock gates in the scanner). In the scanner every leaf buffer is moved to
+the middle of its sinks, since in the flat strip the builder left some 80 um from
+their flops. A bank's clock splits below its pin into the
+tree of its ungated registers and SRAMs and the trees behind the 16 L1 entries'
+clock gates. The four SRAM clock pins are taken off before the tree is built. Each
+then gets a BUFx12 of its own, placed at the nearest register on the same clock
+net and fed from the net above that register's leaf buffer, so that the SRAM's
+25 fF pin loads no register leaf. The SRAMs are the latest sinks of each bank,
+2 to 7 ps after its latest flop.
+
+The tree builder gives the upper levels of a partition's tree a non-default rule
+of double spacing at the default width, and the partitions keep it (37 nets with
+1,379 of a bank's 12,500 um of clock wire, 116 nets with 1,704 of the scanner's
+6,895 um). The top's clock nets have no such rule. ``flow/btb/route.tcl`` takes it
+off all 110 of them before the global route, because the router booked each ruled
+net at up to 200 tracks in a gcell of 3. The top's 7,655 um of clock wire are
+therefore at the default width and spacing. The global route asks for M5 and M6
+for clock nets at every level. As routed, 59% of the top's clock wire, 30% of a
+bank's and 33% of the scanner's is on those layers, and the rest is mostly on M2
+to M4 near the sinks.
+
+No constraint sets a slew limit on the clock paths. Sign-off holds register clock
+pins to 60 ps at TT, where the worst is 18.2 ps in the top, 30.9 ps in a bank and
+34.8 ps in the scanner. The table gives the worst slew at each kind of clock pin.
+
+.. list-table:: Clock slews, flat (run 12, ps)
+   :header-rows: 1
+
+   * - Pins
+     - SS
+     - FF
+   * - Top, trunk and tree buffers
+     - 153.6
+     - 154.0
+   * - Top, clock gates (CLK and GCLK)
+     - 28.2
+     - 14.0
+   * - Top, register clock pins
+     - 24.8
+     - 15.5
+   * - Bank, tree buffers
+     - 60.9
+     - 56.5
+   * - Bank, clock gates
+     - 36.8
+     - 17.3
+   * - Bank, register clock pins
+     - 35.2
+     - 29.6
+   * - Bank, SRAM clock pins
+     - 61.6
+     - 52.8
+   * - Scanner, tree buffers
+     - 52.5
+     - 44.5
+   * - Scanner, clock gates
+     - 46.7
+     - 35.4
+   * - Scanner, register clock pins
+     - 40.4
+     - 32.6
+
+The top's worst buffer pin is the input of a long-wire repeater that the resizer
+put on the west feed. The loads of the east feed and of the centre net come next,
+at 100 to 122 ps. All are far inside the library's 320 ps.
+
+``reg_clk`` has its own small tree for the bridge's register side, next to its pin
+in the north channel. Its mean arrival is 79.7 ps at SS, and its 75 port registers
+lie within 1.8 ps of it (run 12). In shift mode both clocks run at 10 ns and are
+timed as one group.
 
 Power
 -----

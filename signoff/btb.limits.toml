@@ -103,3 +103,11 @@ min = 1000
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 5
+
+# outline at RTL freeze: 411.97 um wide (four 88.02 um banks, 12 um gaps and
+# strips) by 12 + 176.04 + 12 um of channels and banks, plus the scanner strip at
+# 50% utilization (about 9.3 um) and a 3 um fill-pin strip, about 87,500 um2,
+# rounded up to the row grid
+[[goal]]
+figure = "die_area_um2"
+max = 88500

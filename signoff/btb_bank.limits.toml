@@ -25,3 +25,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: 88.02 x 176.04 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15500

@@ -21,3 +21,9 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: the strip under the four banks, 388 um long, at 50%
+# utilization of about 1,710 um2 of placed cells, with its core margins
+[[goal]]
+figure = "die_area_um2"
+max = 4100

@@ -69,3 +69,7 @@ with open(os.path.join(output, "congestion.rpt"), "w") as report:
 \tcomment: capacity:21 usage:24 overflow:3
 \tbbox = (205.8600, 30.2100) - (206.4300, 30.7800) on Layer -
 """)
+
+# Channel extents of the top that the guides were drawn for
+with open(os.path.join(output, "channels.txt"), "w") as channels:
+    channels.write("south 24.6 60.36\nnorth 236.4 248.4\n")

@@ -1,0 +1,376 @@
+# Bank port budgets held against the flat timing of each of the four bank placements
+# Run by make check-bank-budgets (checks/checks.mk), one session for each mode and corner.
+
+set check_name BANK-BUDGETS
+set budget_file $::env(CHECK_BUDGETS)
+if { ![file exists $budget_file] } {
+  puts "$check_name FAIL: cannot run, $budget_file does not exist"
+  exit 1
+}
+
+# Budgets
+# The bank's constraints are evaluated in an interpreter of their own, in which the
+# commands that set a budget, a clock or a held pin are recorded and the commands
+# that only shape the bank's own timing do nothing. Any other command is an error,
+# so that a constraint this script does not understand stops the check.
+set reader [interp create]
+$reader eval [list set ::SIGNOFF_MODE $::env(CHECK_MODE)]
+$reader eval {
+  set period {}
+  set uncertainty [dict create setup 0.0 hold 0.0]
+  set clock_ports {}
+  set held {}
+  set delays {}
+
+  proc get_ports { patterns } {
+    return $patterns
+  }
+
+  proc at_mean_arrival { clock } {
+    return [list -clock $clock]
+  }
+
+  proc create_clock { args } {
+    set ::period [lindex $args [lsearch $args -period]+1]
+    lappend ::clock_ports {*}[lindex $args end]
+  }
+
+  proc set_clock_uncertainty { args } {
+    foreach check {setup hold} {
+      if { [lsearch $args -$check] >= 0 } {
+        dict set ::uncertainty $check [lindex $args end-1]
+      }
+    }
+  }
+
+  proc set_case_analysis { value ports } {
+    lappend ::held {*}$ports
+  }
+
+  proc delay { direction arguments } {
+    set sides {max min}
+    set value {}
+    for { set index 0 } { $index < [llength $arguments] - 1 } { incr index } {
+      set word [lindex $arguments $index]
+      switch -- $word {
+        -clock - -reference_pin { incr index }
+        -max { set sides max }
+        -min { set sides min }
+        -add_delay { }
+        default {
+          if { ![string is double -strict $word] || $value != {} } {
+            error "set_${direction}put_delay $arguments is not a plain budget"
+          }
+          set value $word
+        }
+      }
+    }
+    lappend ::delays [list $direction $sides $value [lindex $arguments end]]
+  }
+
+  proc set_input_delay { args } {
+    delay in $args
+  }
+
+  proc set_output_delay { args } {
+    delay out $args
+  }
+
+  foreach command {set_driving_cell set_load set_timing_derate get_lib_cells get_clocks all_inputs all_outputs} {
+    proc $command { args } { }
+  }
+
+  # The clock reference needs the timer, and at_mean_arrival above stands in for it.
+  rename source tcl_source
+  proc source { file } {
+    if { $file != "/opt/signoff/sdc.tcl" } {
+      uplevel #0 [list tcl_source $file]
+    }
+  }
+}
+if { [catch { $reader eval [list source $budget_file] } message] } {
+  puts "$check_name FAIL: cannot run, $budget_file could not be read: $message"
+  exit 1
+}
+foreach name {period uncertainty clock_ports held delays} {
+  set bank_$name [$reader eval [list set $name]]
+}
+interp delete $reader
+
+proc port_match { patterns port } {
+  foreach pattern $patterns {
+    if { [string match [string map {[ \\[ ] \\]} $pattern] $port] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The last delay that names a port is its budget, as in the timer.
+proc budget { port side } {
+  set found {}
+  foreach record $::bank_delays {
+    lassign $record direction sides value patterns
+    if { $side in $sides && [port_match $patterns $port] } {
+      set found [list $direction $value]
+    }
+  }
+  return $found
+}
+
+# Pin groups, as the plan lists them
+set groups {
+  insert_* {insert_* sweep}
+  lookup_* {lookup_*}
+  result_* {result_*}
+  rst_n {rst_n}
+  scan_in {scan_in*}
+  scan_out {scan_out*}
+}
+
+source [file join [file dirname [info script]] flat_design.tcl]
+
+# Setup at the slow corner, hold at the fast one
+set side [dict get {slow max fast min} $corner]
+set check [dict get {max setup min hold} $side]
+
+set findings {}
+set top_period [get_property [get_clocks clk] period]
+if { $bank_period == {} || abs($bank_period - $top_period) > 0.01 } {
+  lappend findings "the bank's clk period ($bank_period) is not the top's ($top_period) in $mode mode"
+}
+
+# Worst time of the paths launched by clk at a pin, in ps: the latest arrival or
+# earliest required time for setup, the reverse for hold. Clock paths and paths
+# with no clock are left out, and so are required times that no check sets.
+sta::worst_slack_cmd max
+sta::find_requireds
+proc pin_time { pin transition side kind } {
+  set worst {}
+  set later [expr { ($side == "max") == ($kind == "arrival") }]
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator $transition $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      set tag [$path tag]
+      if { ![regexp {^\S+ \S+ \S+ clk [\^v]( |$)} $tag] || [string match {*(clock *} $tag] } {
+        continue
+      }
+      set time [$path $kind]
+      if { abs($time) > 1.0 } {
+        continue
+      }
+      set time [sta::time_sta_ui $time]
+      if { $worst == {} || ($later ? $time > $worst : $time < $worst) } {
+        set worst $time
+      }
+    }
+    $paths finish
+  }
+  return $worst
+}
+
+proc worse { side first second } {
+  if { $first == {} } {
+    return $second
+  }
+  if { $second == {} } {
+    return $first
+  }
+  return [expr { $side == "max" ? max($first, $second) : min($first, $second) }]
+}
+
+# Mean clock arrival of an instance's registers, midway between early and late as
+# the budgets' reference takes it. SRAMs and clock gates are not sinks of the tree.
+proc mean_arrival { instance } {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if { ![string match "$instance/*" [get_full_name $pin]] } {
+      continue
+    }
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if { [string match fakeram* $cell] || [string match ICG* $cell] } {
+      continue
+    }
+    set times {}
+    foreach side {min max} {
+      set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+      while { [$paths has_next] } {
+        set path [$paths next]
+        if { [regexp {^\S+ \S+ \S+ clk \^ \(clock prop} [$path tag]] } {
+          lappend times [sta::time_sta_ui [$path arrival]]
+        }
+      }
+      $paths finish
+    }
+    if { [llength $times] } {
+      set sum [expr { $sum + ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    return {}
+  }
+  return [expr { $sum / $count }]
+}
+
+# Placements of the bank
+set banks {}
+foreach cell [get_cells *] {
+  if { [get_property $cell ref_name] == "btb_bank" } {
+    lappend banks [get_full_name $cell]
+  }
+}
+set banks [lsort $banks]
+if { [llength $banks] != 4 } {
+  lappend findings "[llength $banks] instances of btb_bank, 4 are planned"
+}
+
+# Time outside the bank at each pin, as the input or output delay that the flat
+# layout would need from the bank's constraints. A pin of the bank has no timing
+# node of its own, so each time is read at the bank's cell next to it: an input at
+# its loads inside the bank, an output at its driver, with the required time of the
+# loads outside carried back along the wire. The short wire between that cell and
+# the pin is then counted as the top's.
+set rows {}
+set held_timed {}
+foreach instance $banks {
+  set mean [mean_arrival $instance]
+  if { $mean == {} } {
+    lappend findings "no register of $instance has a clk arrival"
+    continue
+  }
+  set worst [dict create]
+  foreach {group patterns} $groups {
+    dict set worst $group {}
+  }
+  foreach boundary [get_pins $instance/*] {
+    set port [string range [get_full_name $boundary] [string length $instance/] end]
+    if { [port_match $bank_clock_ports $port] } {
+      continue
+    }
+    set inside {}
+    set outside {}
+    set iterator [[get_nets -of_objects $boundary] connected_pin_iterator]
+    while { [$iterator has_next] } {
+      set pin [$iterator next]
+      if { [$pin is_hierarchical] } {
+        continue
+      }
+      if { [string match "$instance/*" [get_full_name $pin]] } {
+        lappend inside $pin
+      } else {
+        lappend outside $pin
+      }
+    }
+    $iterator finish
+
+    if { [get_property $boundary direction] == "input" } {
+      set readings {}
+      foreach pin $inside {
+        if { [$pin is_load] } {
+          foreach transition {rise fall} {
+            set readings [worse $side $readings [pin_time $pin $transition $side arrival]]
+          }
+        }
+      }
+      set flat {}
+      if { $readings != {} } {
+        set flat [expr { $readings - $mean }]
+      }
+    } else {
+      set readings {}
+      foreach driver $inside {
+        if { ![$driver is_driver] } {
+          continue
+        }
+        foreach load $outside {
+          if { ![$load is_load] } {
+            continue
+          }
+          foreach transition {rise fall} {
+            set required [pin_time $load $transition $side required]
+            set arrival [pin_time $load $transition $side arrival]
+            set start [pin_time $driver $transition $side arrival]
+            if { $required != {} && $arrival != {} && $start != {} } {
+              set readings [worse [dict get {max min min max} $side] $readings \
+                [expr { $required - $arrival + $start }]]
+            }
+          }
+        }
+      }
+      if { $readings == {} } {
+        set flat {}
+      } elseif { $side == "max" } {
+        set flat [expr { $mean + $bank_period - [dict get $bank_uncertainty setup] - $readings }]
+      } else {
+        set flat [expr { $mean + [dict get $bank_uncertainty hold] - $readings }]
+      }
+    }
+
+    if { [port_match $bank_held $port] } {
+      if { $flat != {} } {
+        lappend held_timed "$instance/$port"
+      }
+      continue
+    }
+    set budget [budget $port $side]
+    if { $budget == {} } {
+      lappend findings "$instance/$port has no $check budget in $budget_file"
+      continue
+    }
+    lassign $budget direction value
+    set group {}
+    foreach {name patterns} $groups {
+      if { [port_match $patterns $port] } {
+        set group $name
+        break
+      }
+    }
+    if { $group == {} } {
+      lappend findings "$instance/$port has a budget but is in no pin group"
+      continue
+    }
+    if { $flat == {} } {
+      lappend findings "$instance/$port has a $check budget but no path from clk through it in the flat design"
+      continue
+    }
+    set margin [expr { $side == "max" ? $value - $flat : $flat - $value }]
+    set current [dict get $worst $group]
+    if { $current == {} || $margin < [lindex $current 3] } {
+      dict set worst $group [list $direction $value $flat $margin $port]
+    }
+  }
+  foreach {group patterns} $groups {
+    set row [dict get $worst $group]
+    if { $row != {} } {
+      lappend rows [list $instance $group {*}$row]
+    }
+  }
+  puts [format "  %s: mean clock arrival %.1f ps" $instance $mean]
+}
+if { [llength $held_timed] } {
+  lappend findings "[llength $held_timed] pins that the bank's constraints hold by case analysis are timed in the flat design, [lindex $held_timed 0] first"
+}
+if { ![llength $rows] } {
+  lappend findings "no pin of the bank was measured"
+}
+
+# Table
+set table [open $::env(CHECK_REPORT) w]
+puts $table "Bank budgets, $mode mode, $corner corner, $check: delays outside the bank (ps)"
+puts $table "Budgets from $budget_file. Flat is the delay that the flat layout needs outside the bank."
+puts $table [format "%-9s %-10s %-4s %7s %8s %8s  %s" instance group dir budget flat margin "worst pin"]
+foreach row $rows {
+  lassign $row instance group direction value flat margin port
+  puts $table [format "%-9s %-10s %-4s %7.0f %8.1f %8.1f  %s" $instance $group $direction $value $flat $margin $port]
+  if { $margin < 0 } {
+    lappend findings [format "%s %s %s margin %.1f ps at %s (budget %.0f ps, flat %.1f ps)" \
+      $instance $group $check $margin $port $value $flat]
+  }
+}
+close $table
+puts [exec cat $::env(CHECK_REPORT)]
+
+verdict $check_name "$mode mode, $corner corner" $findings
