@@ -707,6 +707,10 @@ package btb_bench;
       if (reg_latency_max > 0) begin
         $display("btb_tb: register acknowledge after %0d to %0d register cycles", reg_latency_min, reg_latency_max);
       end
+      if (probes > 0) begin
+        $display("btb_tb: %0d lines probed alone, %0d with a second T3 cycle, %0d waited; %0d targets on pages in the table",
+                 probes, probes_second_cycle, probes_waited, known_pages);
+      end
       $display("FIGURE cycles %0d", n);
       if (errors == 0) begin
         $display("BENCH PASS");
@@ -1314,6 +1318,539 @@ package btb_bench;
       run(8);
     endtask
 
+    // Insert path: the line's halves and quarters, slot kinds, cross-page targets
+
+    // A line built by the insert cases, with what a lookup of each kept slot must give
+    typedef struct {
+      bit [41:0]   addr;
+      bit [511:0]  data;
+      int          count;
+      bit [15:0]   position;
+      bit [143:0]  page;
+      bit [3:0]    direct;
+    } probe_line_t;
+
+    probe_line_t   probed [$];
+    int            spare_pages = 0;
+    int            probe_lines = 0;
+    int            known_pages = 0;
+    int            probes = 0;
+    int            probes_second_cycle = 0;
+    int            probes_waited = 0;
+
+    // A page below the bench's region that no valid entry holds. The odd step
+    // scatters the pages over 16,384, so that pages ORed together by mistake
+    // rarely give one of them back.
+    function bit [35:0] spare_page();
+      bit [35:0] p;
+      for (int tries = 0; tries < 64; tries++) begin
+        spare_pages++;
+        p = region - 36'd64 - 36'((spare_pages * 40503) % 16384);
+        if (model.pages.find(p) < 0) begin
+          return p;
+        end
+      end
+      return p;
+    endfunction
+
+    // Entry e holds a page other than the line's own that a B or BL of the line reaches
+    function bit known_page(int e, bit [41:0] addr);
+      longint distance;
+      distance = longint'({28'd0, model.pages.page[e % 32]}) - longint'({28'd0, addr[41:6]});
+      return model.pages.valid[e % 32] && distance != 0 && distance > -32000 && distance < 32000;
+    endfunction
+
+    // The page of a random entry that known_page allows, else a spare one
+    function bit [35:0] table_page(bit [41:0] addr);
+      for (int tries = 0; tries < 16; tries++) begin
+        int e;
+        e = urand(0, 31);
+        if (known_page(e, addr)) begin
+          known_pages++;
+          return model.pages.page[e];
+        end
+      end
+      return spare_page();
+    endfunction
+
+    // The page of entry e if known_page allows it, else a spare one
+    function bit [35:0] entry_page(int e, bit [41:0] addr);
+      if (known_page(e, addr)) begin
+        known_pages++;
+        return model.pages.page[e % 32];
+      end
+      return spare_page();
+    endfunction
+
+    // A line address in neither level of its bank
+    function bit [41:0] probe_addr();
+      bit [41:0] line;
+      line = '0;
+      for (int tries = 0; tries < 64; tries++) begin
+        probe_lines++;
+        line = {region + 36'd200 + 36'(probe_lines), 6'(urand(0, 63))};
+        if (model.head.find_l1(line) < 0 && l2_copies(line) == 0) begin
+          return line;
+        end
+      end
+      return line;
+    endfunction
+
+    // Branch word at word p: kind 0 leaves the page for `page`, kind 1 stays in it,
+    // kind 2 is an indirect branch or a return
+    function bit [31:0] kind_word(bit [41:0] addr, int p, int kind, bit [35:0] page);
+      case (kind)
+        0: return branch_to({addr, 4'(p)}, {page, 10'(urand(0, 1023))}, -1);
+        1: return branch_to({addr, 4'(p)}, {addr[41:6], 10'(urand(0, 1023))}, -1);
+        default: return encode(urand(5, 7), '0, urand(0, 4));
+      endcase
+    endfunction
+
+    // Branches at the given words of the given kinds. Cross-page branches take
+    // their pages from `pages` in word order.
+    function probe_line_t kind_line(bit [41:0] addr, int positions [$], int kinds [$], bit [35:0] pages [$]);
+      probe_line_t s;
+      int used;
+      s.addr = addr;
+      s.count = 0;
+      s.position = '0;
+      s.page = '0;
+      s.direct = '0;
+      used = 0;
+      for (int i = 0; i < 16; i++) begin
+        s.data[32*i +: 32] = filler();
+      end
+      foreach (positions[k]) begin
+        bit [35:0] page;
+        page = addr[41:6];
+        if (kinds[k] == 0) begin
+          page = pages[used];
+          used++;
+        end
+        s.data[32*positions[k] +: 32] = kind_word(addr, positions[k], kinds[k], page);
+        if (k < 4) begin
+          s.position[4*k +: 4] = 4'(positions[k]);
+          s.page[36*k +: 36] = page;
+          s.direct[k] = kinds[k] != 2;
+          s.count++;
+        end
+      end
+      return s;
+    endfunction
+
+    // Words with quarters[q] branches in words 4q to 4q+3, then `extra` more after
+    // the last of them, in word order
+    function void spread(int quarters [4], int extra, output int positions [$]);
+      int last;
+      int picked [$];
+      positions.delete();
+      for (int q = 0; q < 4; q++) begin
+        picked.delete();
+        while (picked.size() < quarters[q]) begin
+          int w;
+          w = 4 * q + urand(0, 3);
+          if (!contains(picked, w)) begin
+            picked.push_back(w);
+          end
+        end
+        picked.sort();
+        foreach (picked[k]) begin
+          positions.push_back(picked[k]);
+        end
+      end
+      last = (positions.size() > 0) ? positions[positions.size() - 1] : -1;
+      if (extra > 15 - last) begin
+        extra = 15 - last;
+      end
+      picked.delete();
+      while (picked.size() < extra) begin
+        int w;
+        w = urand(last + 1, 15);
+        if (!contains(picked, w)) begin
+          picked.push_back(w);
+        end
+      end
+      picked.sort();
+      foreach (picked[k]) begin
+        positions.push_back(picked[k]);
+      end
+    endfunction
+
+    // Four branches in random quarters
+    function void random_quarters(output int quarters [4]);
+      quarters = '{0, 0, 0, 0};
+      for (int k = 0; k < 4; k++) begin
+        quarters[urand(0, 3)]++;
+      end
+    endfunction
+
+    // Lookup of a kept slot of the line
+    function bit [47:0] own_lookup(probe_line_t s);
+      int k;
+      k = urand(0, s.count - 1);
+      return {s.addr, s.position[4*k +: 4], 2'(urand(0, 3))};
+    endfunction
+
+    function bit [47:0] other_bank_lookup(bit [1:0] bank);
+      return {make_addr(int'(bank + 2'(urand(1, 3))), urand(0, 255), random_tag()), 4'(urand(0, 15)), 2'b00};
+    endfunction
+
+    // Lookups of every kept slot of a line from cycle t, and of the word after the
+    // last one, which must miss. Returns the cycle after them. A cross-page slot
+    // whose entry the model has given to another page since is left to the model.
+    function int expect_kept(probe_line_t s, int t);
+      int last;
+      for (int k = 0; k < s.count; k++) begin
+        bit [2:0] cls;
+        bit [45:0] imm;
+        int p;
+        int e;
+        p = int'(s.position[4*k +: 4]);
+        void'(decode_word(s.data[32*p +: 32], cls, imm));
+        lookup_plan[t] = {s.addr, 4'(p), 2'(urand(0, 3))};
+        expect_slot(t, '{hit: 1'b1, cls: cls, position: 4'(p)});
+        e = pointer_of(s.addr, k);
+        if (s.direct[k] && (s.page[36*k +: 36] == s.addr[41:6]
+                            || (e >= 0 && model.pages.page[e] == s.page[36*k +: 36]))) begin
+          direct_page[t] = s.page[36*k +: 36];
+        end
+        t++;
+      end
+      last = (s.count > 0) ? int'(s.position[4*(s.count - 1) +: 4]) : -1;
+      if (last < 15) begin
+        lookup_plan[t] = {s.addr, 4'(last + 1), 2'b00};
+        expect_slot(t, '{hit: 1'b0, cls: 3'd0, position: 4'd0});
+        t++;
+      end
+      return t;
+    endfunction
+
+    // One line in an empty insert path. Lookups of the line itself around its
+    // issue show how many T3 cycles it took. With wait_last a same-bank lookup
+    // meets its last T3 cycle, so it waits one cycle; with meet_first one meets its
+    // first T3 cycle, which makes only a line without a second cycle wait. Two
+    // earlier lines are looked up as well.
+    task probe(probe_line_t s, bit wait_last, bit meet_first);
+      line_t scanned;
+      int c;
+      int first;
+      int last;
+      int x;
+      int t;
+      while (model.lines.size() > 0 && (!model.lines[model.lines.size() - 1].judged
+                                        || model.lines[model.lines.size() - 1].exit_hi >= n)) begin
+        cycle();
+      end
+      take_now(s.addr, s.data, c);
+      scanned = scan_line(s.addr, s.data);
+      first = c + T3_DELAY;
+      last = first + ((cross_count(scanned) >= 3) ? 1 : 0);
+      for (t = first; t <= last; t++) begin
+        if ((t == last && wait_last) || (t == first && meet_first)) begin
+          lookup_plan[t] = own_lookup(s);
+        end else begin
+          lookup_plan[t] = other_bank_lookup(s.addr[1:0]);
+        end
+      end
+      x = (wait_last || (meet_first && first == last)) ? last + 1 : last;
+      probes++;
+      probes_second_cycle += (last > first) ? 1 : 0;
+      probes_waited += (x > last) ? 1 : 0;
+      lookup_plan[last + 1] = own_lookup(s);
+      lookup_plan[last + 2] = own_lookup(s);
+      t = expect_kept(s, last + 3);
+      for (int k = 0; k < 2 && probed.size() > 0; k++) begin
+        lookup_plan[t] = own_lookup(probed[urand(0, probed.size() - 1)]);
+        t++;
+      end
+      probed.push_back(s);
+      if (probed.size() > 48) begin
+        void'(probed.pop_front());
+      end
+      while (n < t + 5) begin
+        cycle();
+      end
+      expect_exact(c, x);
+    endtask
+
+    // A line of the given branch words and kinds, its cross-page targets a third
+    // of them already in the table and the rest new, probed in the given way
+    task probe_kinds(int positions [$], int kinds [$], int way);
+      bit [41:0] a;
+      bit [35:0] pages [$];
+      a = probe_addr();
+      foreach (kinds[k]) begin
+        pages.push_back((k < 4 && chance(33)) ? table_page(a) : spare_page());
+      end
+      probe(kind_line(a, positions, kinds, pages), way == 0, way == 1);
+    endtask
+
+    // Splits over the halves and quarters of the line: one to three branches in
+    // every spread, four in every spread with more after them, then every order of
+    // cross-page, same-page and indirect slots among the first four
+    task insert_splits();
+      int quarters [4];
+      int positions [$];
+      int kinds [$];
+      int way;
+      fill_mode = FILL_OFF;
+      look_mode = LOOK_OFF;
+      way = 0;
+      for (int total = 1; total <= 4; total++) begin
+        for (int q0 = 0; q0 <= total; q0++) begin
+          for (int q1 = 0; q0 + q1 <= total; q1++) begin
+            for (int q2 = 0; q0 + q1 + q2 <= total; q2++) begin
+              quarters = '{q0, q1, q2, total - q0 - q1 - q2};
+              spread(quarters, (total == 4) ? urand(1, 4) : 0, positions);
+              kinds.delete();
+              foreach (positions[k]) begin
+                kinds.push_back(urand(0, 2));
+              end
+              probe_kinds(positions, kinds, way % 3);
+              way++;
+            end
+          end
+        end
+      end
+      for (int code = 0; code < 81; code++) begin
+        random_quarters(quarters);
+        spread(quarters, urand(0, 3), positions);
+        kinds.delete();
+        for (int k = 0, rest = code; k < positions.size(); k++, rest = rest / 3) begin
+          kinds.push_back((k < 4) ? rest % 3 : urand(0, 2));
+        end
+        probe_kinds(positions, kinds, way % 3);
+        way++;
+      end
+    endtask
+
+    // Three and four cross-page targets in every pattern of equal pages, over two
+    // entries already in the table (the first at the head, after it or anywhere)
+    // and new pages. A line of three has a same-page or indirect slot among them.
+    task insert_page_patterns();
+      int quarters [4];
+      int positions [$];
+      int kinds [$];
+      bit [35:0] pages [$];
+      int way;
+      fill_mode = FILL_OFF;
+      look_mode = LOOK_OFF;
+      way = 0;
+      for (int length = 3; length <= 4; length++) begin
+        for (int code = 0; code < ((length == 3) ? 216 : 1296); code++) begin
+          int symbols [$];
+          int known;
+          int fresh;
+          bit canonical;
+          bit [41:0] a;
+          bit [35:0] known_page [2];
+          bit [35:0] fresh_page_of [4];
+          int other;
+          known = 0;
+          fresh = 0;
+          canonical = 1'b1;
+          for (int k = 0, rest = code; k < length; k++, rest = rest / 6) begin
+            int symbol;
+            symbol = rest % 6;
+            symbols.push_back(symbol);
+            if (symbol < 2) begin
+              if (symbol > known) begin
+                canonical = 1'b0;
+              end else if (symbol == known) begin
+                known++;
+              end
+            end else begin
+              if (symbol - 2 > fresh) begin
+                canonical = 1'b0;
+              end else if (symbol - 2 == fresh) begin
+                fresh++;
+              end
+            end
+          end
+          if (!canonical) begin
+            continue;
+          end
+          a = probe_addr();
+          case (urand(0, 2))
+            0: known_page[0] = entry_page(int'(model.pages.head), a);
+            1: known_page[0] = entry_page(int'(model.pages.head) + 1, a);
+            default: known_page[0] = table_page(a);
+          endcase
+          known_page[1] = table_page(a);
+          if (known_page[1] == known_page[0]) begin
+            known_page[1] = entry_page(int'(model.pages.head) + 2, a);
+          end
+          for (int k = 0; k < 4; k++) begin
+            fresh_page_of[k] = spare_page();
+          end
+          random_quarters(quarters);
+          spread(quarters, urand(0, 2), positions);
+          other = (length == 3) ? urand(0, 3) : 4;
+          kinds.delete();
+          pages.delete();
+          for (int k = 0, used = 0; k < positions.size(); k++) begin
+            if (k == other) begin
+              kinds.push_back(urand(1, 2));
+            end else if (k < 4) begin
+              kinds.push_back(0);
+              pages.push_back((symbols[used] < 2) ? known_page[symbols[used]] : fresh_page_of[symbols[used] - 2]);
+              used++;
+            end else begin
+              kinds.push_back(urand(0, 2));
+              pages.push_back(spare_page());
+            end
+          end
+          probe(kind_line(a, positions, kinds, pages), way % 3 == 0, way % 3 == 1);
+          way++;
+        end
+      end
+    endtask
+
+    // Page-table pressure: the four lines issued last point to entries at and just
+    // after the head, so the victims of a line of three or four targets, new or
+    // known, must go past them and past the entries of the line's own first cycle.
+    // Those four lines keep their pages.
+    task insert_pressure(int rounds);
+      fill_mode = FILL_OFF;
+      look_mode = LOOK_OFF;
+      for (int r = 0; r < rounds; r++) begin
+        bit [41:0] guard [4];
+        bit [35:0] guard_page [4][4];
+        int guard_count [4];
+        int entries [$];
+        int quarters [4];
+        int positions [$];
+        int kinds [$];
+        bit [35:0] pages [$];
+        bit [35:0] targets [$];
+        int other;
+        int t;
+        int h;
+        int c;
+        bit [41:0] a;
+        h = int'(model.pages.head);
+        for (int i = 0; i < 4; i++) begin
+          guard[i] = probe_addr();
+          entries.delete();
+          for (int k = 0, want = urand(1, 4); k < 12 && entries.size() < want; k++) begin
+            int e;
+            e = (h + urand(0, 9)) % 32;
+            if (known_page(e, guard[i]) && !contains(entries, e)) begin
+              entries.push_back(e);
+            end
+          end
+          guard_count[i] = entries.size();
+          pages.delete();
+          foreach (entries[k]) begin
+            guard_page[i][k] = model.pages.page[entries[k]];
+            pages.push_back(guard_page[i][k]);
+          end
+          take_now(guard[i], line_to_pages(guard[i], pages), c);
+        end
+        a = probe_addr();
+        h = int'(model.pages.head);
+        targets.delete();
+        for (int k = 0, want = urand(3, 4); k < want; k++) begin
+          case (urand(0, 4))
+            0, 1: targets.push_back(spare_page());
+            2: targets.push_back(entry_page(h + urand(0, 3), a));
+            3: begin
+              int i;
+              int e;
+              i = urand(0, 3);
+              e = (guard_count[i] > 0) ? model.pages.find(guard_page[i][urand(0, guard_count[i] - 1)]) : -1;
+              targets.push_back((e >= 0) ? entry_page(e, a) : spare_page());
+            end
+            default: targets.push_back((k > 0) ? targets[urand(0, k - 1)] : spare_page());
+          endcase
+        end
+        random_quarters(quarters);
+        spread(quarters, urand(0, 2), positions);
+        other = (targets.size() == 3) ? urand(0, 3) : 4;
+        kinds.delete();
+        pages.delete();
+        for (int k = 0, used = 0; k < positions.size(); k++) begin
+          if (k == other) begin
+            kinds.push_back(urand(1, 2));
+          end else if (k < 4) begin
+            kinds.push_back(0);
+            pages.push_back(targets[used]);
+            used++;
+          end else begin
+            kinds.push_back(urand(0, 2));
+            pages.push_back(spare_page());
+          end
+        end
+        probe(kind_line(a, positions, kinds, pages), r % 3 == 0, r % 3 == 1);
+
+        // the guard lines' slots, at words 1, 4, 7 and 10
+        t = n + 1;
+        for (int i = 0; i < 4; i++) begin
+          for (int k = 0; k < guard_count[i]; k++) begin
+            lookup_plan[t] = {guard[i], 4'(1 + 3 * k), 2'd0};
+            direct_page[t] = guard_page[i][k];
+            t++;
+          end
+        end
+        while (n < t + 5) begin
+          cycle();
+        end
+      end
+    endtask
+
+    // Lines back to back over a few common pages, with lookups aimed at the bank
+    // of the line in T3, so that lines wait and hold the ones behind them. Every
+    // kept slot is looked up once all of them are written.
+    task insert_group(int count);
+      probe_line_t group [$];
+      bit [35:0] common [$];
+      int t;
+      for (int k = 0; k < 3; k++) begin
+        common.push_back(spare_page());
+      end
+      for (int i = 0; i < count; i++) begin
+        int quarters [4];
+        int positions [$];
+        int kinds [$];
+        bit [35:0] pages [$];
+        bit [41:0] a;
+        a = probe_addr();
+        if (i == 0) begin
+          common.push_back(table_page(a));
+        end
+        random_quarters(quarters);
+        spread(quarters, urand(0, 3), positions);
+        if (chance(25)) begin
+          for (int keep = urand(1, 3); positions.size() > keep; ) begin
+            void'(positions.pop_back());
+          end
+        end
+        kinds.delete();
+        pages.delete();
+        foreach (positions[k]) begin
+          bit [35:0] p;
+          p = common[urand(0, common.size() - 1)];
+          kinds.push_back((urand(0, 3) < 2) ? 0 : urand(1, 2));
+          pages.push_back((p == a[41:6]) ? spare_page() : p);
+        end
+        group.push_back(kind_line(a, positions, kinds, pages));
+        fill_queue.push_back('{addr: a, data: group[i].data});
+      end
+      look_mode = LOOK_COLLIDE;
+      look_percent = 100;
+      wait_fills_taken();
+      run(T3_DELAY + 3);
+      look_mode = LOOK_OFF;
+      run(32);
+      t = n + 1;
+      foreach (group[i]) begin
+        t = expect_kept(group[i], t);
+      end
+      while (n < t + 5) begin
+        cycle();
+      end
+    endtask
+
     // Workload: back-to-back lines, lookups every cycle to the other banks
     task test_workload();
       int window;
@@ -1452,10 +1989,15 @@ package btb_bench;
     endtask
 
     task test_collide();
-      budget = 9000;
+      budget = 16000;
       start_up();
       for (int b = 0; b < 4; b++) begin
         collide_bank(b);
+      end
+      quiet(20);
+      insert_splits();
+      for (int g = 0; g < 16; g++) begin
+        insert_group(6);
       end
       random_traffic(45, 95, 3);
       look_mode = LOOK_COLLIDE;
@@ -1478,7 +2020,7 @@ package btb_bench;
       bit [41:0] marker;
       bit [41:0] picked [2];
       bit [35:0] picked_page [2];
-      budget = 9000;
+      budget = 16000;
       start_up();
       warm_up();
 
@@ -1632,6 +2174,11 @@ package btb_bench;
       lookup_plan[c + 42] = {marker, 4'd1, 2'd0};
       run(50);
 
+      // Three and four cross-page targets in every pattern, then under pressure
+      quiet(20);
+      insert_page_patterns();
+      insert_pressure(30);
+
       // Mixed traffic with 0 to 4 cross-page targets over a small page pool
       random_traffic(70, 80, 4);
       pool_percent = 80;
@@ -1716,6 +2263,47 @@ package btb_bench;
       return imm;
     endfunction
 
+    // Words one match bit away from a branch form, each in every word of a line.
+    // The lines hold no branch, so none is inserted and every lookup of them misses.
+    task near_miss_sweep();
+      bit [31:0] forms [13][2] = '{
+        '{32'h5400_0000, 32'hFF00_0010}, '{32'h3400_0000, 32'h7E00_0000}, '{32'h3600_0000, 32'h7E00_0000},
+        '{32'h1400_0000, 32'hFC00_0000}, '{32'h9400_0000, 32'hFC00_0000},
+        '{32'hD61F_0000, 32'hFFFF_FC1F}, '{32'hD61F_081F, 32'hFFFF_F81F}, '{32'hD71F_0800, 32'hFFFF_F800},
+        '{32'hD63F_0000, 32'hFFFF_FC1F}, '{32'hD63F_081F, 32'hFFFF_F81F}, '{32'hD73F_0800, 32'hFFFF_F800},
+        '{32'hD65F_0000, 32'hFFFF_FC1F}, '{32'hD65F_0BFF, 32'hFFFF_FBFF}};
+      bit [31:0] misses [$];
+      bit [41:0] lines [$];
+      for (int f = 0; f < 13; f++) begin
+        for (int b = 0; b < 32; b++) begin
+          bit [31:0] w;
+          bit [2:0] cls;
+          bit [45:0] imm;
+          w = (forms[f][0] | (32'(rnd()) & ~forms[f][1])) ^ (32'd1 << b);
+          if (forms[f][1][b] && !decode_word(w, cls, imm)) begin
+            misses.push_back(w);
+          end
+        end
+      end
+      for (int j = 0; j < misses.size(); j++) begin
+        bit [511:0] data;
+        bit [41:0] a;
+        for (int w = 0; w < 16; w++) begin
+          data[32*w +: 32] = misses[(j + w) % misses.size()];
+        end
+        a = probe_addr();
+        lines.push_back(a);
+        fill_queue.push_back('{addr: a, data: data});
+      end
+      wait_fills_taken();
+      run(40);
+      foreach (lines[j]) begin
+        lookup_plan[n + 1 + j] = {lines[j], 4'd0, 2'd0};
+        expect_slot(n + 1 + j, '{hit: 1'b0, cls: 3'd0, position: 4'd0});
+      end
+      run(lines.size() + 8);
+    endtask
+
     task test_encodings();
       bit [31:0] words [$];
       bit [41:0] a;
@@ -1781,6 +2369,7 @@ package btb_bench;
         end
         encoding_line(a, words);
       end
+      near_miss_sweep();
 
       // More than four branches: only the first four are kept
       for (int rep = 0; rep < 4; rep++) begin
@@ -2259,6 +2848,93 @@ package btb_bench;
       end
     endtask
 
+    // Two L2 copies of a line for every ordered pair of ways in every bank, the
+    // older copy in way o and the newer one in way n, both out of L1, so that the
+    // newer copy must answer. Each pair has a set of its own in sets 0 to 127, and
+    // the lines that push L1 go to sets 128 to 255.
+    task newest_copy_pairs();
+      bit [41:0] line [4][12];
+      bit [511:0] older [4][12];
+      bit [511:0] newer [4][12];
+      int sets [4][12];
+      int tag;
+      tag = 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        int picked [$];
+        while (picked.size() < 12) begin
+          int s;
+          s = urand(0, 127);
+          if (!contains(picked, s)) begin
+            picked.push_back(s);
+          end
+        end
+        foreach (picked[p]) begin
+          sets[bank][p] = picked[p];
+        end
+      end
+
+      // older copies at their ways, then the counters up to the newer ways
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          for (int p = 0; p < 12; p++) begin
+            int newest;
+            int oldest;
+            int fillers;
+            newest = p / 3;
+            oldest = (newest + 1 + p % 3) % 4;
+            fillers = ((phase == 0 ? oldest : newest) - int'(model.head.rr[bank][sets[bank][p]]) + 4) % 4;
+            for (int k = 0; k < fillers; k++) begin
+              bit [41:0] a;
+              tag++;
+              a = make_addr(bank, sets[bank][p], 32'hC000_0000 + 32'(tag));
+              fill_queue.push_back('{addr: a, data: gen_line(a, 2, 0)});
+            end
+            if (phase == 0) begin
+              tag++;
+              line[bank][p] = make_addr(bank, sets[bank][p], 32'hC000_0000 + 32'(tag));
+              older[bank][p] = gen_line(line[bank][p], urand(1, 4), 0);
+              fill_queue.push_back('{addr: line[bank][p], data: older[bank][p]});
+            end
+          end
+        end
+        wait_fills_taken();
+      end
+
+      // newer copies once the older ones have left L1, then out of L1 themselves
+      for (int bank = 0; bank < 4; bank++) begin
+        push_out_of_l1(bank, 128 + urand(0, 100));
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int p = 0; p < 12; p++) begin
+          newer[bank][p] = other_line(line[bank][p], older[bank][p]);
+          fill_queue.push_back('{addr: line[bank][p], data: newer[bank][p]});
+        end
+      end
+      wait_fills_taken();
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int p = 0; p < 12; p++) begin
+          if (way_of(line[bank][p]) != p / 3 || l2_copies(line[bank][p]) != 2) begin
+            fail($sformatf("bench: line %h must be in way %0d and in L2 twice", line[bank][p], p / 3));
+          end
+        end
+        push_out_of_l1(bank, 128 + urand(0, 100));
+      end
+      run(40);
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int p = 0; p < 12; p++) begin
+          int word;
+          int t;
+          word = urand(1, 15);
+          t = n + 1 + 2 * (12 * bank + p);
+          lookup_plan[t] = {line[bank][p], 6'd0};
+          expect_slot(t, slot_of(line[bank][p], newer[bank][p], 0));
+          lookup_plan[t + 1] = {line[bank][p], 4'(word), 2'd0};
+          expect_slot(t + 1, slot_of(line[bank][p], newer[bank][p], word));
+        end
+      end
+      run(2 * 48 + 8);
+    endtask
+
     // Refill, FIFO eviction, round-robin replacement and rewrites
     task test_refill();
       int old_ways [8] = '{0, 1, 2, 0, 3, 2, 1, 3};
@@ -2416,6 +3092,7 @@ package btb_bench;
         run(8);
       end
       look_up_neighbours();
+      newest_copy_pairs();
 
       // Lines revisited from a small pool
       random_traffic(60, 85, 2);
