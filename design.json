@@ -7,6 +7,8 @@
     "rtl/btb_scanner_adder.v",
     "rtl/btb_scanner_compound_adder.v",
     "rtl/btb_scanner_lane.v",
+    "rtl/btb_scanner_merge.v",
+    "rtl/btb_scanner_pack.v",
     "rtl/btb_scanner_rank.v",
     "rtl/btb_scanner_select.v",
     "rtl/btb_scanner.v",

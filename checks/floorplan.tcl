@@ -334,6 +334,7 @@ switch $level {
       {fill_addr*    south between_words}
       {line_*        north middle_third}
       {slot_*        north middle_third}
+      {cross_page*   north middle_third}
       {flush         north middle_third}
       {clk           north middle_third}
       {rst_n         north middle_third}

@@ -12,8 +12,8 @@
 #   fill_ready                     out 700 ps  441 ps         the same in the other direction
 #   fill_stop, flush, line_hold    in  300 ps  841 ps         top flops just north of the scanner; the hold and
 #                                                             flush fan out over the whole pipeline
-#   line_valid, line_addr, slot_*  out 980 ps  161 ps         T3 in the top (skid select, page-table compare and
-#                                                             allocate, insert bus to the bank's B4 register);
+#   line_valid, line_addr, slot_*, out 980 ps  161 ps         T3 in the top (skid select, page-table compare and
+#     cross_page                                              allocate, insert bus to the bank's B4 register);
 #                                                             S2 clock-to-output and pin buffer
 #   rst_n                          in  400 ps  741 ps         top reset flop and its spread to five partitions;
 #                                                             the scanner's own reset tree
@@ -64,7 +64,7 @@ set_input_delay {*}$core -max 300 $control
 set_input_delay {*}$core -min 0 $control
 
 # line to T3, north edge
-set line [get_ports {line_valid line_addr[*] slot_valid[*] slot_class[*] slot_position[*] slot_offset[*] slot_same_page[*] slot_page[*]}]
+set line [get_ports {line_valid line_addr[*] slot_valid[*] slot_class[*] slot_position[*] slot_offset[*] slot_same_page[*] cross_page[*]}]
 set_output_delay {*}$core -max 980 $line
 set_output_delay {*}$core -min 0 $line
 

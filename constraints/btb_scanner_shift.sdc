@@ -11,7 +11,8 @@
 #     fill_data
 #   fill_ready                     out 700 ps                 as in functional mode
 #   fill_stop, flush, line_hold    in  300 ps                 as in functional mode
-#   line_valid, line_addr, slot_*  out 980 ps                 as in functional mode
+#   line_valid, line_addr, slot_*, out 980 ps                 as in functional mode
+#     cross_page
 #   rst_n, scan_en, test_mode                                 held by case analysis
 
 # clocks
@@ -55,6 +56,6 @@ set_output_delay {*}$core -min 0 [get_ports fill_ready]
 set control [get_ports {fill_stop flush line_hold}]
 set_input_delay {*}$core -max 300 $control
 set_input_delay {*}$core -min 0 $control
-set line [get_ports {line_valid line_addr[*] slot_valid[*] slot_class[*] slot_position[*] slot_offset[*] slot_same_page[*] slot_page[*]}]
+set line [get_ports {line_valid line_addr[*] slot_valid[*] slot_class[*] slot_position[*] slot_offset[*] slot_same_page[*] cross_page[*]}]
 set_output_delay {*}$core -max 980 $line
 set_output_delay {*}$core -min 0 $line

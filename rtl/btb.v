@@ -64,14 +64,12 @@ module btb (
     wire [15:0]   slot_position;
     wire [39:0]   slot_offset;
     wire [3:0]    slot_same_page;
-    wire [143:0]  slot_page;
+    wire [143:0]  cross_page;
 
     // T3 and page table
-    wire [143:0]  lane_page;
+    wire [71:0]   lane_page;
     wire          first_valid;
-    wire [3:0]    first_select;
     wire          second_valid;
-    wire [3:0]    second_select;
     wire          live;
     wire          issue;
     wire [4:0]    first_pointer;
@@ -189,7 +187,7 @@ module btb (
         .slot_position(slot_position),
         .slot_offset(slot_offset),
         .slot_same_page(slot_same_page),
-        .slot_page(slot_page)
+        .cross_page(cross_page)
     );
 
     btb_insert_scheduler insert_scheduler (
@@ -209,12 +207,10 @@ module btb (
         .slot_position(slot_position),
         .slot_offset(slot_offset),
         .slot_same_page(slot_same_page),
-        .slot_page(slot_page),
+        .cross_page(cross_page),
         .lane_page(lane_page),
         .first_valid(first_valid),
-        .first_select(first_select),
         .second_valid(second_valid),
-        .second_select(second_select),
         .live(live),
         .issue(issue),
         .first_pointer(first_pointer),
@@ -236,9 +232,7 @@ module btb (
         .clear(sweep_active),
         .lane_page(lane_page),
         .first_valid(first_valid),
-        .first_select(first_select),
         .second_valid(second_valid),
-        .second_select(second_select),
         .live(live),
         .issue(issue),
         .first_pointer(first_pointer),

@@ -1,12 +1,14 @@
 // Stage T3 of the insert path and the insert issue register.
-// A line is worked on straight from the scanner's outputs. When it needs
-// another cycle, for its third and fourth cross-page targets or to let a
-// lookup to its bank pass, it moves into a one-entry skid, and line_hold keeps
-// the next line in the scanner until the skid is empty again. A finished line
-// and every sweep cycle load the issue register, which drives the banks'
-// insert pins. The lookup arrives late in the cycle, so the issue decision
-// only reaches insert_valid and a few single flops, and every wide register
-// is loaded by signals that do not wait for it.
+// A line is worked on straight from the scanner's outputs. The scanner hands
+// over its cross-page pages in order, so the first two go to the page table's
+// two compare lanes as they are. When the line needs another cycle, for its
+// third and fourth cross-page targets or to let a lookup to its bank pass, it
+// moves into a one-entry skid, and line_hold keeps the next line in the
+// scanner until the skid is empty again. A finished line and every sweep cycle
+// load the issue register, which drives the banks' insert pins. The lookup
+// arrives late in the cycle, so the issue decision only reaches insert_valid
+// and a few single flops, and every wide register is loaded by signals that do
+// not wait for it.
 module btb_insert_scheduler (
     input  wire          clk,
     input  wire          core_rst_n,
@@ -28,14 +30,12 @@ module btb_insert_scheduler (
     input  wire [15:0]   slot_position,
     input  wire [39:0]   slot_offset,
     input  wire [3:0]    slot_same_page,
-    input  wire [143:0]  slot_page,
+    input  wire [143:0]  cross_page,
 
     // page table
-    output wire [143:0]  lane_page,
+    output wire [71:0]   lane_page,
     output wire          first_valid,
-    output wire [3:0]    first_select,
     output wire          second_valid,
-    output wire [3:0]    second_select,
     output wire          live,
     output wire          issue,
     input  wire [4:0]    first_pointer,
@@ -61,8 +61,10 @@ module btb_insert_scheduler (
     reg  [15:0]  held_position;
     reg  [39:0]  held_offset;
     reg  [3:0]   held_same_page;
-    reg  [35:0]  held_page2;
-    reg  [35:0]  held_page3;
+    reg  [35:0]  held_third_page;
+    reg  [35:0]  held_fourth_page;
+    wire [3:0]   first_select;
+    wire [3:0]   second_select;
     reg  [19:0]  held_pointer;
     reg          held_waited;
 
@@ -99,20 +101,21 @@ module btb_insert_scheduler (
 
     // A new line has its first two cross-page slots compared now and the
     // rest, which can only be slots 2 and 3, in the next cycle from the skid.
-    wire [3:0] cross_page = slot_valid & ~slot_same_page;
+    // The selects only route the pointers back to their slots.
+    wire [3:0] cross_slot = slot_valid & ~slot_same_page;
 
-    assign fresh_first[0] = cross_page[0];
-    assign fresh_first[1] = cross_page[1] & !cross_page[0];
-    assign fresh_first[2] = cross_page[2] & !cross_page[1] & !cross_page[0];
-    assign fresh_first[3] = cross_page[3] & !cross_page[2] & !cross_page[1] & !cross_page[0];
+    assign fresh_first[0] = cross_slot[0];
+    assign fresh_first[1] = cross_slot[1] & !cross_slot[0];
+    assign fresh_first[2] = cross_slot[2] & !cross_slot[1] & !cross_slot[0];
+    assign fresh_first[3] = cross_slot[3] & !cross_slot[2] & !cross_slot[1] & !cross_slot[0];
 
     assign fresh_second[0] = 1'b0;
-    assign fresh_second[1] = cross_page[1] & cross_page[0];
-    assign fresh_second[2] = cross_page[2] & (cross_page[1] ^ cross_page[0]);
-    assign fresh_second[3] = cross_page[3] & (cross_page[2] ^ cross_page[1] ^ cross_page[0])
-                           & !(cross_page[2] & cross_page[1] & cross_page[0]);
+    assign fresh_second[1] = cross_slot[1] & cross_slot[0];
+    assign fresh_second[2] = cross_slot[2] & (cross_slot[1] ^ cross_slot[0]);
+    assign fresh_second[3] = cross_slot[3] & (cross_slot[2] ^ cross_slot[1] ^ cross_slot[0])
+                           & !(cross_slot[2] & cross_slot[1] & cross_slot[0]);
 
-    wire [3:0] fresh_rest = cross_page & ~fresh_first & ~fresh_second;
+    wire [3:0] fresh_rest = cross_slot & ~fresh_first & ~fresh_second;
 
     assign first_select = held_valid ? {held_first3, held_first2, 2'b00} : fresh_first;
     assign second_select = held_valid ? {held_second3, 3'b000} : fresh_second;
@@ -120,12 +123,9 @@ module btb_insert_scheduler (
     assign first_valid = live && (|first_select);
     assign second_valid = live && (|second_select);
 
-    // Every slot's page is compared on a lane of its own, and the selects pick
-    // the lanes' results, so they stay off the compare path. Slots 2 and 3 take
-    // the skid's pages for a line in its second cycle.
-    assign lane_page[71:0] = slot_page[71:0];
-    assign lane_page[107:72] = held_operand[0] ? held_page2 : slot_page[107:72];
-    assign lane_page[143:108] = held_operand[1] ? held_page3 : slot_page[143:108];
+    // compare lanes, from the skid in a line's second cycle
+    assign lane_page[35:0] = held_operand[0] ? held_third_page : cross_page[35:0];
+    assign lane_page[71:36] = held_operand[1] ? held_fourth_page : cross_page[71:36];
 
     // a line from the skid always finishes its compares
     wire pages_done = held_valid || !(|fresh_rest);
@@ -195,8 +195,8 @@ module btb_insert_scheduler (
             held_position <= slot_position;
             held_offset <= slot_offset;
             held_same_page <= slot_same_page;
-            held_page2 <= slot_page[107:72];
-            held_page3 <= slot_page[143:108];
+            held_third_page <= cross_page[107:72];
+            held_fourth_page <= cross_page[143:108];
         end
     end
 

@@ -1,11 +1,10 @@
 // Page table of cross-page targets, with its compare-and-allocate loop.
-// Up to two target pages a cycle are compared against all 32 entries. A page
-// that matches nothing takes the first free entry going round from the head,
-// where an entry is not free while the line in T3 or one of the last four
-// issued lines points to it. The whole loop closes in one cycle, so the next
-// line's compare already sees this cycle's allocation. Each of the line's four
-// slot pages is compared on its own lane, and the first and second selects
-// pick from the lanes' results.
+// Up to two target pages a cycle are compared against all 32 entries, on two
+// fixed lanes that T3 fills in order. A page that matches nothing takes the
+// first free entry going round from the head, where an entry is not free while
+// the line in T3 or one of the last four issued lines points to it. The whole
+// loop closes in one cycle, so the next line's compare already sees this
+// cycle's allocation.
 module btb_page_table (
     input  wire        clk,
     input  wire        core_rst_n,
@@ -13,11 +12,9 @@ module btb_page_table (
     input  wire        clear,
 
     // compare ports
-    input  wire [143:0] lane_page,
+    input  wire [71:0] lane_page,
     input  wire        first_valid,
-    input  wire [3:0]  first_select,
     input  wire        second_valid,
-    input  wire [3:0]  second_select,
     input  wire        live,
     input  wire        issue,
     output wire [4:0]  first_pointer,
@@ -104,16 +101,14 @@ module btb_page_table (
     );
 
     // lane compare
-    wire [127:0] lane_matches;
-    wire [3:0]   lane_hit;
-    wire [3:0]   lane_taken;
-    wire [3:0]   first_used = {4{first_valid}} & first_select;
-    wire [3:0]   second_used = {4{second_valid}} & second_select;
+    wire [63:0] lane_matches;
+    wire [1:0]  lane_hit;
+    wire [1:0]  lane_taken;
 
     genvar k;
 
     generate
-        for (k = 0; k < 4; k = k + 1) begin : lane
+        for (k = 0; k < 2; k = k + 1) begin : lane
             wire [31:0] found;
             wire staged_first_same = staged_first == lane_page[36*k +: 36];
             wire staged_second_same = staged_second == lane_page[36*k +: 36];
@@ -131,15 +126,8 @@ module btb_page_table (
         end
     endgenerate
 
-    // selected results
-    generate
-        for (j = 0; j < 32; j = j + 1) begin : select
-            wire [3:0] column = {lane_matches[96+j], lane_matches[64+j], lane_matches[32+j], lane_matches[j]};
-
-            assign first_matches[j] = |(first_used & column);
-            assign second_matches[j] = |(second_used & column);
-        end
-    endgenerate
+    assign first_matches = {32{first_valid}} & lane_matches[31:0];
+    assign second_matches = {32{second_valid}} & lane_matches[63:32];
 
     btb_page_encode first_match_encode (
         .entry(first_matches),
@@ -151,39 +139,14 @@ module btb_page_table (
         .pointer(second_match_pointer)
     );
 
-    wire first_hit = |(first_used & lane_hit);
-    wire second_hit = |(second_used & lane_hit);
-    wire first_taken = |((first_used | second_used) & lane_taken);
-
-    // The second slot always lies after the first, so six lane pairs cover
-    // every pair of pages.
-    wire [5:0] pair_same;
-    wire [5:0] pair_selected;
-
-    assign pair_same[0] = lane_page[35:0] == lane_page[71:36];
-    assign pair_same[1] = lane_page[35:0] == lane_page[107:72];
-    assign pair_same[2] = lane_page[35:0] == lane_page[143:108];
-    assign pair_same[3] = lane_page[71:36] == lane_page[107:72];
-    assign pair_same[4] = lane_page[71:36] == lane_page[143:108];
-    assign pair_same[5] = lane_page[107:72] == lane_page[143:108];
-
-    assign pair_selected[0] = first_select[0] & second_select[1];
-    assign pair_selected[1] = first_select[0] & second_select[2];
-    assign pair_selected[2] = first_select[0] & second_select[3];
-    assign pair_selected[3] = first_select[1] & second_select[2];
-    assign pair_selected[4] = first_select[1] & second_select[3];
-    assign pair_selected[5] = first_select[2] & second_select[3];
-
-    wire same_page = |(pair_same & pair_selected);
+    wire first_hit = first_valid & lane_hit[0];
+    wire second_hit = second_valid & lane_hit[1];
+    wire first_taken = (first_valid & lane_taken[0]) | (second_valid & lane_taken[1]);
+    wire same_page = lane_page[35:0] == lane_page[71:36];
 
     // pages to write
-    wire [35:0] first_page = ({36{first_select[0]}} & lane_page[35:0])
-                           | ({36{first_select[1]}} & lane_page[71:36])
-                           | ({36{first_select[2]}} & lane_page[107:72])
-                           | ({36{first_select[3]}} & lane_page[143:108]);
-    wire [35:0] second_page = ({36{second_select[1]}} & lane_page[71:36])
-                            | ({36{second_select[2]}} & lane_page[107:72])
-                            | ({36{second_select[3]}} & lane_page[143:108]);
+    wire [35:0] first_page = lane_page[35:0];
+    wire [35:0] second_page = lane_page[71:36];
 
     // allocate
     wire first_allocate = first_valid & !first_hit;

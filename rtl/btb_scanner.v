@@ -5,9 +5,10 @@
 // Scanner partition: finds the branches of each fill line and offers the line
 // with its first four branches to the top. A line taken from the fill port is
 // held in S0, decoded and ranked by LANES lanes in S1 (one cycle at 16 lanes,
-// two at 8), and packed into slots in S2 on the output register. A one-line skid
-// behind the output register takes the line that S1 hands over while line_hold
-// is high, so fill_ready can be a flop that looks one cycle ahead.
+// two at 8), and packed into slots in S2 on the output register, with the pages
+// of its cross-page slots in slot order. A one-line skid behind the output
+// register takes the line that S1 hands over while line_hold is high, so
+// fill_ready can be a flop that looks one cycle ahead.
 module btb_scanner #(
     parameter LANES = `BTB_SCANNER_LANES
 ) (
@@ -36,7 +37,7 @@ module btb_scanner #(
     output wire [15:0]   slot_position,
     output wire [39:0]   slot_offset,
     output wire [3:0]    slot_same_page,
-    output wire [143:0]  slot_page
+    output wire [143:0]  cross_page
 );
 
     localparam WORDS = 16;
@@ -316,26 +317,62 @@ module btb_scanner #(
         s1_slot_valid <= rank_count;
     end
 
-    // S2 first-four select
+    // S2 partial selects
+    // Every quarter of the line packs its own four words, and the two quarters of
+    // each half are merged before the middle, so that only four slots' worth of
+    // fields cross to the output register from either side.
+    wire [4*148-1:0] quarter_slots;
+
+    genvar quarter;
+
+    generate
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : quarters
+            localparam [1:0] QUARTER = quarter;
+
+            btb_scanner_pack pack (
+                .quarter(QUARTER),
+                .word_slot_select(word_slot_select[16*quarter +: 16]),
+                .word_class(word_class[12*quarter +: 12]),
+                .word_target(word_target[104*quarter +: 104]),
+                .word_page_increment(word_page_increment[4*quarter +: 4]),
+                .word_page_decrement(word_page_decrement[4*quarter +: 4]),
+                .word_same_page(word_same_page[4*quarter +: 4]),
+                .slots(quarter_slots[148*quarter +: 148])
+            );
+        end
+    endgenerate
+
+    wire [147:0] west_slots;
+    wire [147:0] east_slots;
+
+    btb_scanner_merge west_merge (
+        .outer(quarter_slots[147:0]),
+        .inner(quarter_slots[295:148]),
+        .slots(west_slots)
+    );
+
+    btb_scanner_merge east_merge (
+        .outer(quarter_slots[591:444]),
+        .inner(quarter_slots[443:296]),
+        .slots(east_slots)
+    );
+
+    // S2 first-four select and cross-page lanes
     wire [11:0] select_class;
     wire [15:0] select_position;
     wire [39:0] select_offset;
     wire [3:0] select_same_page;
-    wire [143:0] select_page;
+    wire [143:0] select_cross_page;
 
     btb_scanner_select select (
         .line_high(s1_address[41:22]),
-        .word_slot_select(word_slot_select),
-        .word_class(word_class),
-        .word_target(word_target),
-        .word_page_increment(word_page_increment),
-        .word_page_decrement(word_page_decrement),
-        .word_same_page(word_same_page),
+        .west(west_slots),
+        .east(east_slots),
         .slot_class(select_class),
         .slot_position(select_position),
         .slot_offset(select_offset),
         .slot_same_page(select_same_page),
-        .slot_page(select_page)
+        .cross_page(select_cross_page)
     );
 
     // skid
@@ -354,7 +391,7 @@ module btb_scanner #(
     reg [15:0] skid_position;
     reg [39:0] skid_offset;
     reg [3:0] skid_same_page;
-    reg [143:0] skid_page;
+    reg [143:0] skid_cross_page;
 
     always @(posedge skid_clock) begin
         skid_address <= s1_address;
@@ -363,7 +400,7 @@ module btb_scanner #(
         skid_position <= select_position;
         skid_offset <= select_offset;
         skid_same_page <= select_same_page;
-        skid_page <= select_page;
+        skid_cross_page <= select_cross_page;
     end
 
     // output register
@@ -382,7 +419,7 @@ module btb_scanner #(
     reg [15:0] output_position;
     reg [39:0] output_offset;
     reg [3:0] output_same_page;
-    reg [143:0] output_page;
+    reg [143:0] output_cross_page;
 
     always @(posedge output_clock) begin
         output_address <= skid_valid ? skid_address : s1_address;
@@ -391,7 +428,7 @@ module btb_scanner #(
         output_position <= skid_valid ? skid_position : select_position;
         output_offset <= skid_valid ? skid_offset : select_offset;
         output_same_page <= skid_valid ? skid_same_page : select_same_page;
-        output_page <= skid_valid ? skid_page : select_page;
+        output_cross_page <= skid_valid ? skid_cross_page : select_cross_page;
     end
 
     // outputs
@@ -403,6 +440,6 @@ module btb_scanner #(
     assign slot_position = output_position;
     assign slot_offset = output_offset;
     assign slot_same_page = output_same_page;
-    assign slot_page = output_page;
+    assign cross_page = output_cross_page;
 
 endmodule

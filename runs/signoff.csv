@@ -33,15 +33,15 @@ btb_bank,wire_length_um,130858
 btb_scanner,bench_cycles,2643
 btb_scanner,bench_lines_per_kcycle,1000
 btb_scanner,bench_lookup_latency_cycles,5
-btb_scanner,cell_area_um2,1954.14
-btb_scanner,core_area_um2,7961.55
-btb_scanner,die_area_um2,8380.58
+btb_scanner,cell_area_um2,2168.44
+btb_scanner,core_area_um2,3666.51
+btb_scanner,die_area_um2,4085.53
 btb_scanner,excepted_endpoints,0
 btb_scanner,exceptions,5
-btb_scanner,hold_slack_ns,0.006089
+btb_scanner,hold_slack_ns,0.00337
 btb_scanner,period_ns,1.176
-btb_scanner,power_mw,7.39378
-btb_scanner,setup_slack_ns,0.01655
-btb_scanner,synth_cells,10400
+btb_scanner,power_mw,7.7861
+btb_scanner,setup_slack_ns,0.008688
+btb_scanner,synth_cells,11658
 btb_scanner,timed_endpoints,8840
-btb_scanner,wire_length_um,124549
+btb_scanner,wire_length_um,126168

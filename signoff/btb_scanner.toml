@@ -39,7 +39,7 @@ name = ["fill_stop", "flush", "line_hold"]
 input_ns = [0.0, 0.3]
 
 [[timing.port]]
-name = ["line_valid", "line_addr*", "slot_valid*", "slot_class*", "slot_position*", "slot_offset*", "slot_same_page*", "slot_page*"]
+name = ["line_valid", "line_addr*", "slot_valid*", "slot_class*", "slot_position*", "slot_offset*", "slot_same_page*", "cross_page*"]
 output_ns = [0.0, 0.98]
 
 [[timing.port]]

@@ -32,9 +32,19 @@ place_pins_along $fill_control south [expr { $middle - 12 }] [expr { $middle + 1
 # Line port, middle of the north edge
 # The finished line leaves opposite the page table in the top's south channel, with
 # the top's controls, the clock and the test pins in the same stretch.
+# The four cross-page lanes are interleaved bit by bit (bit b of lanes 0 to 3 side by
+# side), because each lane picks its page from any of the four slots. Lane by lane,
+# every slot's page bit ran to four pin groups 7 um apart, and global routing
+# overflowed under those pins.
+set cross_pins {}
+for { set bit 0 } { $bit < 36 } { incr bit } {
+  for { set lane 0 } { $lane < 4 } { incr lane } {
+    lappend cross_pins "cross_page\[[expr { 36 * $lane + $bit }]\]"
+  }
+}
 set line_pins [concat line_valid [bus_bits line_addr 42] [bus_bits slot_valid 4] \
   [bus_bits slot_class 12] [bus_bits slot_position 16] [bus_bits slot_offset 40] \
-  [bus_bits slot_same_page 4] [bus_bits slot_page 144]]
+  [bus_bits slot_same_page 4] $cross_pins]
 set control_pins [concat fill_stop flush line_hold rst_n scan_en clk test_mode \
   [bus_bits scan_in 2] [bus_bits scan_out 2]]
 set pins [concat [lrange $line_pins 0 130] $control_pins [lrange $line_pins 131 end]]
