@@ -8,7 +8,13 @@ found and fixed in the same way. R12 to R15 come from the review of the wider so
 channel (runs/08), made the same way by a reviewer who had no part in it. R16 to
 R20 were found by the engineers in the top's own runs (runs/09), R21 to R24 in
 runs/10 and R25 to R28 in runs/11 and runs/12; they are written in the same form,
-and nobody outside those runs has reviewed them.
+and nobody outside those runs has reviewed them. R29 comes from the review of the
+changed insert path (two compare lanes, the scanner's ``cross_page`` outputs and its
+select packed before the middle) and the 12 um channels, made by a reviewer who had
+no part in it and was given the requirements and the changed plan. It found no
+functional fault: a differential testbench of the RTL before and after the change
+saw no difference at the ports over 8 seeds of 300,000 cycles at 16 lanes and 3 at
+8 lanes, and caught a planted fault in cycle 903.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +318,16 @@ and nobody outside those runs has reviewed them.
        other wire FIXED and runs the router in single steps; it stops with an
        error if any router violation is left (runs/11, runs/12).
      - ``flow/lib/eco_route.tcl``, the top's sign-off run
+   * - R29
+     - With both channels 12 um (die 411.972 x 213.57 um, the 10.53 um scanner),
+       the two-lane top placed and routed globally without the tree kept 157,434
+       units of overflow (M6 99,141), 781 nets crossed x = 206 um under the banks
+       against 494 usable tracks, and the page-table loop missed by 74.5 ps at
+       ``page_table.head`` and 102.5 ps at ``insert_slots`` after the placement
+       repair, the lane page alone taking 468 ps through buffers strung along the
+       channel. The four-lane RTL at the same settings kept 346,914 units.
+     - High
+     - None in the RTL. The south channel is 25.5 um, the narrowest that routed
+       (runs/14), and the miss of 12 um and of the die-area goal is listed in
+       signoff/pending.
+     - runs/14; the reviewer's placement and global-route trials of both RTLs

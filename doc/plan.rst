@@ -79,13 +79,18 @@ the register that the table names, so its work is done in the cycle shown.
    * - S2
      - scanner
      - c+2
-     - The first four branches are selected in line order, each target page is
-       compared with the line's page, and the slots are registered at the middle
-       of the north edge.
+     - The first four branches are selected in line order. Each quarter of the
+       line packs its own words into partial slots and each half merges its two
+       quarters, so only four partial slots from either side reach the middle.
+       There they are merged, the upper page bits are rebuilt from the line
+       address, and the cross-page pages move in slot order onto the four
+       ``cross_page`` lanes. Slots and lanes are registered at the middle of the
+       north edge.
    * - T3
      - top
      - c+3 (issue cycle x)
-     - Page-table compare and allocate for up to two cross-page targets, the bank
+     - Page-table compare and allocate on two lanes for up to two cross-page
+       targets, the bank
        check against the lookup accepted in the same cycle, and issue
    * - B4
      - bank
@@ -298,14 +303,16 @@ a typical view.
      - 933
      - 253
    * - S2
-     - First-four select from the 16 lane valid bits (200), one-hot select of
-       63 bits a slot (180), wire to the middle of the north edge (120)
-     - 500
+     - Partial select in each quarter (80), merge of the half (60), wire to the
+       middle, about 130 um (80), OR of the halves (40), same-page and class
+       test of the four slots (120), lane selects and their fan-out to 36 bits
+       (250), lane multiplexer (110), skid or output select (50)
+     - 790
      - 933
-     - 433
+     - 143
    * - T3 page-table loop
-     - Slot page fan-out to the 32 entries on four lanes (120), 36-bit compare
-       (170), lane select and match lines to the middle of the table (60), first
+     - Lane page fan-out to the 32 entries on two lanes (120), 36-bit compare
+       (170), match lines to the middle of the table (60), first
        victim at or after the head (240), second victim (80), write enables and
        data back to the entries (170)
      - 820
@@ -370,13 +377,23 @@ levels plus fan-out buffers, from the operand select between the skid and the
 scanner's outputs through the 32 compares of 36 bits, the hit OR and the victim
 choice to the entry write enables.
 
-We took the operand select out of the loop. Each of the four slot pages now has a
-compare lane of its own against the 32 entries (slots 2 and 3 take the skid's pages
-in a line's second cycle), and the one-hot first and second selects, which are
-ready long before the compares finish, pick the lanes' match, hit and taken bits.
-Whether the two targets share a page comes from six pairwise compares of the lanes.
-This doubles the comparators (128 instead of 64) and adds about 1,300 cells, and
-the placed top went from -210 ps to -33 ps (runs/07).
+We took the operand select out of the loop. At first each of the four slot pages
+had a compare lane of its own against the 32 entries, and the one-hot first and
+second selects, ready long before the compares finished, picked the lanes' match,
+hit and taken bits. That doubled the comparators (128 instead of 64), added about
+1,300 cells, and took the placed top from -210 ps to -33 ps (runs/07), but it also
+put four lane pages (144 wires) along the table.
+
+The table now compares on two fixed lanes, which is all that the specification's
+rate needs, since a line with more than two cross-page targets takes a second cycle
+anyway. The scanner's last stage puts the line's cross-page pages in slot order on
+its ``cross_page`` outputs, so the first two arrive on the two lanes directly and the
+third and fourth wait in the skid for the next cycle. Only a two-way select between
+the scanner and the skid sits in front of each lane, and its select comes from a
+flop. T3 keeps the slots' first and second selects, which now only route the two
+pointers back to their slots. Whether the two targets share a page is one compare
+of the two lanes. This halves the compare logic and the lane pages along the table
+(72 wires), and the page table came out at 1,892 um2 of cells before scan (runs/14).
 
 Hold buffers for the short paths between a bank and the top go on the branch after
 the bus fork, never on the common trunk of the long west-to-east lookup path, to
@@ -627,11 +644,11 @@ their outputs less. The scanner's budgets are not checked on the flat layout.
 Floorplan
 ---------
 
-The die is 411.972 x 248.40 um, with the origin at its south-west corner. It is
-1.7 times as wide as it is tall (about twice, as the specification asks), because the core places the predictor west of the
-fetch queue. The scanner lies along the south edge under the row of four banks,
+The die is 411.972 x 227.07 um, with the origin at its south-west corner. It is
+1.8 times as wide as it is tall (about twice, as the specification asks), because
+the core places the predictor west of the fetch queue. The scanner lies along the south edge under the row of four banks,
 and the top's own logic fills the channels and strips around them. The south
-channel is 35.76 um wide and misses the specification's 12 um, because with 12 um
+channel is 25.5 um wide and misses the specification's 12 um, because with 12 um
 the top's global route never converged (see Channel tracks). Every other channel is
 12 um wide or less. The gaps between banks have no rows over the banks' height and
 a placement blockage, so that they carry wires only (see Channel tracks).
@@ -649,31 +666,31 @@ a placement blockage, so that they carry wires only (see Channel tracks).
      - Fill pins, routed straight up into the scanner
    * - ``btb_scanner``
      - 12 to 399.99
-     - 3 to 24.6
+     - 3 to 13.53
      - Lanes 0 to 15, west to east
    * - South channel
      - 12 to 399.972
-     - 24.6 to 60.36
+     - 13.53 to 39.03
      - Page table, skid, T3, insert bus, result buses, clock trunk
    * - ``btb_bank`` 0 to 3
      - 12, 111.984, 211.968 and 311.952, each 88.02 wide
-     - 60.36 to 236.40
+     - 39.03 to 215.07
      - One layout in R0
    * - Gaps between banks
      - 100.02 to 111.984, 200.004 to 211.968, 299.988 to 311.952
-     - 60.36 to 236.40
+     - 39.03 to 215.07
      - North-south wires of the top; no rows, no cells
    * - North channel
      - 12 to 399.972
-     - 236.40 to 248.40
+     - 215.07 to 227.07
      - Lookup bus, lookup page pipeline, register bridge
    * - West strip
      - 0 to 12
-     - 0 to 248.40
+     - 0 to 227.07
      - Clock and lookup pins, with the logic that the placer puts there
    * - East strip
      - 399.972 to 411.972 (399.99 beside the scanner)
-     - 0 to 248.40
+     - 0 to 227.07
      - E4 and the prediction register
 
 The scanner's lanes run west to east in word order, each under the ``fill_data``
@@ -747,7 +764,7 @@ and the insert has the longest run, from the south edge to those pins.
      - ``fill_*``
    * - ``btb_scanner``
      - north, middle
-     - ``line_*``, ``slot_*``, ``fill_stop``, ``flush``, ``line_hold``, ``clk``,
+     - ``line_*``, ``slot_*``, ``cross_page``, ``fill_stop``, ``flush``, ``line_hold``, ``clk``,
        ``rst_n``, test pins
    * - ``btb_bank``
      - north, between the SRAM stacks
@@ -796,13 +813,13 @@ growth seen at placement, and 8% more for the clock tree, hold buffers and repai
      -
    * - Core area
      - 15,400 (88.02 x 174.96)
-     - 7,962 (387.99 x 20.52)
+     - 3,667 (387.99 x 9.45)
    * - Utilization expected at the end
      - 51.4%
-     - 23.5%
-   * - Utilization at sign-off (runs/05)
-     - 52.4%
-     - 24.6%
+     - 50.7%
+   * - Utilization at sign-off
+     - 52.4% (runs/05)
+     - 50.7% as placed (runs/13)
 
 A bank's height is held at 176 um by the two stacked SRAMs (168 um) and the strip
 below them. At the first outline's width of 88 um it comes to 51.4% at the end,
@@ -811,34 +828,47 @@ margin at the north and south edges of the core). Placement grew its cells by
 7.6% over the synthesized area with scan.
 
 The scanner's width is held at 388 um by the banks above it. At 50% its cells
-would need 1,870 / (0.50 x 388) = 9.6 um of core, and our first outline was
-387.99 x 10.80 um with a 9.72 um core. That outline cannot be routed, because every
-lane sends its results to the first-four select in the middle: 625 nets cross the
-line x = 220 um, against 603 horizontal tracks on M2, M4 and M6 before the router's
-derating. A 16.2 um outline still overflowed at global route, and a 21.6 um one
-routed clean (runs/05). The scanner is therefore 387.99 x 21.60 um, with a core of
-387.99 x 20.52 um (76 rows), and its utilization comes to about 24% instead of 50%.
-The track count sets the height here, not the cell area. The specification's 50%
-is missed, and the miss is listed in signoff/pending. Reaching it would take a
-first-four select that merges the two halves of the line before the middle, so
-that about half as many wires cross it, which is a change of the scanner's RTL.
+would need about 1,830 / (0.50 x 388) = 9.4 um of core, which is 35 rows of
+0.27 um. With the two rows of margin at the north and south edges the outline is
+387.99 x 10.53 um (core 387.99 x 9.45 um, 4,086 um² of die against the 4,100 um²
+goal). Such a strip routes only if few wires run along it. In the first outline
+every lane sent its results to the first-four select in the middle, and 625 nets
+crossed the line x = 220 um against 603 horizontal tracks, so the scanner had to be
+21.6 um tall and came to about 24% (runs/05). The select is therefore split: each
+quarter of the line ORs its own words into four partial slots (the one-hot slot
+selects of S1 make this exact), the two quarters of a half are merged before the
+middle, and only the two halves' partials meet under the output pins. The partial
+select modules are kept apart in synthesis, so that the OR cannot be regrouped
+across the line. About 260 placed nets now cross the middle (x = 194 um) and at
+most about 320 cross any vertical cut, against 475 and 526 in the 21.6 um outline
+(runs/13). The four cross-page lanes leave the north edge interleaved bit by bit
+(bit b of lanes 0 to 3 side by side), because each lane can take its page from any
+slot.
 
 The top's die follows from the partitions and the channels. From west to
 east it holds the 12 um west strip, four banks of 88.02 um with three gaps of
 11.964 um, and the 12 um east strip, which makes 411.972 um. From south to north
-it holds the 3 um fill strip, the 21.6 um scanner, the 35.76 um south channel, the
-176.04 um banks and the 12 um north channel, which makes 248.40 um. The scanner is
-placed at (12, 3) and the banks one channel under the north edge, at y = 60.36, so
-the south channel takes whatever height the die has beyond that. The flow's die
-height therefore sets the south channel's width. The bank origins lie on the M5 pitch,
-so that the partitions' pins land on the top's tracks, and this makes the gaps
-between banks 11.96 um instead of 12. The strip beside the scanner's east end is
-11.98 um wide. The outlines are frozen at RTL freeze.
+it holds the 3 um fill strip, the 10.53 um scanner, the 25.5 um south channel, the
+176.04 um banks and the 12 um north channel, which makes 227.07 um (93,547 um²
+against the specification's goal of 88,500 um²). The scanner is placed at (12, 3)
+and the banks one channel under the north edge, at y = 39.03, so the south channel
+takes whatever height the die has beyond that. The flow's die height therefore sets
+the south channel's width. The bank origins lie on the M5 pitch, so that the
+partitions' pins land on the top's tracks, and this makes the gaps between banks
+11.96 um instead of 12. The strip beside the scanner's east end is 11.98 um wide.
 
-RTL freeze was declared after run 12, on the RTL of commit 200582f, which has not
-changed since runs/08. Every level had then been taken to GDS and through the
-sign-off command, and the top's own misses were physical ones. The frozen outlines
-are:
+The south channel misses the specification's 12 um by 13.5 um. The page table
+alone is about 1,900 um² of cells, half of the rows of a 12 um channel, and none
+of four placements of it in 12 um channels routed (runs/14): free in the south
+channel, as a fixed array there, and as an array in the north channel, with and
+without T3's pointer registers beside it. With the two-lane table a 25.5 um channel
+routed without overflow where 35.76 um were needed before (runs/09, runs/14).
+
+RTL freeze was declared first after run 12, on the RTL of commit 200582f. The two
+misses that an RTL change could mend were then taken up: the page table compares
+on two lanes, and the scanner's select packs the line's halves before the middle
+(runs/13, runs/14). RTL freeze is declared again on the RTL of this change, with
+these outlines:
 
 .. list-table::
    :header-rows: 1
@@ -847,20 +877,16 @@ are:
      - Outline (um)
      - Placed at the top
    * - ``btb``
-     - 411.972 x 248.40
+     - 411.972 x 227.07
      -
    * - ``btb_scanner``
-     - 387.99 x 21.60
+     - 387.99 x 10.53
      - (12, 3)
    * - ``btb_bank``
      - 88.02 x 176.04
-     - (12, 60.36), (111.984, 60.36), (211.968, 60.36), (311.952, 60.36)
+     - (12, 39.03), (111.984, 39.03), (211.968, 39.03), (311.952, 39.03)
 
-The two misses that an RTL change could mend stay open: the scanner's utilization
-(a first-four select that merges the line's halves before the middle) and the
-south channel's width (the page table and T3 in a partition of their own). We did
-not take either up, since each reopens a level's function and its closure. From
-the freeze on, a change to the design comes as an ECO: a script on the frozen
+From the freeze on, a change to the design comes as an ECO: a script on the frozen
 database, with any RTL or test change as a patch in ``eco/``, and a sign-off
 configuration of its own.
 
@@ -909,19 +935,21 @@ half.
      - 494
      - 428
 
-Across the south channel's 35.76 um the same counts give 2,230 tracks. With 133
-rails, of which 66 belong to a strap's net, 1,473 of them are usable and 1,275
-among cells. The north channel keeps the 12 um figures.
+Across the south channel's 25.5 um the same counts give about 1,590 tracks, of which
+about 1,049 are usable and 909 among cells (41.2 and 35.7 usable tracks per um).
+The north channel keeps the 12 um figures.
 
-The page table (about 1,000 um² of cells) and T3 take the middle of the south
+The page table (about 1,900 um² of cells) and T3 take the middle of the south
 channel, about x = 140 to 272. A bank's insert pins take the west half of its
 south edge and its result pins the east half, with its clock pin in the middle
 (x = 56, 156, 256 and 356). In the south channel
 the insert bus fans out both ways from T3, the result buses are OR-combined from
 west to east, the pointer bits of banks 2 and 3 come back west to the table, and
-the page read runs east to E4. The table's entries are columns, one bit a row, so
-the compare operands and the page read run along its length (37 rows of 0.27 um
-fit 12 um of channel).
+the page read runs east to E4. The counts below take the table's entries as
+columns, one bit a row, so that the compare operands and the page read run along
+its length. The placer does not keep that order: placed freely, the table spreads
+along the channel, and fixed as such an array it still did not route in 12 um
+(runs/14).
 
 .. list-table:: South channel
    :header-rows: 1
@@ -937,43 +965,43 @@ fit 12 um of channel).
      - Clock trunk (3 tracks), reset and test controls (3), lookup valid and bank
        to T3 (3)
      - 9
-     - 1,473
-     - 1,464
+     - 1,049
+     - 1,040
    * - 106
      - Bank 0 and bank 1 pins
      - Insert bus to bank 0 (138), bank 0 result (24), controls (9)
      - 171
-     - 1,473
-     - 1,302
+     - 1,049
+     - 878
    * - 155
      - Bank 1 insert and result pins, in the page table
      - Insert bus to banks 0 and 1 (139), bank 0 result (24), lane pages
-       (144), match and write-select lines of 16 entries (64), page read (36),
+       (72), match and write-select lines of 16 entries (64), page read (36),
        pointer along the table (5), controls (9)
-     - 421
-     - 1,275
-     - 854
+     - 349
+     - 909
+     - 560
    * - 206
      - Middle of T3, where the scanner outputs rise
      - Insert bus to banks 2 and 3 (139), results of banks 0 and 1 (24), pointer
-       of banks 2 and 3 (5), lane pages (144), match and write-select lines
+       of banks 2 and 3 (5), lane pages (72), match and write-select lines
        (64), page read (36), pointer along the table (5), controls (6)
-     - 423
-     - 1,275
-     - 852
+     - 351
+     - 909
+     - 558
    * - 306
      - Bank 2 and bank 3 pins
      - Insert bus to bank 3 (138), results of banks 0 to 2 without the pointer
        (19), pointer of bank 3 (5), page read (36), controls (6)
      - 204
-     - 1,473
-     - 1,269
+     - 1,049
+     - 845
    * - 399
      - Bank 3 pins and the east strip
      - Results of all banks without the pointer (19), page read (36), controls (6)
      - 61
-     - 1,473
-     - 1,412
+     - 1,049
+     - 988
 
 .. list-table:: North channel
    :header-rows: 1
@@ -1016,9 +1044,9 @@ fit 12 um of channel).
      - 494
      - 442
 
-The worst cut is the middle of T3, with 423 long wires on 1,275 usable tracks (it
-was 428 at 12 um) since the page table compares on four lanes (351 with two
-operands). The scanner outputs are
+The worst cut is the middle of T3, with 351 long wires on 909 usable tracks since
+the page table compares on two lanes (423 with the four lanes of runs/07 to runs/12,
+against 428 at 12 um). The scanner outputs are
 not counted there, because they rise on M3 and M5 into the skid directly above them.
 The north channel keeps the lookup bus and the lookup page, about 80 wires, out of
 the south channel.
@@ -1037,10 +1065,13 @@ gcells of no horizontal capacity (runs/09). The gaps now have no rows over the
 banks' height and a placement blockage, and before each legalization the flow
 moves any cell that the resizer left over a bank or a gap straight north or south
 into a channel (``flow/btb/placement.tcl``). With that, a 33.06 um channel kept 191
-units after 15 rounds and a 35.76 um one none after 11 (runs/09), so the south
-channel is now 35.76 um. Keeping the channel at 12 um would need about half the
-wires across it, for example the page table and T3 in a partition of their own, or
-a table that compares fewer pages a cycle.
+units after 15 rounds and a 35.76 um one none after 11 (runs/09). With the
+two-lane table, channels of 20.1, 22.8 and 25.5 um kept 3,915, 47 and no units after
+15 rounds of a probe without the clock tree, and 12 um channels kept 190,802 units
+with the table in the south channel and about 55,000 with it in the north channel
+(runs/14). The south channel is now 25.5 um. Keeping it at 12 um would need the
+table out of the channels, for example in a partition of its own, or a smaller
+table.
 
 Clocking
 --------
@@ -1388,9 +1419,10 @@ Margins
      - About 440 ps
      - About 140 ps
    * - Worst south channel cut
-     - 1,275 tracks (35.76 um)
-     - 423 long wires (four compare lanes), about 1,250 placed nets
-     - 852 tracks on the long wires; the global route has no overflow (runs/09)
+     - 909 tracks (25.5 um)
+     - 351 long wires (two compare lanes)
+     - 558 tracks on the long wires; the global route probe has no overflow
+       (runs/14)
    * - Clock insertion
      - At most 600 ps
      - About 500 ps
@@ -1485,11 +1517,17 @@ parameter ``LANES`` (16 or 8).
      - out
      - 4
      - The target of slot i is in the line's page (always 1 for classes 5 to 7)
-   * - ``slot_page``
+   * - ``cross_page``
      - out
      - 4 x 36
-     - Target page of slot i (byte address 47:12) in bits 36i+35:36i. It is
-       not read where ``slot_same_page`` is 1.
+     - Target page (byte address 47:12) of the k-th cross-page slot in bits
+       36k+35:36k, in slot order. A slot counts when its ``slot_valid`` bit is
+       set and its ``slot_same_page`` bit is clear. Lanes past the line's number
+       of cross-page slots are zero.
+
+For example, a line whose slots 0 and 2 are cross-page and slot 1 same-page
+carries the page of slot 0 on lane 0, the page of slot 2 on lane 1, and zero on
+lanes 2 and 3.
 
 With an empty path a line taken in cycle c is offered on ``line_valid`` in cycle
 c+3 (c+4 at 8 lanes). A line whose slots are all invalid is still offered, and

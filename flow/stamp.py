@@ -58,7 +58,7 @@ def digest(settings, files):
 OPENROAD_STAGES = ["floorplan", "place", "cts", "grt", "route", "final", "generate_abstract"]
 LATER_STAGES = {name: OPENROAD_STAGES for name in (
     "LAYER_PARASITICS_FILE", "ADDITIONAL_LEFS", "CORNERS", "SLOW_LIB_FILES", "FAST_LIB_FILES",
-    "LEVEL_SLOW_LIBS", "LEVEL_FAST_LIBS", "OPENROAD_ARGS", "NUM_CORES")}
+    "LEVEL_SLOW_LIBS", "LEVEL_FAST_LIBS", "OPENROAD_ARGS", "NUM_CORES", "PARTITION_DATABASES")}
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.realpath(__file__)))
 

@@ -25,7 +25,8 @@ The flow
      - Run 12
    * - Setup after the repair at the global route (flow)
      - +15.5 ps
-     - +20.0 ps
+     - +27.5 ps (first given here as +20.0 ps, which is the hold repair's last
+       figure; corrected from 5_1_grt.log in runs/17)
    * - Detailed route
      - 34 minutes, 0 violations after 8 rounds
      - 29 minutes, 14.4 GB, 0 violations after 5 rounds (12,685, 2,836, 2,266, 132, 0)

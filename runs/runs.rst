@@ -445,3 +445,122 @@ means ideal clocks and no extracted parasitics. Records are in the files named.
      - 0 (global route)
      - 0 (router); DRC passes (210 windows)
      - 3,569.3 (26,606 cells, 14.8% SLVT)
+   * - 13
+     - ``btb_scanner`` attempt 1, 387.99 x 10.53 um, density 0.60
+     - global route
+     -
+     -
+     -
+     - 134
+     - not run
+     -
+   * - 13
+     - ``btb_scanner`` attempt 2, density 0.55
+     - global route (incremental route after repair failed, GRT-0232)
+     -
+     -
+     -
+     - in the middle
+     - not run
+     -
+   * - 13
+     - ``btb_scanner`` attempt 3, ``cross_page`` pins interleaved (build 3)
+     - GDS, sign-off run (FAIL)
+     - -25.5
+     -
+     - +2.7
+     - 0 (after 7 rounds)
+     - 0 (router)
+     -
+   * - 13
+     - ``btb_scanner`` build 6 (clock gates in pairs, 25 ps setup margin)
+     - GDS, sign-off run (PASS)
+     - +8.7
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0 (router); DRC passes
+     - 2,168.4 (50.7% placed)
+   * - 14
+     - ``btb`` A1, two compare lanes, table free, 12 um south channel
+     - tree step, stopped; probe of the global route without the tree
+     - -375.8
+     - -74.2
+     -
+     - 190,802 (probe)
+     - not run
+     -
+   * - 14
+     - ``btb`` A2, A1 with the entry flops fixed as an array
+     - placement, stopped
+     - -1,249.6
+     - -345.1
+     -
+     - not run
+     - not run
+     -
+   * - 14
+     - ``btb`` A3, table as an array in the 12 um north channel
+     - tree step, stopped; probe
+     - -231.1
+     - -53.7
+     -
+     - 52,765 (probe)
+     - not run
+     - 2,729 (placed)
+   * - 14
+     - ``btb`` A4, A3 with T3's pointer registers under the array
+     - tree step, stopped; probe
+     - -108.7
+     - -22.6
+     -
+     - 57,601 (probe)
+     - not run
+     -
+   * - 14
+     - ``btb`` A5, A1 with a 20.1 um south channel
+     - placement; probe
+     - -68.4
+     -
+     -
+     - 3,915 (probe)
+     - not run
+     -
+   * - 14
+     - ``btb`` A7, A1 with a 22.8 um south channel
+     - placement; probe
+     - -28.1
+     -
+     -
+     - 47 (probe)
+     - not run
+     -
+   * - 14
+     - ``btb`` A6, A1 with a 25.5 um south channel
+     - placement; probe
+     - -52.3
+     -
+     -
+     - 0 (probe)
+     - not run
+     -
+   * - 17
+     - ``btb``, two lanes, 25.5 um south channel, base layout (``eco.tcl``'s
+       figures)
+     - GDS
+     - -45.5
+     -
+     - +0.5
+     - 0 (global route)
+     - 0 (router)
+     -
+   * - 17
+     - ``btb``, swaps and the routing repair (make btb-eco), whole sign-off run
+     - GDS, sign-off run (goal open)
+     - +15.7
+     - 0
+     - +6.5 (FF)
+     - 0 (global route)
+     - 0 (router); DRC passes (sampled windows)
+     - 3,013.5 (22,370 cells)
+

@@ -1,11 +1,16 @@
 # Delays on the core clock trunk, then the common post-tree step
 
-# Internal insertion delay of each partition at SS (ps), the mean clock arrival at
-# its registers and SRAMs in its own final timing. They must follow the partitions
-# whenever one is rebuilt, since each tap is delayed against them.
-set insertion [dict create btb_bank 233 btb_scanner 262]
-
+# Internal insertion delay of each partition at SS (ps), read from its final database
+source [file join [file dirname [info script]] partitions.tcl]
 set block [ord::get_db_block]
+set insertion [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [[$inst getMaster] isBlock] && ![dict exists $insertion $master] } {
+    dict set insertion $master [dict get [partition_facts $master] insertion]
+  }
+}
+
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -41,7 +46,11 @@ proc clock_registers { net } {
     }
     set master [[$iterm getInst] getMaster]
     if { [string match BUF* [$master getName]] } {
-      set registers [concat $registers [clock_registers [[[$iterm getInst] findITerm Y] getNet]]]
+      # The tree builder can leave a buffer without a load.
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if { $output != "NULL" } {
+        set registers [concat $registers [clock_registers $output]]
+      }
     } elseif { ![string match ICG* [$master getName]] && ![$master isBlock] } {
       lappend registers $iterm
     }

@@ -21,25 +21,33 @@ export ADDITIONAL_GDS = $(foreach partition,btb_scanner btb_bank,\
   $(PROJECT_DIR)/build/$(partition)/results/asap7/$(partition)/base/6_final.gds)
 
 # Floorplan
-# The south channel is 35.76 um, not the specification's 12, because with 12 um its
-# global route never converged (runs/07, runs/08): the page table and T3 need about
-# three times the horizontal tracks of 12 um. 18, 24 and 29.82 um kept 112,052,
-# 24,949 and about 1,200 units of overflow, and the last left 1,287 violations
-# after 3 detailed-route rounds (runs/08). 35.76 um is 22 rows more (runs/09).
-export DIE_AREA = 0 0 411.972 248.40
-export CORE_AREA = 0.54 0.54 411.432 247.86
+# The south channel is 25.5 um, not the specification's 12. The page table alone is
+# about 1,900 um2 of cells, half of the rows of a 12 um channel, and no placement of
+# it in a 12 um channel, south or north, routed: the global route kept 190,802 units
+# of overflow with the table free in the south channel, and 52,765 and 57,601 with
+# it as an array in the north channel (runs/14). With the two-lane table, 20.1 and
+# 22.8 um kept 3,915 and 47 units, and 25.5 um none (runs/14). The die is the scanner
+# strip (3 + 10.53 um), this channel, the banks (176.04 um) and the 12 um north
+# channel.
+export DIE_AREA = 0 0 411.972 227.07
+export CORE_AREA = 0.54 0.54 411.432 226.53
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 
+# Partitions' final databases
+# global_place.tcl reads the partitions' scan chains from them, and clock_taps.tcl
+# their clock insertion (named here so that the stages' stamps count them).
+export PARTITION_DATABASES = $(foreach partition,btb_scanner btb_bank,\
+  $(PROJECT_DIR)/build/$(partition)/results/asap7/$(partition)/base/6_final.odb)
+
 # Scan
-# The top's own flops fill its two chains and, SCAN_SHARE at a time, the heads of the
-# fourteen partition chains (global_place.tcl). The partitions' chains hold about
-# 1,028 flops and the top about 2,390, so 21 each brings all sixteen to about 1,049.
+# The top's own flops fill its two chains and the heads of the fourteen partition
+# chains, an equal share ahead of each (global_place.tcl), so that all sixteen come
+# out near one length.
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 # Sourced by setup.tcl in every stage: moves cells off the partitions before each
 # detailed placement (named here so that the stages' stamps count it)
 export PLACEMENT_HOOK_TCL = $(LEVEL_DIR)/placement.tcl
-export SCAN_SHARE = 21
 
 # Placement
 # The placer's congestion estimate counts the partitions, over which only M7 is
@@ -95,7 +103,7 @@ export DETAILED_ROUTE_END_ITERATION = 15
 
 # Repair margins of the top
 # The base layout of runs/09 read +5.6 ps of setup after the global route's repair and
-# -112.7 ps at sign-off, where the routed nets from the scanner's slot_page pins into
+# -112.7 ps at sign-off, where the routed nets from the scanner's page pins into
 # the page table carried more load than estimated; hold read +3.8 ps in the flow and
 # -12.1 ps at FF (scan-in pins between the west and east leaves of the south trunk);
 # 180 pins broke the slew limit at 0.42 to 0.46 ns where the repair aimed at 0.27.

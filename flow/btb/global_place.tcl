@@ -2,12 +2,11 @@
 
 source $::env(FLOW_LIB)/stitch.tcl
 
-# The partitions' chains hold about 1,028 flops and the top's two own chains about
-# 1,200, 14% above the mean. The first SCAN_SHARE flops of the own chains, for each
-# partition chain, move ahead of that chain's partition pin, which brings all sixteen
-# near the mean. They are on the core clock, like the partitions' first flops.
+# A share of the own chains' first flops moves ahead of each partition chain's pin,
+# which brings all sixteen chains near one length. They are on the core clock, like
+# the partitions' first flops.
+source [file join [file dirname [info script]] partitions.tcl]
 set block [ord::get_db_block]
-set share $::env(SCAN_SHARE)
 
 proc scan_load { net } {
   foreach iterm [$net getITerms] {
@@ -44,15 +43,44 @@ foreach bterm [$block getBTerms] {
   }
 }
 set partition_chains [lsort -integer -index 0 $partition_chains]
-set wanted [expr { $share * [llength $partition_chains] }]
 
-# Flops taken from the heads of the own chains
+# Own chains and the top's own flops
 set own {}
 foreach net [$block getNets] {
   if { [string match scan_in_buffered_* [$net getName]] } {
     lappend own $net
   }
 }
+set own_flops 0
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    incr own_flops
+  }
+}
+
+# Share
+# Each partition chain's length comes from its partition's final database. With s
+# flops ahead of every partition chain, the own chains are as long as a partition
+# chain of mean length when s = (own flops - own chains x mean) / all chains.
+set facts [dict create]
+set partition_flops 0
+foreach partition_chain $partition_chains {
+  set pin [lindex $partition_chain 2]
+  set master [[[$pin getInst] getMaster] getName]
+  if { ![dict exists $facts $master] } {
+    dict set facts $master [partition_facts $master]
+  }
+  regexp {\[([0-9]+)\]} [[$pin getMTerm] getName] -> chain
+  incr partition_flops [dict get [dict get $facts $master] chains $chain]
+}
+set mean [expr { double($partition_flops) / [llength $partition_chains] }]
+set share [expr { max(0, round(($own_flops - [llength $own] * $mean)
+  / ([llength $partition_chains] + [llength $own]))) }]
+puts [format "Scan share: %d of %d own flops ahead of each of %d partition chains (mean %.1f flops)" \
+  $share $own_flops [llength $partition_chains] $mean]
+set wanted [expr { $share * [llength $partition_chains] }]
+
+# Flops taken from the heads of the own chains
 set per_chain [expr { ($wanted + [llength $own] - 1) / [llength $own] }]
 set moved {}
 foreach head $own {
@@ -71,7 +99,7 @@ foreach flop $moved {
   [$flop findITerm SI] disconnect
 }
 
-# Groups of SCAN_SHARE flops, each ahead of one partition pin
+# Groups of share flops, each ahead of one partition pin
 set index 0
 foreach partition_chain $partition_chains {
   lassign $partition_chain x chain pin

@@ -11,6 +11,23 @@ source $::env(FLOW_LIB)/route.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
 set_global_routing_layer_adjustment M8 1.0
 
+# Wire parasitics of the repair at the global route
+# Extracted, the page table's long M6 nets carry 27% more capacitance per um than the
+# platform's layer values give, among their dense neighbours, and more vias than the
+# global route counts. On run 12 the estimate read +27.5 ps of setup and the routed
+# layout -76.2 ps; with R and C of M2 to M7 at 1.25 times the platform's, the estimate
+# read -70.5 ps and 270 failing endpoints (216 routed). Later stages load setup.tcl
+# again, so only this stage's repair sees the factor.
+set estimate_factor 1.25
+set scene [sta::cmd_scene]
+foreach name {M2 M3 M4 M5 M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  set resistance [expr { $estimate_factor * 1e-6 * [est::layer_resistance $layer $scene] }]
+  set capacitance [expr { $estimate_factor * 1e-6 * [est::layer_capacitance $layer $scene] }]
+  set_layer_rc -layer $name -resistance [sta::resistance_sta_ui $resistance] \
+    -capacitance [sta::capacitance_sta_ui $capacitance]
+}
+
 # Clock nets without the tree's non-default rule
 # The router books each net of the tree's rule (double spacing) at up to 200 tracks
 # in a gcell of 3, and then reroutes everything with fewer of those rules, one pass

@@ -10,24 +10,26 @@ four 256 x 128 SRAMs.
 
 ![Top level after routing](doc/images/btb_routed.png)
 
-The top after routing (run 12 in `runs/`, the flow and repairs of commit 2c5b7d2):
-the scanner along the south edge, the four banks in a row above it with no cells in
-the gaps between them, and the top's own logic in the 35.76 um south channel and the
-12 um north channel.
+The top after routing (run 17 in `runs/`): the 10.53 um scanner along the south
+edge, the four banks in a row above it with no cells in the gaps between them, and
+the top's own logic in the 25.5 um south channel and the 12 um north channel.
 
-**Status: signed off at every level, with two targets missed.** The whole sign-off
-run gives SIGNOFF PASS for `btb_bank`, `btb_scanner` and the top `btb` (run 12).
-On the top, setup has 13.1 ps to spare at SS and hold 6.3 ps at FF, in both modes,
-and DRC (the 210 sampled windows), LVS, routing, slew, clocks and IR (1.33%) pass.
-The top's layout comes from the flow, then a repair on the routed database
-(`make btb-eco`): threshold-voltage swaps, then the few buffers and wide wires that
-swaps cannot give, routed with every other wire held. The project's own flat timing
-across the levels passes (setup +7.3 ps, hold +2.0 ps), and so do the flat clock
-report, scan shift and four-state checks. Two of the specification's targets are
-missed and listed in `signoff/pending`: the south channel is 35.76 um against
-12 um, and the scanner's utilization is 21.5% against 50%. The RTL is frozen (the
-RTL of commit 200582f, unchanged since run 08); see the plan's Floorplan section
-for the frozen outlines.
+**Status: not signed off.** Two of the specification's targets are missed: the
+top's south channel is 25.5 um against 12 um, so the die is 93,547 um² against the
+goal of 88,500 um² (`signoff/pending`; the sign-off command reports the goal as
+open, and check-targets and check-floorplan fail on it). Three different attempts
+at 12 um channels missed (runs/14). Everything else passes on the layouts of
+commit 3254f3b's RTL: the whole sign-off run gives SIGNOFF PASS for `btb_bank`
+(29 checks) and `btb_scanner` (27, now 387.99 x 10.53 um at 50.7% utilization), and
+the top passes every check but the open goal (run 17): setup +15.7 ps at SS and hold
++6.5 ps at FF in both modes, no slew or capacitance pin over its limit, 0 router
+violations, DRC (sampled windows) and LVS, clocks, and IR drop of 1.76% against 2%.
+The project's own flat timing across the levels passes (setup +1.2 ps, hold
++1.8 ps), and so do the flat clock report, the bank budget check, scan shift,
+four-state and channel cuts (runs/17). The page table now compares on two lanes,
+and the scanner packs its first-four select before the middle (runs/13, runs/15);
+the RTL is frozen again on that change. `make signoff` from a clean checkout has
+not been run on this design yet, and release 1.0 has not been made.
 
 ## Targets and results
 
@@ -37,26 +39,26 @@ the SRAM's typical-only model and are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock `clk` | 1.176 ns at SS, 0.63 V, 100 C | bank +7.6 ps (sign-off); scanner +16.5 ps (sign-off); top +20.0 ps after the repair at global route (flow), -76.2 ps on its routed layout and +13.1 ps after the repair on the routed database (sign-off) | 05, 12 |
+| Clock `clk` | 1.176 ns at SS, 0.63 V, 100 C | bank +7.6 ps (sign-off); scanner +8.7 ps (sign-off); top -40.1 ps after the repair at global route on an estimate with R and C at 1.25 times (flow), -45.5 ps on its routed layout and +15.7 ps after the repair on the routed database (sign-off) | 05, 13, 17 |
 | Sustained fill rate | 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, run 05 |
 | Lookup latency | at most 5 cycles | 5 | bench `test=workload`, run 05 |
 | Testbench | 12 runs pass | 12 of 12 (and 4 of 4 at 8 lanes) | 05 |
-| Coverage | 90% lines and branches | 100% lines and branches on each partition's run; 100% lines, 97.2% branches on the whole design (the same on the RTL of 74fe742 in CI) | 05, 07 |
-| Mutants | 26 of 30, 14 of 20 | bank run 30 of 30, 19 of 20; scanner run 30 of 30, 20 of 20; whole design 27 of 30, 18 of 20 (the same five survivors on the RTL of 74fe742) | 05, 07 |
-| Cells (synthesis) | scanner 40,000, bank 38,000, top 30,000 (locked, x1.5) | 10,400, 11,269, 22,542 (the top with compare lanes and the staged write) | 05, 07 |
-| Utilization | bank 52%, scanner 50% | bank 52.4% (sign-off); scanner 24.8% (sign-off, miss: outline set by tracks) | 05 |
-| Die | about 412 x 217 um | 411.972 x 248.40 um (miss of the channel below) | 09, 10 |
-| Channels at the top | at most 12 um | south channel 35.76 um (miss: at 12 um the global route kept 233,615 units of overflow, at 33.06 um 191, at 35.76 um none); every other channel 12 um or less | 08, 09 |
-| SLVT share | at most 32% of cells | scanner 8.8%, bank 15.6%, top 14.8%; 14.4% over the three levels (final layouts, the top after its repair on the routed database) | 12 |
+| Coverage | 90% lines and branches | 100% lines and branches on each partition's run; 100% lines, 97.2% branches on the whole design | 05, 15 |
+| Mutants | 26 of 30, 14 of 20 | bank run 30 of 30, 19 of 20; scanner run 30 of 30, 20 of 20; whole design 27 of 30, 19 of 20 | 05, 15 |
+| Cells (synthesis) | scanner 40,000, bank 38,000, top 30,000 (locked, x1.5) | 11,658, 11,269, 17,686 (the top with two compare lanes) | 05, 13, 17 |
+| Utilization | bank 52%, scanner 50% | bank 52.4% (sign-off); scanner 50.7% as placed (check-floorplan) | 05, 13 |
+| Die | about 412 x 217 um; goal at most 88,500 um² | 411.972 x 227.07 um, 93,547 um² (miss of the channel below) | 17 |
+| Channels at the top | at most 12 um | south channel 25.5 um (miss: four placements at 12 um kept 47,000 to 191,000 units of overflow; 22.8 um 47, 25.5 um none); every other channel 12 um or less | 14 |
+| SLVT share | at most 32% of cells | scanner 20.4%, bank 15.6%, top 13.8%; 16.0% over the three levels (final layouts, the top after its repair on the routed database) | 17 |
 | Longest scan chain | at most 10% over the mean | 0.1% over (16 chains, placed; 21 of the top's flops ahead of each partition chain) | 07 |
-| Scan shift on the final netlist | every chain shifts | all 16 chains of the top with both partitions (200 bits each, up to 1,050 flops) pass | 12 |
-| Setup and hold, both modes, SS and FF, extracted | no negative slack | bank: setup +7.6 ps, hold +3.0 ps (sign-off); scanner: setup +16.5 ps, hold +6.1 ps (sign-off); top after the repair on the routed database: setup +13.1 ps (SS), hold +6.3 ps (FF), both modes (sign-off); flat across the levels: setup +7.3 ps (SS), hold +2.0 ps (FF), both modes | 05, 12 |
-| Clock insertion, skew | 600 ps, 100 ps flat | flat across the three levels on the repaired top: insertion 528.0 ps, skew 85.3 ps at SS (340.4 and 57.8 ps at FF) | 12 |
-| Hold buffers | under 10% of cell area | scanner 9.23%, bank 8.14%, top 3.49%; 7.18% over the three levels (final layouts) | 12 |
-| Static IR drop | 1% per partition, 2% at the top | bank 0.31%, scanner 0.28%; top VDD 1.33%, VSS 1.19% (sign-off, static) | 05, 12 |
-| Power at the workload's activity | | bank 28.0 mW (23.7 of it the SRAM estimate), scanner 7.39 mW (sign-off, TT); top 126.8 mW: 7.36 mW in its own cells and 119.49 mW from the partitions' own runs, 94.8 mW of that the SRAMs' estimate (sign-off) | 05, 12 |
-| DRC, LVS | clean | bank and scanner: DRC (sampled windows) and LVS pass; top: DRC passes (210 sampled windows), LVS passes (traced to the cells' pins; the kit has no LVS deck) | 05, 12 |
-| Sign-off runs | SIGNOFF PASS | bank PASS, scanner PASS, top PASS on the repaired layout; all three again by `make signoff` in a clean checkout | 05, 08, 12 |
+| Scan shift on the final netlist | every chain shifts | all 16 chains of the top with both partitions (200 bits each, up to 1,050 flops) pass | 17 |
+| Setup and hold, both modes, SS and FF, extracted | no negative slack | bank: setup +7.6 ps, hold +3.0 ps (sign-off); scanner: setup +8.7 ps, hold +3.4 ps (sign-off); top after the repair on the routed database: setup +15.7 ps (SS), hold +6.5 ps (FF), both modes (sign-off); flat across the levels: setup +1.2 ps (SS), hold +1.8 ps (FF), both modes | 05, 13, 17 |
+| Clock insertion, skew | 600 ps, 100 ps flat | flat across the three levels: insertion 574.7 ps, skew 127.6 ps at SS (miss: the scanner's own flops spread 94.2 ps); 355.0 and 57.7 ps at FF | 17 |
+| Hold buffers | under 10% of cell area | scanner 10.78%, bank 8.14%, top 5.60%; 8.01% over the three levels (final layouts) | 17 |
+| Static IR drop | 1% per partition, 2% at the top | bank 0.31%, scanner 0.27%; top VDD 1.76%, VSS 1.49% (sign-off, static) | 05, 13, 17 |
+| Power at the workload's activity | | bank 28.0 mW (23.7 of it the SRAM estimate), scanner 7.79 mW (sign-off, TT); top 118.9 mW with the partitions' own runs (sign-off) | 05, 13, 17 |
+| DRC, LVS | clean | every level: DRC (sampled windows) and LVS pass (the top's LVS traced to the cells' pins; the kit has no LVS deck) | 05, 13, 17 |
+| Sign-off runs | SIGNOFF PASS | bank PASS (29 checks), scanner PASS (27); top: every check passes, the die-area goal open, so not PASS; `make signoff` from a clean checkout not yet run on this design | 13, 17 |
 
 ## Using it
 
@@ -72,9 +74,9 @@ OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`, ASAP7 platform), Yosys with
 | `make partitions` | Both partitions to GDS and their timing views |
 | `make LEVEL-STAGE` | One stage (`synth`, `floorplan`, `power_grid`, `global_place`, `place`, `cts`, `global_route`, `route`, `final`, and `views` for a partition) of one level |
 | `make btb-eco` | The top's repair on its routed database in the flow variant `eco`: threshold-voltage swaps that keep every wire (`flow/lib/eco.tcl`), then buffers and double-width wires for what swaps cannot mend, routed with every other wire held (`flow/lib/eco_route.tcl`), then its final report and GDS; the top's sign-off and own checks read this one |
-| `make handoff` | The hand-off views of every level in `build/handoff/LEVEL`: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC |
+| `make handoff` | The hand-off views of every level in `build/handoff/LEVEL`: GDS (the top's with the partitions merged in), LEF, Liberty at the slow, typical and fast corners, the netlist and a netlist with supply pins, SPEF per corner, SDC by mode, the flat clock report and `MANIFEST.txt`; chip integration is described in `doc/integration.rst` |
 | `make bench-lanes8` | The testbench on the 8-lane scanner |
-| `make check-…` | The project's own checks (`checks/checks.mk`) |
+| `make check-…` | The project's own checks (`checks/checks.mk`): flat timing, the flat clock report, the bank budgets in all four placements, scan shift, four-state, targets, floorplan and channel cuts |
 
 A stage is redone only when the content of its inputs changes. Threads are pinned,
 since results follow the count: 6 for the partitions, 8 for the top.
@@ -95,39 +97,39 @@ since results follow the count: 6 for the partitions, 8 for the top.
 
 ## What is open
 
-- The top's south channel is 35.76 um, against the specification's 12 um: at 12 um
-  about 1,250 placed nets cross its middle against about 430 tracks, and the global
-  route kept 233,615 units of overflow (runs/07, runs/08); at 33.06 um 191 units
-  stayed (runs/09). Keeping 12 um needs the page table and T3 in a partition of
-  their own, or a table that compares fewer pages a cycle. The RTL is frozen
-  without that change.
-- The clock groups are balanced on the placement's estimate (clock_taps.tcl); the
-  north channel's groups came out up to 75.1 ps early on run 12's routed layout, and the
-  repair on the routed database slows them by threshold-voltage swaps.
-- The routing repair's first router step leaves a few hundred violations for a few
-  dozen rerouted nets (253 for 20 in run 12), which the repair steps then clear;
-  why was not analysed. Its double-width wires over a bank were used in the trial
-  of run 11, not in run 12's layout.
-- The repairs' margins (15 ps setup, 6 ps hold on the Liberty views) are set from
-  one layout's difference to flat timing (run 10), where flat timing then read
-  +7.3 ps and +2.0 ps (run 12).
-- The top's flow wraps two of the flow's own commands: global_route, to give the
-  repair's incremental closes the congestion allowance (route.tcl), and
+- The top's south channel is 25.5 um, against the specification's 12 um, and the
+  die is 93,547 um² against the goal of 88,500 um². The page table alone is about
+  1,900 um² of cells, half of a 12 um channel's rows. Four placements of it in
+  12 um channels were tried (free in the south channel, as a fixed array there, and
+  as an array in the north channel with and without T3's pointer registers), and
+  none routed (runs/14). Keeping 12 um needs the table out of the channels, for
+  example in a partition of its own, which was not tried.
+- The clock groups are balanced on the placement's estimate (clock_taps.tcl), and
+  the repair on the routed database mends what routing moves by threshold-voltage
+  swaps (117 clock buffers in run 17). The trunk routes at the default width; a
+  non-default rule for the trunk was not tried in a run.
+- The routing repair's first router step leaves violations for the nets it routes
+  again (59 for 7 nets in run 17, 253 for 20 in run 12), which its later steps
+  clear. The cause is known: neighbour nets that lie near a new cell are taken out
+  whole, several of them long page-table nets, and must find tracks in the densest
+  box while every other wire is held (runs/17). Taking out only their nearby
+  pieces was not tried.
+- The top's flow still wraps two of the flow's own commands: global_route, to give
+  the repair's incremental closes the congestion allowance (route.tcl), and
   detailed_placement, to move cells off the partitions and gaps before each
-  legalization (placement.tcl). Both depend on the flow calling them by name.
-- The top's clock nets route without the tree's non-default rule, which the global
-  router booked at up to 204 tracks a gcell.
-- The scanner misses the specification's 50% utilization: its outline is set by
-  the 625 wires that cross its middle (runs/05), which a first-four select that
-  merges the two halves before the middle would halve.
+  legalization (placement.tcl). A replacement for the first was checked to give the
+  same global route as run 12; the second needs a line in two scripts that the
+  partitions share, and neither was taken into this run (runs/17).
+- The repairs' margins (15 ps setup, 6 ps hold on the Liberty views) are set from
+  the difference to flat timing measured on run 10 and run 12, not yet on run 17.
 - The flow counts the project's own settings (such as `INPUT_HOLD_MARGIN`) in
   every stage's stamp, so changing one reruns a level from synthesis.
-- The top's clock-tap script holds each partition's own insertion delay (bank 233
-  ps, scanner 262 ps at SS) as a number, which must follow any rebuild of a
-  partition.
+- The bank's inputs carry about five hold buffers each inside the bank (160 to
+  250 ps at SS), from its minimum input delay of 0 and the flow's 20 ps input hold
+  margin, where flat timing would pass hold without them (runs/16).
 - The four bank instances in `btb.v` are written out one by one, and the two
   scanner adders repeat one prefix structure.
 - Surviving mutants and why no port-level test catches them are listed in
-  runs/03 and runs/05. The bench's addresses and pages use a narrow range, so the
-  page table's high page bits are seldom exercised; only the L1 line bits are now
-  swept at 1 and 0.
+  runs/03, runs/05 and runs/15. Whether `cross_page` lanes past the count are zero
+  cannot be seen at the ports (runs/15). The bench's addresses and pages use a
+  narrow range, so the page table's high page bits are seldom exercised.
