@@ -157,6 +157,7 @@ with ``--record``), and the top's run was made again with ``--record``::
     PASS  ir  drop/VDD 1.762 % (at most 2), drop/VSS 1.4924 %
     PASS  lvs  0 shorts, 0 of 23260 nets open
     OPEN  goals  die_area_um2: 93546 (at most 88500)
+    SIGNOFF OPEN btb (not signed off): 28 passed; open: goals
 
 .. list-table::
    :header-rows: 1

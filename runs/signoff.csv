@@ -2,19 +2,19 @@ name,figure,value
 btb,bench_cycles,2643
 btb,bench_lines_per_kcycle,1000
 btb,bench_lookup_latency_cycles,5
-btb,cell_area_um2,3569.32
-btb,core_area_um2,101620
-btb,die_area_um2,102334
+btb,cell_area_um2,3013.5
+btb,core_area_um2,92856.1
+btb,die_area_um2,93546.5
 btb,excepted_endpoints,388
 btb,exceptions,15
-btb,hold_slack_ns,0.006312
+btb,hold_slack_ns,0.006463
 btb,max_delays_ns,1.176
 btb,period_ns,1.176
-btb,power_mw,126.845
-btb,setup_slack_ns,0.013115
-btb,synth_cells,22537
+btb,power_mw,126.682
+btb,setup_slack_ns,0.015656
+btb,synth_cells,17686
 btb,timed_endpoints,12453
-btb,wire_length_um,393094
+btb,wire_length_um,312829
 btb_bank,bench_cycles,2643
 btb_bank,bench_lines_per_kcycle,1000
 btb_bank,bench_lookup_latency_cycles,5

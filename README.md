@@ -21,12 +21,15 @@ open, and check-targets and check-floorplan fail on it). Three different attempt
 at 12 um channels missed (runs/14). Everything else passes on the layouts of
 commit 3254f3b's RTL: the whole sign-off run gives SIGNOFF PASS for `btb_bank`
 (29 checks) and `btb_scanner` (27, now 387.99 x 10.53 um at 50.7% utilization), and
-the top passes every check but the open goal (run 17): setup +15.7 ps at SS and hold
+the top gives SIGNOFF OPEN, every one of its 28 checks passing but the open goal
+(run 17): setup +15.7 ps at SS and hold
 +6.5 ps at FF in both modes, no slew or capacitance pin over its limit, 0 router
 violations, DRC (sampled windows) and LVS, clocks, and IR drop of 1.76% against 2%.
 The project's own flat timing across the levels passes (setup +1.2 ps, hold
-+1.8 ps), and so do the flat clock report, the bank budget check, scan shift,
-four-state and channel cuts (runs/17). The page table now compares on two lanes,
++1.8 ps), and so do scan shift, four-state and channel cuts. Two own checks fail
+and are listed: the flat clock report (skew 127.6 ps at SS against 100 ps, from the
+new scanner's own spread along its strip) and the bank budget check (one bank's
+`scan_out[0]` 10.3 ps over its functional budget) (runs/17). The page table now compares on two lanes,
 and the scanner packs its first-four select before the middle (runs/13, runs/15);
 the RTL is frozen again on that change. `make signoff` from a clean checkout has
 not been run on this design yet, and release 1.0 has not been made.
@@ -58,7 +61,7 @@ the SRAM's typical-only model and are estimates.
 | Static IR drop | 1% per partition, 2% at the top | bank 0.31%, scanner 0.27%; top VDD 1.76%, VSS 1.49% (sign-off, static) | 05, 13, 17 |
 | Power at the workload's activity | | bank 28.0 mW (23.7 of it the SRAM estimate), scanner 7.79 mW (sign-off, TT); top 118.9 mW with the partitions' own runs (sign-off) | 05, 13, 17 |
 | DRC, LVS | clean | every level: DRC (sampled windows) and LVS pass (the top's LVS traced to the cells' pins; the kit has no LVS deck) | 05, 13, 17 |
-| Sign-off runs | SIGNOFF PASS | bank PASS (29 checks), scanner PASS (27); top: every check passes, the die-area goal open, so not PASS; `make signoff` from a clean checkout not yet run on this design | 13, 17 |
+| Sign-off runs | SIGNOFF PASS | bank PASS (29 checks), scanner PASS (27); top OPEN (28 checks pass, the die-area goal open); `make signoff` from a clean checkout not yet run on this design | 13, 17 |
 
 ## Using it
 
