@@ -15,10 +15,11 @@ functional SDC. The two partitions inside are part of the block's GDS and netlis
 and need no views of their own at the SoC.
 
 Every figure that depends on the layout sits in a table whose title names the run
-that made it. The outline and the channels are still being changed (the south
-channel down to the specification's 12 um and the scanner to its 50%
-utilization), so these tables change with the final layout, and the text around
-them does not.
+that made it. The outline is that of run 17 (a 25.5 um south channel and the
+10.53 um scanner). The other tables still give run 12's figures (a 35.76 um south
+channel and the 21.6 um scanner): pin positions along the west and east edges, the
+clock figures, the grid and IR drop, power and the port budgets' margins change
+with the final layout and are to be read again from it.
 
 Outline and keep-outs
 ---------------------
@@ -28,13 +29,13 @@ checked in R0 only. The LEF obstructs the whole outline on every routing layer
 from M1 to M9, so the SoC routes nothing over the block and reaches it only at its
 pins and its M9 supply straps. The LEF has no halo.
 
-.. list-table:: Outline (run 12)
+.. list-table:: Outline (run 17)
    :header-rows: 1
 
    * - Item
      - Value
    * - Size
-     - 411.972 x 248.40 um
+     - 411.972 x 227.07 um
    * - Core area inside the outline
      - 0.54 um from every edge
    * - Signal routing inside the block
@@ -47,7 +48,7 @@ pins and its M9 supply straps. The LEF has no halo.
      - M9 straps, the whole height of the block
    * - Partitions inside
      - ``u_scanner`` at (12, 3), ``u_bank0`` to ``u_bank3`` at x = 12, 111.984,
-       211.968 and 311.952, y = 60.36
+       211.968 and 311.952, y = 39.03
 
 Inside the block the three gaps between banks carry a placement blockage and no
 rows, and nothing crosses a partition but M7. These keep-outs are internal and
