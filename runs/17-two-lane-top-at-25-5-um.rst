@@ -246,5 +246,13 @@ east branch is slower (see above). Both are listed in signoff/pending. Mending
 them needs a scanner clock tree with less spread along the strip and a tap
 balance on routed parasitics, and then a rebuild of the scanner and the top.
 
-What was not run: ``make signoff`` from a clean checkout on this design, the
-hand-off views of this layout (``make handoff``), and the release run.
+The hand-off views of this layout were written by ``make handoff-views`` (44 s),
+after the top's three timing views had been written from its repaired database
+by the flow's views script one corner a session; ``make btb-views`` itself was not
+used, since the top's stamps follow the scanner's views, which changed after the
+top was built (build 5 to build 6 of runs/13, with the same pins), and it would
+have rebuilt the top. The top's GDS holds the scanner once and the bank four times,
+each identical to its own GDS, and the SRAM as an empty cell.
+
+What was not run: ``make signoff`` from a clean checkout on this design, ``make
+handoff`` itself, and the release run.
