@@ -3,8 +3,10 @@
 
 Runs: the top rebuilt by ``make btb-eco`` from synthesis at 8 threads, on the RTL of
 runs/13 to runs/15 (two compare lanes, the scanner's ``cross_page`` outputs), with the
-25.5 um south channel of runs/14 and the new scanner (387.99 x 10.53 um). The bank was
-not rebuilt: its RTL, flow and views are those of runs/08. A pre-flight of the same
+25.5 um south channel of runs/14 and the new scanner (387.99 x 10.53 um). The top was
+placed and repaired against the views of an earlier build of that scanner, the one
+of 00:27, and signed off with the final build 6 (runs/13), whose LEF pins are the
+same. The bank was not rebuilt: its RTL, flow and views are those of runs/08. A pre-flight of the same
 flow in a scratch folder, with an earlier build of the new scanner, went as far as
 the global route's repair.
 
@@ -250,7 +252,7 @@ The hand-off views of this layout were written by ``make handoff-views`` (44 s),
 after the top's three timing views had been written from its repaired database
 by the flow's views script one corner a session; ``make btb-views`` itself was not
 used, since the top's stamps follow the scanner's views, which changed after the
-top was built (build 5 to build 6 of runs/13, with the same pins), and it would
+top was built (to build 6 of runs/13, with the same pins), and it would
 have rebuilt the top. The top's GDS holds the scanner once and the bank four times,
 each identical to its own GDS, and the SRAM as an empty cell.
 
