@@ -280,6 +280,18 @@ package btb_bench;
       return 1'b0;
     endfunction
 
+    // n different values from lo to hi, in the order drawn
+    function void distinct(int lo, int hi, int n, output int values [$]);
+      values.delete();
+      while (values.size() < n) begin
+        int v;
+        v = urand(lo, hi);
+        if (!contains(values, v)) begin
+          values.push_back(v);
+        end
+      end
+    endfunction
+
     // A line with the given number of branches, of which the first few kept ones leave the page
     function bit [511:0] gen_line(bit [41:0] addr, int branches, int crossing);
       bit [511:0] data;
@@ -290,13 +302,7 @@ package btb_bench;
       for (int i = 0; i < 16; i++) begin
         data[32*i +: 32] = filler();
       end
-      while (positions.size() < branches && positions.size() < 16) begin
-        int p;
-        p = urand(0, 15);
-        if (!contains(positions, p)) begin
-          positions.push_back(p);
-        end
-      end
+      distinct(0, 15, (branches < 16) ? branches : 16, positions);
       positions.sort();
       kept = 0;
       foreach (positions[k]) begin
@@ -1445,14 +1451,7 @@ package btb_bench;
       int picked [$];
       positions.delete();
       for (int q = 0; q < 4; q++) begin
-        picked.delete();
-        while (picked.size() < quarters[q]) begin
-          int w;
-          w = 4 * q + urand(0, 3);
-          if (!contains(picked, w)) begin
-            picked.push_back(w);
-          end
-        end
+        distinct(4 * q, 4 * q + 3, quarters[q], picked);
         picked.sort();
         foreach (picked[k]) begin
           positions.push_back(picked[k]);
@@ -1462,14 +1461,7 @@ package btb_bench;
       if (extra > 15 - last) begin
         extra = 15 - last;
       end
-      picked.delete();
-      while (picked.size() < extra) begin
-        int w;
-        w = urand(last + 1, 15);
-        if (!contains(picked, w)) begin
-          picked.push_back(w);
-        end
-      end
+      distinct(last + 1, 15, extra, picked);
       picked.sort();
       foreach (picked[k]) begin
         positions.push_back(picked[k]);
@@ -2861,13 +2853,7 @@ package btb_bench;
       tag = 0;
       for (int bank = 0; bank < 4; bank++) begin
         int picked [$];
-        while (picked.size() < 12) begin
-          int s;
-          s = urand(0, 127);
-          if (!contains(picked, s)) begin
-            picked.push_back(s);
-          end
-        end
+        distinct(0, 127, 12, picked);
         foreach (picked[p]) begin
           sets[bank][p] = picked[p];
         end
