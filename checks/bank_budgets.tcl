@@ -193,17 +193,7 @@ proc mean_arrival { instance } {
     if { [string match fakeram* $cell] || [string match ICG* $cell] } {
       continue
     }
-    set times {}
-    foreach side {min max} {
-      set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
-      while { [$paths has_next] } {
-        set path [$paths next]
-        if { [regexp {^\S+ \S+ \S+ clk \^ \(clock prop} [$path tag]] } {
-          lappend times [sta::time_sta_ui [$path arrival]]
-        }
-      }
-      $paths finish
-    }
+    set times [concat [clk_arrivals $pin min] [clk_arrivals $pin max]]
     if { [llength $times] } {
       set sum [expr { $sum + ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 }]
       incr count

@@ -11,21 +11,11 @@ source [file join [file dirname [info script]] flat_design.tcl]
 sta::worst_slack_cmd max
 
 proc insertion { pin } {
-  set latest {}
-  foreach vertex [$pin vertices] {
-    set paths [$vertex path_iterator rise max]
-    while { [$paths has_next] } {
-      set path [$paths next]
-      if { [regexp {^\S+ \S+ \S+ clk \^ \(clock prop} [$path tag]] } {
-        set time [sta::time_sta_ui [$path arrival]]
-        if { $latest == {} || $time > $latest } {
-          set latest $time
-        }
-      }
-    }
-    $paths finish
+  set times [clk_arrivals $pin max]
+  if { ![llength $times] } {
+    return {}
   }
-  return $latest
+  return [tcl::mathfunc::max {*}$times]
 }
 
 set findings {}
