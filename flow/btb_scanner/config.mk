@@ -33,13 +33,22 @@ export SETUP_SLACK_MARGIN = 25
 export PORT_BUFFERS_AT_PINS = 1
 
 # Clock tree
+# The tree is built without the gates' insertion delays, and the branches behind the
+# 52 clock gates are balanced afterwards with BUFx2 stages (balance_gates.tcl): the
+# tree builder's own delay buffers left the registers' arrivals 94 ps apart at SS
+# after routing, and the flat clock skew 127.6 ps against 100 (runs/17, runs/18).
 # The clock gates are clustered in pairs within 20 um. The tool's default of four
 # within 50 um hung word 7's gate off a chain of delay buffers that ran from x = 101
 # to 187 and back to 138 um, and the port registers' clock arrivals spread to 84 ps
 # against the 58.8 ps that sign-off allows.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-  -buf_list $(CTS_BUF_LIST) -macro_clustering_size 2 -macro_clustering_max_diameter 20
+  -buf_list $(CTS_BUF_LIST) -macro_clustering_size 2 -macro_clustering_max_diameter 20 \
+  -no_insertion_delay
+export BALANCE_GATED_CLOCKS = $(FLOW_LIB)/balance_gates.tcl
+export BALANCE_BUFFER = BUFx2_ASAP7_75t_L
+export BALANCE_TOLERANCE = 12
+export BALANCE_ROUNDS = 16
 
 # Leaf clock buffers in the middle of their sinks (clock.tcl)
 export LEAF_BUFFERS_AT_SINKS = 1

@@ -95,6 +95,13 @@ if { [info exists ::env(LEAF_BUFFERS_AT_SINKS)] && $::env(LEAF_BUFFERS_AT_SINKS)
   puts "Leaf clock buffers moved to their sinks: $moved"
 }
 
+# Branches behind clock gates, balanced before the port budgets are taken from the
+# registers' mean arrival
+# BALANCE_GATED_CLOCKS names the script, so that the stage's stamp counts it.
+if { [info exists ::env(BALANCE_GATED_CLOCKS)] && $::env(BALANCE_GATED_CLOCKS) ne "" } {
+  source $::env(BALANCE_GATED_CLOCKS)
+}
+
 # Constraints
 # The SDC is read again once the tree is built, so that the port delays count from
 # the registers' mean clock arrival. SDC_FILE is unset by this stage, so the path is
