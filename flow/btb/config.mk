@@ -112,3 +112,9 @@ export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 20
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 25
+
+# Clock ECO: the core clock's branches balanced on the routed layout by flavour swaps
+# (eco_clock.tcl), within 8 ps of the middle of their spread where the swaps reach
+export ECO_CLOCK_BALANCE = $(FLOW_LIB)/eco_clock.tcl
+export ECO_CLOCK_TOLERANCE = 8
+export ECO_CLOCK_ROUNDS = 3

@@ -20,3 +20,15 @@ proc partition_facts { master } {
   puts [format "Partition %s: insertion %.1f ps at SS, chains %s" $master $insertion $chains]
   return [dict create chains [string trim $chains] insertion $insertion]
 }
+
+# Insertion of each partition master placed in the current block (ps)
+proc partition_insertions { } {
+  set insertion [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] && ![dict exists $insertion [$master getName]] } {
+      dict set insertion [$master getName] [dict get [partition_facts [$master getName]] insertion]
+    }
+  }
+  return $insertion
+}

@@ -155,6 +155,13 @@ proc early_groups { block port_registers slow } {
   return [list [expr { $mean * 1e12 }] $offsets $chains]
 }
 
+# Core clock branches, balanced on the routed layout (eco_clock.tcl)
+if { [info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE) ne "" } {
+  source $::env(ECO_CLOCK_BALANCE)
+  eco_report "after the clock balance"
+}
+
+# Port registers' groups that are still early
 for { set round 0 } { $round < 3 } { incr round } {
   lassign [early_groups $block $port_registers $slow] mean offsets chains
   set swapped 0

@@ -79,13 +79,25 @@ if { ![llength $chains] } {
 puts "partition_query: chains $chains"
 
 # Clock insertion
-# The mean arrival over the registers at the slow corner, each midway between its
-# early and late arrival, with the partition's own parasitics and SDC. This is
-# sign-off's clock_latency_ns of the partition. The Liberty view holds only the
-# earliest and the latest register, written without the clock's driving cell.
+# The mean latest arrival over the registers at the slow corner, with the partition's
+# own parasitics and SDC. The top balances its branches on the latest arrivals of its
+# own registers, and the flat clock report judges skew on latest arrivals too. Until
+# runs/18 this read sign-off's clock_latency_ns, the mean midway between the early
+# and late arrivals: 305.7 ps for the scanner, whose registers arrive 336 ps late on
+# average, so the top balanced its scanner tap 30 ps early against the rest.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(QUERY_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(QUERY_SPEF)
-puts "partition_query: insertion [format %.1f [mean_clock_arrival clk]]"
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+  incr count
+}
+if { $count == 0 } {
+  error "partition_query: no register clock pins in [$block getName]"
+}
+puts "partition_query: insertion [format %.1f [expr { $sum / $count }]]"
+puts "partition_query: sign-off latency [format %.1f [mean_clock_arrival clk]]"
