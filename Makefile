@@ -20,7 +20,10 @@ SHELL := /usr/bin/env bash
 CORES_btb ?= 8
 CORES_btb_scanner ?= 6
 CORES_btb_bank ?= 6
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own steps run one at a time (-j1): its do- targets are not ordered for
+# parallel make, and make -j2 signoff ran a bank's macro placement before its
+# floorplan was written. Levels may still build side by side.
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(or $(CORES_$(1)),$(NUM_CORES))
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 stamps = $(BUILD)/$(1)/stamps
