@@ -56,10 +56,13 @@ puts "eco_route: [llength $hold_pins] endpoints under the hold margin get a buff
 
 # Nets of the base route's violations
 set drc_nets [dict create]
+set drc_markers {}
 set report [file join [file dirname $::env(REPORTS_DIR)] base 5_route_drc.rpt]
 set stream [open $report]
+set signal 0
 foreach line [split [read $stream] "\n"] {
   if { [regexp {^\s*srcs:} $line] } {
+    set signal 0
     foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
       set net [$block findNet $name]
       if { $net == "NULL" } {
@@ -67,8 +70,12 @@ foreach line [split [read $stream] "\n"] {
       }
       if { [$net getSigType] ni {POWER GROUND} } {
         dict set drc_nets $name 1
+        set signal 1
       }
     }
+  } elseif { $signal && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+               $line all x1 y1 x2 y2 layer] } {
+    lappend drc_markers [list $layer $x1 $y1 $x2 $y2]
   }
 }
 close $stream
@@ -252,6 +259,21 @@ foreach net [$block getNets] {
 }
 puts "eco_route: [llength $held] nets held"
 
+# Blockages at the base route's markers
+# The base route of run 18 left a short on M6 where a repeater's net ended on the east
+# edge of bank 3, against the bank's supply pin, and the router put it back in every
+# repair round. Each marker of a signal net gets a blockage on its layer, 0.5 um wider
+# all round, for this route only, so that the net is drawn elsewhere.
+set blockages {}
+foreach marker $drc_markers {
+  lassign $marker layer x1 y1 x2 y2
+  set margin 0.5
+  lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [ord::microns_to_dbu [expr { $x1 - $margin }]] [ord::microns_to_dbu [expr { $y1 - $margin }]] \
+    [ord::microns_to_dbu [expr { $x2 + $margin }]] [ord::microns_to_dbu [expr { $y2 + $margin }]]]
+}
+puts "eco_route: [llength $blockages] blockages at the base route's markers"
+
 # Detailed route in single steps
 # The router's own schedule rips up every net with initial routing in its first
 # rounds, FIXED or not, at the cost of a whole-die pass each. One incremental pass
@@ -280,6 +302,9 @@ foreach pass {1 2} {
 }
 set violations [detailed_route_num_drvs]
 drt::step_end
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 foreach net $held {
   if { [$net getWire] != "NULL" } {
     wire_set_type [$net getWire] ROUTED
