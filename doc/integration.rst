@@ -16,10 +16,10 @@ and need no views of their own at the SoC.
 
 Every figure that depends on the layout sits in a table whose title names the run
 that made it. The outline is that of run 17 (a 25.5 um south channel and the
-10.53 um scanner). The other tables still give run 12's figures (a 35.76 um south
-channel and the 21.6 um scanner): pin positions along the west and east edges, the
-clock figures, the grid and IR drop, power and the port budgets' margins change
-with the final layout and are to be read again from it.
+10.53 um scanner), which run 18 kept. The other tables are run 18's, with build 7
+of the scanner and the top rebuilt on it. The pin positions along the west and
+east edges, the clock figures, the grid, the IR drop, the power and the port
+budgets' margins change with every new layout and are read again from it.
 
 Outline and keep-outs
 ---------------------
@@ -63,7 +63,7 @@ and south edges. Buses are placed in bit order, lowest bit first, going east on
 the north and south edges and going north on the west and east edges. The
 coordinate in the table is the pin's centre along its edge.
 
-.. list-table:: Pins (run 12)
+.. list-table:: Pins (run 18)
    :header-rows: 1
 
    * - Edge
@@ -74,19 +74,19 @@ coordinate in the table is the pin's centre along its edge.
    * - West
      - M4
      - ``rst_n``, ``clk``
-     - y = 35.532, 49.404
+     - y = 21.900, 30.636
      -
    * - West
      - M4
      - ``lookup_valid``, ``lookup_addr[47:0]``
-     - y = 237.516, then 237.708 to 247.308
+     - y = 216.156, then 216.396 to 225.948
      - 0.192
    * - East
      - M4
      - ``pred_valid``, ``pred_hit``, ``pred_class[2:0]``, ``pred_position[3:0]``,
        ``pred_target[47:0]``
-     - y = 25.404 to 59.532, in that order
-     - 0.576
+     - y = 14.268 to 38.316, in that order
+     - 0.384
    * - South
      - M5
      - ``fill_data[511:0]``
@@ -135,7 +135,7 @@ port path. The tap is balanced to the mean arrival at each corner. Where the
 SoC's tree cannot match the block's insertion at both corners, the difference
 counts against the setup and hold margins of the port budget table.
 
-.. list-table:: Core clock at the block's registers (run 12)
+.. list-table:: Core clock at the block's registers (run 18)
    :header-rows: 1
 
    * - Figure
@@ -143,23 +143,23 @@ counts against the setup and hold margins of the port budget table.
      - TT
      - FF
    * - Mean arrival that the budgets count from, from the ``clk`` pin (ps)
-     - 460.7
-     - 353.4
-     - 291.4
+     - 452.6
+     - 348.9
+     - 289.4
    * - Earliest and latest flop or SRAM clock pin, flat (ps)
-     - 442.6, 528.0
+     - 447.0, 500.6
      -
-     - 282.6, 340.4
+     - 281.0, 329.3
    * - Skew over the core domain, flat (ps)
-     - 85.3
+     - 53.5
      -
-     - 57.8
+     - 48.3
    * - Port register furthest from the mean (ps)
-     - 40.4
-     - 27.3
-     - 25.7
+     - 24.8
+     - 17.0
+     - 18.4
    * - ``clk`` pin capacitance (fF)
-     - 2.349
+     - 2.339
      -
      -
 
@@ -168,7 +168,7 @@ enters on the north edge, next to the register pins, and has a small tree of its
 own at the register bridge. All crossings between the two clocks are inside the
 block, so the SoC needs no relation between them.
 
-.. list-table:: Register clock (run 12)
+.. list-table:: Register clock (run 18)
    :header-rows: 1
 
    * - Figure
@@ -176,17 +176,21 @@ block, so the SoC needs no relation between them.
      - TT
      - FF
    * - Mean arrival that the budgets count from, from the ``reg_clk`` pin (ps)
-     - 79.7
-     - 58.1
-     - 46.2
+     - 80.6
+     - 58.7
+     - 46.7
    * - Port register furthest from the mean (ps)
-     - 1.8
-     - 1.7
+     - 1.6
+     - 1.6
      - 1.7
    * - ``reg_clk`` pin capacitance (fF)
-     - 4.926
+     - 5.527
      -
      -
+
+The mean arrivals and the port registers' distance from them are sign-off's, and
+the flat figures come from the flat clock report. The pin capacitances are those
+of the slow timing model written from run 18's layout in the way the views are.
 
 Resets
 ------
@@ -231,7 +235,7 @@ to every one of them. Below them, M8 straps run east to west, M7 straps join the
 partitions' M6 supply pins, and M1 and M2 carry the rails of the top's own cells.
 The partitions' grids (M1, M2 rails, M5 and M6 straps) are inside the block.
 
-.. list-table:: Supply grid of the block (run 12)
+.. list-table:: Supply grid of the block (run 18)
    :header-rows: 1
 
    * - Layer
@@ -254,7 +258,7 @@ The partitions' grids (M1, M2 rails, M5 and M6 straps) are inside the block.
      - 21.6
      - y = 3.74 + 21.6 k
      - y = 6.94 + 21.6 k
-     - 12
+     - 11
    * - M7
      - vertical
      - 0.544
@@ -267,9 +271,10 @@ The specification allows 3% static drop on each rail of 0.63 V. Because the drop
 of the levels add, it is split into 1% inside a partition and 2% in the top,
 and the worst case is the top's drop plus a bank's. The figures assume every M9
 strap held at the supply along its whole length, so the SoC's own drop to the
-straps comes on top of them.
+straps comes on top of them. The percentages are sign-off's, taken of the 0.7 V
+supply of its analysis, and the drops in mV are given beside them.
 
-.. list-table:: Static IR drop at the workload's power (run 12)
+.. list-table:: Static IR drop at the workload's power (run 18)
    :header-rows: 1
 
    * - Level
@@ -278,24 +283,29 @@ straps comes on top of them.
      - VSS
    * - ``btb`` own grid
      - 2%
-     - 1.33% (9.31 mV)
-     - 1.19% (8.31 mV)
+     - 2.33% (16.33 mV)
+     - 1.47% (10.27 mV)
    * - ``btb_bank``
      - 1%
      - 0.31% (2.16 mV)
      - 0.30% (2.11 mV)
    * - ``btb_scanner``
      - 1%
-     - 0.28% (1.98 mV)
-     - 0.27% (1.87 mV)
+     - 0.26% (1.79 mV)
+     - 0.27% (1.92 mV)
    * - Worst sum, top and bank
      - 3%
-     - 1.64%
-     - 1.49%
+     - 2.64%
+     - 1.77%
+
+The top's VDD drop is over its 2% share in run 18, and the top's sign-off fails on
+it. The worst point lies at the top of the south channel (x = 192.4 um,
+y = 37.5 um), where run 17's worst drop (1.76%) was found as well. The sum with a
+bank stays under the 3% of the specification.
 
 The workload's power (sustained fill and lookups, at TT) is 126.8 mW for each
-instance. Of this, 7.4 mW is the top's own cells, 7.4 mW the scanner and 28.0 mW
-each bank, and 95.0 mW of the banks' share is the SRAMs (run 12).
+instance. Of this, 7.0 mW is the top's own cells, 7.7 mW the scanner and 28.0 mW
+each bank, and 95.0 mW of the banks' share is the SRAMs (run 18).
 
 Test
 ----
@@ -309,7 +319,7 @@ tester drives the scan inputs and reads the scan outputs with 2 ns on each side 
 the 10 ns cycle. In functional operation ``scan_en`` and ``test_mode`` must be held
 at 0.
 
-.. list-table:: Scan chains (run 12)
+.. list-table:: Scan chains (run 18)
    :header-rows: 1
 
    * - Chains
@@ -348,7 +358,7 @@ launching at the mean can feed a pin with no delay between. Every port is driven
 as a BUFx4_ASAP7_75t_R and loaded with 5 fF in the block's timing. Every output
 comes from a flop.
 
-.. list-table:: Budgets and the block's margin on them (margins of run 12, flat)
+.. list-table:: Budgets and the block's margin on them (margins of run 18, flat)
    :header-rows: 1
 
    * - Ports
@@ -359,38 +369,38 @@ comes from a flop.
    * - ``lookup_valid``, ``lookup_addr``
      - ``clk``
      - 470 in
-     - 156.6
-     - 25.7
+     - 141.9
+     - 41.4
    * - ``fill_valid``, ``fill_addr``, ``fill_data``
      - ``clk``
      - 640 in
-     - 45.0
-     - 10.5
+     - 25.5
+     - 32.7
    * - ``fill_ready``
      - ``clk``
      - 640 out
-     - 294.5
-     - 72.0
+     - 311.4
+     - 60.6
    * - ``pred_*``
      - ``clk``
      - 530 out
-     - 309.9
-     - 66.8
+     - 364.8
+     - 62.5
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - 4,000 in
-     - 5,630.1
-     - 21.9
+     - 5,602.2
+     - 20.7
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - 4,000 out
-     - 5,812.4
-     - 43.5
+     - 5,793.0
+     - 43.7
    * - ``scan_in``, ``scan_out`` in shift mode
      - ``clk`` (``reg_clk`` for ``scan_out[15]``)
      - 2,000 in and out
-     - 4,318.8 (whole design)
-     - 7.6 (whole design)
+     - 4,316.8 (whole design)
+     - 1.7 (whole design)
 
 A margin is the worst slack of the group, read flat over the three levels with
 their extracted parasitics, 5% OCV and the specification's uncertainties. A
@@ -398,15 +408,17 @@ positive setup margin is time that the outside may take beyond its budget at the
 slow corner. A hold margin is how far the outside may fall short of the minimum
 at the fast corner, as an input that changes that much before the mean arrival,
 or an output whose receiver needs that much more hold time. For example, a fill
-line may arrive up to 640 + 45 ps after the mean clock arrival at SS before the
+line may arrive up to 640 + 25.5 ps after the mean clock arrival at SS before the
 scanner misses setup.
 
 The block's Liberty views give the same ports as arcs relative to the ``clk`` and
-``reg_clk`` pins, with the clock tree folded in. They were written from the
+``reg_clk`` pins, with the clock tree folded in. They are written from the
 block's layout with the partitions' own Liberty views inside, as sign-off timed
-it, and were not compared with flat timing. On run 12 flat timing read 5.8 ps
-less setup slack and 4.3 ps less hold slack than sign-off, so SoC timing on the
-views should keep that much in hand.
+it, and were not compared with flat timing. On run 18 flat timing read 0.2 ps less
+setup slack than the top's sign-off (+15.6 against +15.8 ps at SS). The flat hold
+slack of +1.7 ps at FF, against +14.9 ps in the top's sign-off, is on a path inside
+bank 2, where the bank's own sign-off reads +3.0 ps, and no port path comes near
+it. SoC timing on the views should still keep a few ps in hand at every port.
 
 Estimates and what was not checked
 ----------------------------------
@@ -424,15 +436,17 @@ These were not checked:
 - The two instances together, their placement beside the cores, the SoC's routing
   to the pins and the SoC's drop to the M9 straps. The block was only built and
   checked in R0.
-- DRC was run on 210 of the block's 1,050 windows. LVS traces the layout to the
-  cells' pins, since the kit has no LVS deck, and the kit has no antenna rules.
+- DRC was run on 194 of the block's 966 windows (run 18). LVS traces the layout to
+  the cells' pins, since the kit has no LVS deck, and the kit has no antenna rules.
 - IR drop is static only. Dynamic drop, current density and crosstalk were not
   analysed.
 - No capture or at-speed test mode was timed.
 - The SRAM clock pins are not held to a slew limit. Their worst slew is 61.6 ps at
-  SS on run 12.
+  SS on run 18.
 
-The block is signed off with two of the specification's targets missed: the
-south channel is 35.76 um against 12 um, and the scanner's utilization 21.5%
-against 50%. Both are the subject of the layout change that will replace every
-table marked run 12.
+Run 18 is not signed off. Both partitions give SIGNOFF PASS, and the top's
+sign-off fails on the VDD drop of its own grid (2.33% against its 2% share, see
+Power) and leaves the die-area goal open (93,546 um2 against 88,500). The south
+channel is 25.5 um wide against the specification's 12 um, which sets the die
+height. The hold buffers are 8.07% of the design's cell area, under the 10%
+limit, but 11.40% of the scanner's own.

@@ -1077,8 +1077,8 @@ Clocking
 --------
 
 ``clk`` enters at the west edge, at the south channel, and the top builds its own
-trunk from there. The figures below are from run 12, read flat over the three
-levels with their extracted parasitics, and they change with the final layout.
+trunk from there. The figures below are from run 18, read flat over the three
+levels with their extracted parasitics, and they change with every new layout.
 
 The trunk is made of BUFx16f buffers along the middle of the south channel. The
 root stands beside the pin, one repeater stands at x = 103, and the centre buffer
@@ -1098,19 +1098,36 @@ The top's own registers and clock gates are grouped by region (the south channel
 by bank pair, the gaps, the east strip and the north channel), and each region is
 cut into tiles of 30 um along its channel. Each group gets a BUFx12 root at the
 middle of its sinks, and the tree builder grows only below the roots. Clock gates
-form groups of their own, because their branches run about 90 ps longer. Run 12
-has 20 register groups, 3 gate groups and the 32 gates of the page table.
+form groups of their own, because their branches run about 90 ps longer. Run 18
+has 25 register groups, 3 gate groups and the 32 gates of the page table, which
+makes 62 branches with the five partition taps.
 
 After the tree is built, ``flow/btb/clock_taps.tcl`` delays every branch (a
 partition's tap, a group root or a clock gate) with BUFx2 stages of about 20 ps up
 to the latest branch. It does this on the placement's parasitics. A partition
-counts as its pin's arrival plus its own insertion delay at SS, taken from the
-partition's own final timing (233 ps for a bank, 262 ps for the scanner), so the
-two numbers must follow any rebuild of a partition. In run 12 it added 165 delay
-stages in five rounds, to a target of 506.0 ps set by one of the page table's
-gates.
+counts as its pin's arrival plus its own insertion delay at SS, which
+``flow/lib/partition_query.tcl`` reads from the partition's final database as the
+mean latest arrival over its registers (250.4 ps for a bank, 339.5 ps for build 7
+of the scanner). We use the latest arrival and not sign-off's midpoint of early and
+late arrivals, because the top's own groups and the flat skew are judged on latest
+arrivals. In run 18 the script added 205 delay stages in six rounds, to a target of
+503.5 ps set by bank 3's tap.
 
-.. list-table:: Taps and partitions at SS (run 12)
+The balance before routing cannot see the routed feed nets, and in run 17 the
+branches spread from 428 to 535 ps once routed. The ECO stage therefore balances
+them again on the routed database with its extracted parasitics
+(``flow/lib/eco_clock.tcl``). A branch whose mean latest arrival is more than 8 ps
+from the middle of the spread takes a slower or a faster threshold-voltage flavour
+on the cells that serve it alone, first its delay stages, then its root, then the
+buffers below the root. A flavour swap moves no pin, so no wire changes. In run 18
+the branch means lay from 426.9 to 531.2 ps on the routed layout, and three rounds
+of swaps (68 to a slower flavour, 274 to a faster one) brought them to 458.3 to
+499.3 ps. The page table's gates and the south channel's leaves east of the centre
+came out late and took faster cells. The north channel's leaves came out early and
+took slower ones, and ``clk_leaf_north_0`` stayed at 458.3 ps once all its cells
+were RVT.
+
+.. list-table:: Taps and partitions at SS (run 18)
    :header-rows: 1
 
    * - Partition
@@ -1119,130 +1136,132 @@ gates.
      - Its flops (ps)
      - Its SRAMs (ps)
    * - ``u_scanner``
-     - Repeater at x = 103, four BUFx2 stages and the tap
-     - 230.0
-     - 472.3 to 517.9
+     - Repeater at x = 103, one BUFx2 stage and the tap
+     - 145.6
+     - 456.7 to 496.7
      -
    * - ``u_bank0``
      - Centre, one BUFx2 stage and the west tap
-     - 231.0
-     - 444.8 to 471.9
-     - 474.2 to 478.4
+     - 234.8
+     - 447.0 to 474.1
+     - 476.4 to 480.6
    * - ``u_bank1``
      - Centre, one BUFx2 stage and the west tap
-     - 229.8
-     - 442.6 to 469.7
-     - 472.0 to 476.2
+     - 239.0
+     - 453.5 to 480.6
+     - 482.9 to 487.1
    * - ``u_bank2``
      - Centre, one BUFx2 stage and the east tap
-     - 251.8
-     - 466.4 to 493.4
-     - 495.7 to 500.0
+     - 237.1
+     - 453.4 to 480.5
+     - 482.8 to 487.1
    * - ``u_bank3``
      - Centre, one BUFx2 stage and the east tap
-     - 250.3
-     - 463.8 to 490.9
-     - 493.2 to 497.5
+     - 238.0
+     - 452.4 to 479.5
+     - 481.8 to 486.0
    * - ``btb`` own (2,313 flops)
-     - Feed buffers, group roots and up to eight BUFx2 stages
+     - Feed buffers, group roots and up to ten BUFx2 stages
      -
-     - 449.9 to 528.0
+     - 457.8 to 500.6
      -
 
-The scanner's tap was made the earliest branch. Its own tree spreads about
-2,050 flops along 388 um and takes about 30 ps more than a bank's, so its branch
-skips the centre buffer and carries four delay stages instead of one. On the
-placement's estimate this brought the scanner's registers to 495.0 ps and the
-banks' to 496.5 to 500.5 ps. The repair on the routed database then swapped the
-scanner's tap and its last delay stage to RVT, which made its pin later, because
-a fill input had missed its budget at the scanner's pin. The scanner's pin now
-arrives with those of banks 0 and 1.
-
-Banks 2 and 3 arrive about 21 ps after banks 0 and 1, where the placement's
-estimate had them 4 ps apart. The routed centre net reaches its east loads with
-about 99 ps of slew at SS against 48 ps at its driver, and the balance was done
-before routing, so it could not see this. The same happened to the north
-channel's groups, which came out up to 75.1 ps before the mean of the top's
-registers on the routed layout. The repair swapped 55 of their clock buffers to
-RVT, and every port register is now within 40.4 ps of the mean, inside the
+The scanner's tap is the earliest branch. Its own tree takes 339.5 ps against a
+bank's 250.4 ps, about 89 ps more, so its branch skips the centre buffer and
+carries a single delay stage. On the placement's estimate this brought the
+scanner's branch to 510.0 ps and the banks' to 509.3 to 509.6 ps. On the routed
+layout the branches of the scanner and of banks 2 and 3 came out 14 to 17 ps after
+the middle of the spread, and the ECO swapped the delay stage of each, and bank 2's
+tap buffer as well, to SLVT. The four bank pins now arrive within 4.2 ps of each
+other, where the east pair of run 17 came 28 ps after the west pair. The
+scanner's pin arrives about 90 ps before them, which is what its deeper tree needs.
+Every port register of the top is within 24.8 ps of the mean at SS, inside the
 58.8 ps window of the port budgets.
 
-.. list-table:: Core clock, planned and as built (run 12, ps)
+.. list-table:: Core clock, planned and as built (run 18, ps)
    :header-rows: 1
 
    * - Segment
      - Planned
-     - Run 12 at SS
+     - Run 18 at SS
    * - Pin to the centre buffer's output
      - 150
-     - 137.1
+     - 135.0
    * - Centre to a bank's pin
      - 100
-     - 92.7 to 114.7
+     - 99.8 to 104.0
    * - Repeater at x = 103 to the scanner's pin
      - 20 (from the centre)
-     - 152.8
+     - 72.7
    * - Inside a bank, pin to flops and SRAMs
      - 250
-     - 212.8 to 248.2
+     - 212.2 to 250.0
    * - Inside the scanner, pin to flops
      - 330
-     - 242.3 to 287.9
+     - 311.1 to 351.1
    * - Insertion, every flop and SRAM
      - 500
-     - 442.6 to 528.0
+     - 447.0 to 500.6
 
 The specification's targets, measured flat on the final layout, are an insertion
 of at most 600 ps to every flop and SRAM clock pin and a skew of at most 100 ps
-over the core domain. Run 12 has 528.0 ps and 85.3 ps at SS, and 340.4 ps and
-57.8 ps at FF (``make check-clock-report``). The latest pins are the top's own
-registers and the earliest are bank 1's.
+over the core domain. Run 18 has 500.6 ps and 53.5 ps at SS, and 329.3 ps and
+48.3 ps at FF (``make check-clock-report``). At SS the latest pins are the top's
+own registers and the earliest are bank 0's flops. At FF the scanner's flops come
+first and the SRAMs of bank 2 last.
 
 Each partition's tree is the tree builder's, with BUFx12 buffers and sink
-clusters of 12 within 20 um (463 buffers and 16 clock gates in a bank, 307 buffers
+clusters of 12 within 20 um (463 buffers and 16 clock gates in a bank, 281 buffers
 and 52 clock gates in the scanner). In the scanner every leaf buffer is moved to
 the middle of its sinks, since in the flat strip the builder left some 80 um from
-their flops. A bank's clock splits below its pin into the
-tree of its ungated registers and SRAMs and the trees behind the 16 L1 entries'
-clock gates. The four SRAM clock pins are taken off before the tree is built. Each
-then gets a BUFx12 of its own, placed at the nearest register on the same clock
-net and fed from the net above that register's leaf buffer, so that the SRAM's
-25 fF pin loads no register leaf. The SRAMs are the latest sinks of each bank,
-2 to 7 ps after its latest flop.
+their flops. The scanner's tree is built with ``-no_insertion_delay``. The builder
+would otherwise balance the 52 gated branches with delay buffers of its own, on
+its own model, and in build 6 the routed registers then spread over 94 ps.
+``flow/lib/balance_gates.tcl`` puts BUFx2 stages in front of each gate instead, or
+in front of the ungated registers of one clock net, until the mean of every group
+on the placement's estimate is within 12 ps of the latest group's. Build 7 has 157
+of these stages, and its flops spread over 40.0 ps flat at SS.
+
+A bank's clock splits below its pin into the tree of its ungated registers and
+SRAMs and the trees behind the 16 L1 entries' clock gates. The four SRAM clock pins
+are taken off before the tree is built. Each then gets a BUFx12 of its own, placed
+at the nearest register on the same clock net and fed from the net above that
+register's leaf buffer, so that the SRAM's 25 fF pin loads no register leaf. The
+SRAMs are the latest sinks of each bank, 2 to 7 ps after its latest flop.
 
 The tree builder gives the upper levels of a partition's tree a non-default rule
 of double spacing at the default width, and the partitions keep it (37 nets with
-1,379 of a bank's 12,500 um of clock wire, 116 nets with 1,704 of the scanner's
-6,895 um). The top's clock nets have no such rule. ``flow/btb/route.tcl`` takes it
-off all 110 of them before the global route, because the router booked each ruled
-net at up to 200 tracks in a gcell of 3. The top's 7,655 um of clock wire are
+1,379 of a bank's 12,500 um of clock wire, 106 nets with 1,252 of the scanner's
+6,157 um). The top's clock nets have no such rule. ``flow/btb/route.tcl`` takes it
+off all 112 of them before the global route, because the router booked each ruled
+net at up to 200 tracks in a gcell of 3. The top's 8,547 um of clock wire are
 therefore at the default width and spacing. The global route asks for M5 and M6
-for clock nets at every level. As routed, 59% of the top's clock wire, 30% of a
-bank's and 33% of the scanner's is on those layers, and the rest is mostly on M2
+for clock nets at every level. As routed, 68% of the top's clock wire, 30% of a
+bank's and 31% of the scanner's is on those layers, and the rest is mostly on M2
 to M4 near the sinks.
 
 No constraint sets a slew limit on the clock paths. Sign-off holds register clock
-pins to 60 ps at TT, where the worst is 18.2 ps in the top, 30.9 ps in a bank and
-34.8 ps in the scanner. The table gives the worst slew at each kind of clock pin.
+pins to 60 ps at TT, where the worst is 29.1 ps in the top, 30.9 ps in a bank and
+52.3 ps in the scanner. The table gives the worst slew at each kind of clock pin.
 
-.. list-table:: Clock slews, flat (run 12, ps)
+.. list-table:: Clock slews, flat (run 18, ps)
    :header-rows: 1
 
    * - Pins
      - SS
      - FF
    * - Top, trunk and tree buffers
-     - 153.6
-     - 154.0
+     - 124.2
+     - 115.6
    * - Top, clock gates (CLK and GCLK)
-     - 28.2
-     - 14.0
+     - 25.5
+     - 12.4
    * - Top, register clock pins
-     - 24.8
-     - 15.5
+     - 36.9
+     - 25.5
    * - Bank, tree buffers
-     - 60.9
-     - 56.5
+     - 69.1
+     - 65.8
    * - Bank, clock gates
      - 36.8
      - 17.3
@@ -1253,22 +1272,22 @@ pins to 60 ps at TT, where the worst is 18.2 ps in the top, 30.9 ps in a bank an
      - 61.6
      - 52.8
    * - Scanner, tree buffers
-     - 52.5
-     - 44.5
+     - 56.9
+     - 44.3
    * - Scanner, clock gates
-     - 46.7
-     - 35.4
+     - 49.9
+     - 34.9
    * - Scanner, register clock pins
-     - 40.4
-     - 32.6
+     - 58.3
+     - 49.7
 
-The top's worst buffer pin is the input of a long-wire repeater that the resizer
-put on the west feed. The loads of the east feed and of the centre net come next,
-at 100 to 122 ps. All are far inside the library's 320 ps.
+The top's worst buffer pins are the inputs of the delay stages on the east feed,
+up to 124.2 ps at SS, and the loads of the centre net come next at about 97 ps.
+All are far inside the library's 320 ps.
 
 ``reg_clk`` has its own small tree for the bridge's register side, next to its pin
-in the north channel. Its mean arrival is 79.7 ps at SS, and its 75 port registers
-lie within 1.8 ps of it (run 12). In shift mode both clocks run at 10 ns and are
+in the north channel. Its mean arrival is 80.6 ps at SS, and its 75 port registers
+lie within 1.6 ps of it (run 18). In shift mode both clocks run at 10 ns and are
 timed as one group.
 
 Power

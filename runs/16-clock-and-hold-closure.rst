@@ -9,7 +9,8 @@ flow's logs. One more flat session at SS and one at FF (functional mode, the sam
 netlists, SPEFs and SDC as ``check-flat-timing``) followed the worst path of every
 endpoint behind a hold buffer, and of every endpoint behind a bank's pins. That
 session's script was scratch work and is not part of the repository. Every
-figure here is run 12's.
+figure up to the section Run 18 is run 12's, and that section gives the same
+figures on run 18's layouts.
 
 Hold buffers
 ------------
@@ -284,3 +285,204 @@ What was not done
   not counted.
 - Every figure here is from run 12's layouts, which the layout change (the south
   channel at 12 um, the scanner at 50%) will replace.
+
+Run 18
+------
+
+Run 18 rebuilt the scanner (build 7, its gated branches balanced after the tree)
+and the top on it, and left the bank of runs/08 as it was. We read the same kinds
+of figure again on its final layouts: the flow's logs, the three sign-off reports,
+the flat clock report and bank budgets of ``make check-clock-report`` and
+``make check-bank-budgets``, and sessions of our own at 2 threads. Those ran the
+script of ``check-targets`` (``checks/targets.tcl``) on the final databases, since
+no ``make check-targets`` output of run 18 was there, and flat timing at SS and FF
+in both modes with the netlists, SPEFs and SDC that ``check-flat-timing`` uses.
+They are scratch work and are not part of the repository. Every figure in this
+section is run 18's. The bank's own rows are the same as run 12's above, because
+its layout did not change.
+
+.. list-table:: Hold buffers as a share of cell area (run 18)
+   :header-rows: 1
+
+   * - Level
+     - Hold buffers
+     - Their area (um²)
+     - Cell area (um²)
+     - Share
+   * - ``btb_scanner``, build 7
+     - 3,421
+     - 249.4
+     - 2,186.9
+     - 11.40%
+   * - ``btb_bank``, each
+     - 2,671
+     - 194.7
+     - 2,392.8
+     - 8.14%
+   * - ``btb`` own cells
+     - 2,265
+     - 165.1
+     - 3,021.9
+     - 5.46%
+   * - Whole design, banks counted four times
+     - 16,370
+     - 1,193.3
+     - 14,779.9
+     - 8.07%
+
+The whole design stays under the specification's 10%, and that is the figure
+the check judges. The scanner alone is now over it, at 11.40% against 9.23%
+in run 12. Most of its hold buffers sit on the fill inputs, which its flow repairs
+against a minimum input delay of -20 ps at the mean clock arrival: flat, the 512
+``fill_data`` endpoints carry 5.3 hold buffers each on average (63.5 ps at FF,
+156.6 ps at SS). Adding each path's hold-buffer delay back to its hold slack at FF
+gives at least 89.3 ps over all 512, so in the flat design those paths would meet
+hold without them by this estimate, as the bank's inputs would in run 12. The
+top's share rose from 3.49% to 5.46%. Its repair after the tree added 1,792 hold
+buffers and the repair after the global route 473, where run 12's added 1,690 and
+19. This time the database's 2,265 agree exactly with the two repairs' own lines.
+
+.. list-table:: Worst hold, before and after each repair (run 18, ps)
+   :header-rows: 1
+
+   * - Step
+     - ``btb_scanner``, build 7
+     - ``btb``
+   * - After the tree, before repair (flow's estimate)
+     - -64.0
+     - -55.5
+   * - Hold buffers added after the tree
+     - 3,337
+     - 1,792
+   * - After that repair (flow's estimate)
+     - +6.6
+     - +19.9
+   * - Hold buffers added after the global route
+     - 84 (from -2.4 ps)
+     - 473 (from -13.1 ps)
+   * - Routed layout, before the top's repair
+     -
+     - +7.4 (extracted, worst corner)
+   * - After the routed clock balance
+     -
+     - +14.9, no hold buffer and no hold swap
+   * - Sign-off, FF
+     - +6.3
+     - +14.9
+
+The setup that the hold repair took shows in the tree stage. On the flow's
+estimate the top's setup repair reached +29.9 ps, and after the 1,792 hold buffers
+and the legalization that follows them the stage ended at -3.5 ps. The scanner
+went from +25.0 to +22.5 ps over the same step. The routed clock balance of the
+ECO stage helped both sides: it took the top's routed layout from -25.2 ps of setup
+and +7.4 ps of hold to +0.2 and +14.9 ps, and the repair after it only swapped 8
+cells to SLVT for setup (+15.8 ps).
+
+.. list-table:: Worst hold at FF (run 18, ps)
+   :header-rows: 1
+
+   * - Timing
+     - Functional
+     - Shift
+     - Worst path
+   * - ``btb_bank`` sign-off
+     - +3.0
+     - +3.0
+     - ``e2_counter[1]`` to ``l1.entries[0].entry.line[30]`` (SI), both modes
+   * - ``btb_scanner`` sign-off, build 7
+     - +6.3
+     - +6.3
+     - ``s1_words[3].slot_select[2]`` to ``s1_words[0].slot_select`` (SI), both
+       modes
+   * - ``btb`` sign-off, partitions as their views
+     - +14.9
+     - +14.9
+     - ``predict.page3[3]`` to ``predict.page3[1]`` (SI), both modes
+   * - Flat, three levels
+     - +1.7
+     - +1.7
+     - Bank 2's copy of the bank's own worst path, both modes
+
+Flat setup at SS is +15.6 ps in functional mode, on bank 3's result path into E4
+(``u_bank3/e3_slot[4]`` to ``predict.target[38]``), against +15.8 ps in the top's
+sign-off. The bank's scan path reads 1.3 ps tighter flat than in the bank's own
+sign-off, and it is the worst flat hold path in both modes.
+
+.. list-table:: Paths through a bank's pins, flat (run 18)
+   :header-rows: 1
+
+   * - Path
+     - Bank
+     - Hold buffers on the worst setup path
+     - Their delay at SS (ps)
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - Lookup bus, E0 register to E1
+     - 0, 1, 2, 3
+     - 5, inside the bank
+     - 160.3, 162.0, 162.7, 166.0
+     - 676.2, 552.9, 444.9, 408.0
+     - 71.1, 44.8, 30.5, 87.0
+   * - Insert bus, T3 insert register to B4
+     - 0, 1, 2, 3
+     - 5, inside the bank
+     - 208.1, 198.0, 207.7, 221.4
+     - 561.2, 591.9, 457.2, 394.0
+     - 99.7, 78.9, 98.9, 154.6
+   * - Result, E3 register to E4
+     - 0, 1, 2, 3
+     - none
+     - 0
+     - 100.8, 192.4, 117.1, 15.6
+     - 155.6, 106.9, 79.2, 112.5
+
+The plan's rule still holds on the new layout. No hold buffer of the top lies on
+any of these paths. Of the top's cells on the worst setup paths, 251 on the lookup
+bus, 301 on the insert bus and 415 on the result buses serve more than one bank,
+and none of them is a hold buffer. The result paths need none. Bank 3's result
+path into E4 is now the tightest path between a bank and the top, and the
+design's worst flat setup path, at +15.6 ps.
+
+The cost still lies on the bank's inputs. The 744 endpoints in the four banks that
+the top's registers feed carry 4.9 hold buffers each on average, 74.2 ps at FF and
+177.7 ps at SS. Adding each path's hold-buffer delay back to its hold slack at FF
+gives at least 42.7 ps over all 744 (72.9 ps in run 12). The lookup path into
+bank 3, the longest, keeps 408.0 ps at SS.
+
+The lookup path pays more for hold at its entry than in run 12. From the west pins
+to the E0 registers, 44 endpoints behind ``lookup_valid`` carry 4.1 hold buffers
+each on average (150.7 ps at SS, 2.9 buffers each in run 12), which the top's
+repair put in against the minimum input delay of 0. The worst of these paths keeps
+192.5 ps at SS with 209.9 ps of hold buffers on it. The lookup group's setup margin
+is 141.9 ps (``lookup_addr[6]`` to ``insert_scheduler.insert_valid[0]``, one hold
+buffer), and the lookup pins keep 41.4 ps of hold at FF.
+
+Against the bank's own budgets the banks' pins hold in all four placements and
+both modes (``check-bank-budgets``). The closest are bank 0's ``scan_out`` at SS,
+which leaves 4.5 ps of its 700 ps budget, and bank 2's ``lookup_valid`` at FF,
+which arrives 0.1 ps after the bank's minimum of 0. That input has one hold buffer
+of the bank on it and none of the top's, so it is the place where a short
+bank-to-top path would first miss hold.
+
+The scanner's outputs into T3 carry one to four of the top's hold buffers at 465
+endpoints (1.4 on average). Their worst hold at FF is 23.0 ps, from
+``u_scanner/output_offset[9]`` to ``insert_scheduler.held_offset[9]``. Unlike in
+run 12, one of these buffers now sits on a page-table path. The path from
+``u_scanner/output_cross_page[59]`` to ``page_table.head[0]`` keeps 63.7 ps at SS
+with a 44.6 ps hold buffer on it. It is not the top's worst path, but it is setup
+that the page-table loop gave to hold.
+
+The flat clock report of run 18 (``check-clock-report``) passes, with insertion
+500.6 ps and skew 53.5 ps at SS, and 329.3 ps and 48.3 ps at FF. The doc/plan.rst
+Clocking section gives the taps and the tree as built.
+
+What was not done in run 18:
+
+- The scanner's share of hold buffers (11.40%) was not brought back under 10%. A
+  minimum input delay for its fill inputs taken from the top's shortest paths, as
+  suggested above for the bank, could drop most of them. It was not tried.
+- The bank's input margin was not revisited either, and the bank was not rebuilt.
+- The crossing table and the shares of hold delay come from scratch sessions that
+  ``make`` cannot run again. Only SS and FF were read, and TT not at all.
+- How many of the hold buffers serve scan paths and how many functional ones was
+  not counted.

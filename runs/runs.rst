@@ -564,3 +564,33 @@ means ideal clocks and no extracted parasitics. Records are in the files named.
      - 0 (router); DRC passes (sampled windows)
      - 3,013.5 (22,370 cells)
 
+   * - 18
+     - ``btb_scanner``, build 7: tree without gate insertion delays, gate branches
+       balanced
+     - GDS, sign-off run
+     - +16.8
+     - 0
+     - +6.3 (FF)
+     - 0 (global route)
+     - 0 (router); DRC passes (sampled windows)
+     - 2,186.9
+   * - 18
+     - ``btb`` on scanner build 7, branches balanced on the routed layout, whole
+       sign-off run
+     - GDS, sign-off run (IR fails, goal open)
+     - +15.8
+     - 0
+     - +14.9 (FF)
+     - 0 (global route)
+     - 0 (router); DRC passes (sampled windows)
+     - 3,021.9 (22,406 cells)
+   * - 19
+     - every level, ``make -j2 signoff NUM_CORES=8`` from a clean checkout (release
+       1.0)
+     - GDS, sign-off runs, own checks
+     - as run 18
+     - 0
+     - as run 18
+     - 0 (global route)
+     - 0 (router); DRC passes (sampled windows)
+     - as run 18 (DEF of every level equal)
