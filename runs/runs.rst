@@ -594,3 +594,12 @@ means ideal clocks and no extracted parasitics. Records are in the files named.
      - 0 (global route)
      - 0 (router); DRC passes (sampled windows)
      - as run 18 (DEF of every level equal)
+   * - 20
+     - ``btb`` with M7 straps 7.2 um apart (trial, not in release 1.0)
+     - GDS, sign-off run
+     - +16.6 (flow); flat +2.9
+     - 0
+     - +10.9 (flow); flat +1.5
+     - 0 (global route)
+     - 0 (router)
+     - 2,999.6 (22,219 cells)

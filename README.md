@@ -109,7 +109,12 @@ since results follow the count: 6 for the partitions, 8 for the top.
   example in a partition of its own, which was not tried.
 - The top's static IR drop on VDD is 2.33% against 2% (runs 18 and 19), on the
   south channel's top row midway between two M7 straps 10.8 um apart (`signoff/pending`).
-  Straps 7.2 um apart are on trial (run 20); they are not in release 1.0.
+  A trial with straps 7.2 um apart (run 20, `flow/btb/trials/straps72.mk`, not in
+  release 1.0) passes the drop at 1.33%, but the changed routing breaks two bank
+  budgets (bank 3's `scan_out[2]` by 18.4 ps in setup, bank 2's `lookup_valid` by
+  3.0 ps in hold) and leaves flat setup at +2.9 ps. The top's flow repairs its own
+  timing and does not hold the banks' budgets, so the straps wait for a repair that
+  does.
 - The clock branches are balanced twice: on the placement's estimate
   (clock_taps.tcl), and again on the routed layout by flavour swaps of the cells
   that serve one branch alone (eco_clock.tcl, 342 swaps in run 18). The trunk
@@ -142,6 +147,12 @@ since results follow the count: 6 for the partitions, 8 for the top.
 - The flow counts the project's own settings (such as `INPUT_HOLD_MARGIN`) and the
   files they name (such as `eco_clock.tcl`) in every stage's stamp, so changing one
   reruns a level from synthesis.
+- A stage's stamp counts the files its settings name only if they exist. Under
+  `make -j2 signoff` the top's synthesis ran before the partitions' views were
+  written, so a later `make handoff` in run 19's checkout found a new stamp and began
+  to synthesize the top again; it was stopped. `make handoff` from a clean checkout
+  has therefore not been run on release 1.0 (the hand-off views of run 17 were built
+  by `make handoff-views`, runs/17).
 - The bank's inputs carry about five hold buffers each inside the bank (160 to
   250 ps at SS), from its minimum input delay of 0 and the flow's 20 ps input hold
   margin, where flat timing would pass hold without them (runs/16).
