@@ -17,22 +17,25 @@ row above it with no cells in the gaps between them, and the top's own logic in 
 
 **Status: not signed off.** Release 1.0 is the commit tagged `release-1.0`. Its RTL,
 constraints and flow are those of commit d0e2083, which `make signoff` built and
-judged from a clean checkout (run 19, whose layouts equal run 18's byte for byte);
-the release commit adds records, documents and the pending list. The bank and the scanner give SIGNOFF PASS. The top gives SIGNOFF FAIL on one
-item, the static IR drop of 2.33% against 2% (listed in `signoff/pending`), with the
-die-area goal open: its south channel is 25.5 um against 12 um, so the die is
+judged from a clean checkout (run 19, whose layouts equal run 18's byte for byte).
+The release commit adds records, documents and the pending list, and the commits
+after it add only the trial of run 20.
+
+In run 19 the bank and the scanner give SIGNOFF PASS. The top gives SIGNOFF FAIL on
+one item, the static IR drop of 2.33% against 2% (listed in `signoff/pending`), with
+the die-area goal open: its south channel is 25.5 um against 12 um, so the die is
 93,547 um² against 88,500 um², after three different attempts at 12 um (runs/14).
 Every other check of the top passes: setup +15.8 ps at SS and hold +14.9 ps at FF in
-both modes, 0 router violations, DRC (sampled windows), LVS and clocks. The
-project's own checks pass on run 19 but check-targets and check-floorplan, which
+both modes, 0 router violations, DRC (sampled windows), LVS and clocks. All of the
+project's own checks pass on run 19 except check-targets and check-floorplan, which
 fail only on the south channel and the die height: flat timing (setup +15.6 ps,
-hold +1.7 ps), the flat clock report (insertion 500.6 ps, skew 53.5 ps at SS, from
-127.6 ps in run 17), the bank budgets in all four placements, scan shift,
-four-state and channel cuts.
-`signoff run signoff/LEVEL.toml --release` on that run's layouts gives SIGNOFF PASS
-for `btb_bank` and `btb_scanner`, and SIGNOFF FAIL for `btb` on the IR drop and the die-area goal (runs/19), so the release
-is not signed off and carries the open rows of `signoff/pending`. The figures below
-come from runs 18 and 19.
+hold +1.7 ps), the flat clock report (insertion 500.6 ps, skew 53.5 ps at SS, down
+from 127.6 ps in run 17), the bank budgets in all four placements, scan shift,
+four-state and channel cuts. `signoff run signoff/LEVEL.toml --release` on run 19's
+layouts gives SIGNOFF PASS for `btb_bank` and `btb_scanner`, and SIGNOFF FAIL for
+`btb` on the IR drop and the die-area goal (runs/19), so the release is not signed
+off and carries the open rows of `signoff/pending`. The figures below come from
+runs 18 and 19.
 
 ## Targets and results
 
