@@ -585,6 +585,16 @@ means ideal clocks and no extracted parasitics. Records are in the files named.
      - 0 (router); DRC passes (sampled windows)
      - 3,021.9 (22,406 cells)
    * - 19
+     - first attempt at 5061f1d: ``make -j2 signoff`` stopped in the bank's floorplan
+       (ORD-0007, the flow's steps run in parallel)
+     - floorplan (failed)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 19
      - every level, ``make -j2 signoff NUM_CORES=8`` from a clean checkout (release
        1.0)
      - GDS, sign-off runs, own checks
