@@ -28,18 +28,27 @@ def stage_settings(vars_file, stage, work_home):
             if not match:
                 continue
             name, value = match.groups()
-            # The configuration file counts through the settings it makes, and
-            # RESULTS_* list what the flow has written so far
-            if name == "DESIGN_CONFIG" or name.startswith("RESULTS_"):
+            # The configuration file counts through the settings it makes,
+            # RESULTS_* list what the flow has written so far, and the top's VIEWS
+            # are the partitions' view names without their suffixes, whose files
+            # count through ADDITIONAL_LEFS and LEVEL_*_LIBS
+            if name in ("DESIGN_CONFIG", "VIEWS") or name.startswith("RESULTS_"):
                 continue
             stages = LATER_STAGES.get(name) or known.get(name, {}).get("stages")
             if stages and stage not in stages and "All stages" not in stages:
                 continue
             settings.append(f"{name}={value}")
             for word in value.split():
-                if word.startswith(PROJECT) and not word.startswith(outputs) \
-                        and os.path.isfile(word):
-                    files.append(word)
+                if not word.startswith(PROJECT) or word.startswith(outputs) \
+                        or os.path.isdir(word):
+                    continue
+                if not os.path.isfile(word):
+                    # A file that does not exist yet would leave the stamp without
+                    # it, and the stage would not rerun once it appears (make -j2
+                    # stamped the top's synthesis before the partitions were built).
+                    sys.exit(f"stamp: {name} names {word}, which does not exist; "
+                             f"build it before the {stage} stage of this level")
+                files.append(word)
     return settings, files
 
 
@@ -58,7 +67,20 @@ def digest(settings, files):
 OPENROAD_STAGES = ["floorplan", "place", "cts", "grt", "route", "final", "generate_abstract"]
 LATER_STAGES = {name: OPENROAD_STAGES for name in (
     "LAYER_PARASITICS_FILE", "ADDITIONAL_LEFS", "CORNERS", "SLOW_LIB_FILES", "FAST_LIB_FILES",
-    "LEVEL_SLOW_LIBS", "LEVEL_FAST_LIBS", "OPENROAD_ARGS", "NUM_CORES", "PARTITION_DATABASES")}
+    "LEVEL_SLOW_LIBS", "LEVEL_FAST_LIBS", "OPENROAD_ARGS", "NUM_CORES", "PARTITION_DATABASES",
+    "PLACEMENT_HOOK_TCL",)}
+# The project's own settings, each with the one stage whose scripts read it: the
+# partitions' GDS are merged in the final stage, the port buffers are placed in the
+# placement stage, the tree's gate balancing runs in the clock-tree stage, and the
+# clock ECO of the routed top counts as final (the ECO's stamp is taken with the
+# final stage's settings). Without this, an edit of eco_clock.tcl reran the top
+# from synthesis.
+LATER_STAGES.update({name: ["final"] for name in (
+    "ADDITIONAL_GDSOAS", "GDS_FILES", "GDSOAS_FILES", "ECO_CLOCK_BALANCE", "ECO_CLOCK_TOLERANCE", "ECO_CLOCK_ROUNDS")})
+LATER_STAGES.update({name: ["place"] for name in ("PORT_BUFFERS_AT_PINS",)})
+LATER_STAGES.update({name: ["cts"] for name in (
+    "BALANCE_GATED_CLOCKS", "BALANCE_BUFFER", "BALANCE_TOLERANCE", "BALANCE_ROUNDS",
+    "LEAF_BUFFERS_AT_SINKS")})
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.realpath(__file__)))
 
