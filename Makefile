@@ -143,18 +143,25 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco,$(level))))
 # Timing views of a routed partition for the top, one corner a session, since with
 # several corners loaded the fast view gets the slow clock-to-output
 VIEW_CORNERS := slow typical fast
+# The bank's budget views, slow and fast, which the top's flow reads in place of its
+# timing views so that it repairs against the bank's port budgets (flow/lib/budgets.tcl)
+BUDGET_PARTITIONS := btb_bank
+BUDGET_CORNERS := slow fast
+budget_sdc = $(if $(filter $(1),$(BUDGET_PARTITIONS)),$(if $(filter $(2),$(BUDGET_CORNERS)),$(CURDIR)/constraints/$(1)_func.sdc))
+view_files = $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) \
+	$(if $(filter $(1),$(BUDGET_PARTITIONS)),$(foreach corner,$(BUDGET_CORNERS),$(1)_budget_$(corner).lib))
 define views
 $(call stamps,$(1))/views.in: $(call stamps,$(1))/final.out FORCE
-	@$(STAMP) $$@ $$< flow/lib/views.tcl
-	@for result in $(BUILD)/$(1)/views/$(1).lef; do [ -e $$$$result ] || touch $$@; done
+	@$(STAMP) $$@ $$< flow/lib/views.tcl flow/lib/budgets.tcl $(call budget_sdc,$(1),slow)
+	@for result in $(foreach file,$(call view_files,$(1)),$(BUILD)/$(1)/views/$(file)); do [ -e $$$$result ] || touch $$@; done
 
 $(call stamps,$(1))/views.out: $(call stamps,$(1))/views.in
 	mkdir -p $(BUILD)/$(1)/views
 	$(foreach corner,$(VIEW_CORNERS),$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl \
-		RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) \
+		RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) BUDGET_SDC=$(call budget_sdc,$(1),$(corner)) \
 		TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)'
 	)
-	@$(STAMP) $$@ $(foreach file,$(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib),$(BUILD)/$(1)/views/$(file))
+	@$(STAMP) $$@ $(foreach file,$(call view_files,$(1)),$(BUILD)/$(1)/views/$(file))
 	@touch $$@
 
 .PHONY: $(1)-views
@@ -163,14 +170,16 @@ endef
 $(foreach partition,$(PARTITIONS),$(eval $(call views,$(partition))))
 
 # Timing views of the top, from its repaired final database, one corner a session
-# as for the partitions; the typical corner reads the partitions' typical views
-btb_typical_libs = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition)_typical.lib)
+# as for the partitions. They read the partitions' timing views of each corner, not
+# the budget views that the top's flow reads.
+partition_libs = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition)_$(1).lib)
 .PHONY: btb-views
 btb-views: $(call stamps,btb)/eco.out
 	mkdir -p $(BUILD)/btb/views
 	$(foreach corner,$(VIEW_CORNERS),$(call orfs,btb) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl \
 		RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) \
-		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(btb_typical_libs)' &&) true
+		LEVEL_SLOW_LIBS='$(call partition_libs,slow)' LEVEL_FAST_LIBS='$(call partition_libs,fast)' \
+		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(call partition_libs,typical)' &&) true
 
 # Hand-off views of every level in build/handoff/LEVEL: GDS, LEF, Liberty at each
 # corner, netlists, SPEF and SDC of the final layout, and a manifest. handoff-views

@@ -9,113 +9,23 @@ if { ![file exists $budget_file] } {
 }
 
 # Budgets
-# The bank's constraints are evaluated in an interpreter of their own, in which the
-# commands that set a budget, a clock or a held pin are recorded and the commands
-# that only shape the bank's own timing do nothing. Any other command is an error,
-# so that a constraint this script does not understand stops the check.
-set reader [interp create]
-$reader eval [list set ::SIGNOFF_MODE $::env(CHECK_MODE)]
-$reader eval {
-  set period {}
-  set uncertainty [dict create setup 0.0 hold 0.0]
-  set clock_ports {}
-  set held {}
-  set delays {}
-
-  proc get_ports { patterns } {
-    return $patterns
-  }
-
-  proc at_mean_arrival { clock } {
-    return [list -clock $clock]
-  }
-
-  proc create_clock { args } {
-    set ::period [lindex $args [lsearch $args -period]+1]
-    lappend ::clock_ports {*}[lindex $args end]
-  }
-
-  proc set_clock_uncertainty { args } {
-    foreach check {setup hold} {
-      if { [lsearch $args -$check] >= 0 } {
-        dict set ::uncertainty $check [lindex $args end-1]
-      }
-    }
-  }
-
-  proc set_case_analysis { value ports } {
-    lappend ::held {*}$ports
-  }
-
-  proc delay { direction arguments } {
-    set sides {max min}
-    set value {}
-    for { set index 0 } { $index < [llength $arguments] - 1 } { incr index } {
-      set word [lindex $arguments $index]
-      switch -- $word {
-        -clock - -reference_pin { incr index }
-        -max { set sides max }
-        -min { set sides min }
-        -add_delay { }
-        default {
-          if { ![string is double -strict $word] || $value != {} } {
-            error "set_${direction}put_delay $arguments is not a plain budget"
-          }
-          set value $word
-        }
-      }
-    }
-    lappend ::delays [list $direction $sides $value [lindex $arguments end]]
-  }
-
-  proc set_input_delay { args } {
-    delay in $args
-  }
-
-  proc set_output_delay { args } {
-    delay out $args
-  }
-
-  foreach command {set_driving_cell set_load set_timing_derate get_lib_cells get_clocks all_inputs all_outputs} {
-    proc $command { args } { }
-  }
-
-  # The clock reference needs the timer, and at_mean_arrival above stands in for it.
-  rename source tcl_source
-  proc source { file } {
-    if { $file != "/opt/signoff/sdc.tcl" } {
-      uplevel #0 [list tcl_source $file]
-    }
-  }
-}
-if { [catch { $reader eval [list source $budget_file] } message] } {
-  puts "$check_name FAIL: cannot run, $budget_file could not be read: $message"
+# read in a Tcl interpreter of their own by flow/lib/budgets.tcl, which the flow's
+# budget views share: a constraint that it does not understand stops the check.
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow lib budgets.tcl]
+if { [catch { read_budgets $budget_file $::env(CHECK_MODE) } bank_budgets] } {
+  puts "$check_name FAIL: cannot run, $budget_file could not be read: $bank_budgets"
   exit 1
 }
 foreach name {period uncertainty clock_ports held delays} {
-  set bank_$name [$reader eval [list set $name]]
+  set bank_$name [dict get $bank_budgets $name]
 }
-interp delete $reader
 
 proc port_match { patterns port } {
-  foreach pattern $patterns {
-    if { [string match [string map {[ \\[ ] \\]} $pattern] $port] } {
-      return 1
-    }
-  }
-  return 0
+  return [budget_port_match $patterns $port]
 }
 
-# The last delay that names a port is its budget, as in the timer.
 proc budget { port side } {
-  set found {}
-  foreach record $::bank_delays {
-    lassign $record direction sides value patterns
-    if { $side in $sides && [port_match $patterns $port] } {
-      set found [list $direction $value]
-    }
-  }
-  return $found
+  return [port_budget $::bank_budgets $port $side]
 }
 
 # Pin groups, as the plan lists them

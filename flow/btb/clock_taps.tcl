@@ -3,13 +3,7 @@
 # Internal insertion delay of each partition at SS (ps), read from its final database
 source [file join [file dirname [info script]] partitions.tcl]
 set block [ord::get_db_block]
-set insertion [dict create]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if { [[$inst getMaster] isBlock] && ![dict exists $insertion $master] } {
-    dict set insertion $master [dict get [partition_facts $master] insertion]
-  }
-}
+set insertion [partition_insertions]
 
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set_propagated_clock [all_clocks]

@@ -15,8 +15,17 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 VIEWS = $(foreach partition,btb_scanner btb_bank,$(PROJECT_DIR)/build/$(partition)/views/$(partition))
 export ADDITIONAL_LEFS = $(addsuffix .lef,$(VIEWS))
-LEVEL_SLOW_LIBS = $(addsuffix _slow.lib,$(VIEWS))
-LEVEL_FAST_LIBS = $(addsuffix _fast.lib,$(VIEWS))
+# Timing: the scanner's views, and the bank's budget views (flow/lib/budgets.tcl),
+# in which each port's timing is what the bank's budget leaves it wherever that is
+# longer than the layout's own. The flow then repairs the top's share of every path
+# through a bank pin against the budget, as check-bank-budgets measures it, and not
+# only against the cycle: with the timing views, the straps of run 20 moved bank 3's
+# scan_out[2] 18.4 ps past its setup budget and bank 2's lookup_valid 3.0 ps under
+# its hold budget while every path met the cycle. The top's own views, and
+# sign-off, read the timing views.
+BANK_BUDGET_VIEWS = $(PROJECT_DIR)/build/btb_bank/views/btb_bank_budget
+LEVEL_SLOW_LIBS = $(PROJECT_DIR)/build/btb_scanner/views/btb_scanner_slow.lib $(BANK_BUDGET_VIEWS)_slow.lib
+LEVEL_FAST_LIBS = $(PROJECT_DIR)/build/btb_scanner/views/btb_scanner_fast.lib $(BANK_BUDGET_VIEWS)_fast.lib
 export ADDITIONAL_GDS = $(foreach partition,btb_scanner btb_bank,\
   $(PROJECT_DIR)/build/$(partition)/results/asap7/$(partition)/base/6_final.gds)
 

@@ -10,9 +10,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The trial of runs/20 set the M7 straps 7.2 um apart (trials/straps72.mk).
-set m7_pitch [expr { [info exists ::env(TOP_M7_STRAP_PITCH)] ? $::env(TOP_M7_STRAP_PITCH) : 10.8 }]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset 2.0
+# The M7 straps stand 7.2 um apart. At 10.8 um the static drop on VDD was 2.33%
+# against 2%, at the south channel's top row midway between two straps (run 18);
+# at 7.2 um it was 1.33% (run 20, a trial at the time).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 7.2 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}

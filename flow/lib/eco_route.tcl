@@ -75,7 +75,11 @@ foreach line [split [read $stream] "\n"] {
     }
   } elseif { $signal && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
                $line all x1 y1 x2 y2 layer] } {
-    lappend drc_markers [list $layer $x1 $y1 $x2 $y2]
+    # A short is reported once for each net it joins: one blockage serves it.
+    set marker [list $layer $x1 $y1 $x2 $y2]
+    if { $marker ni $drc_markers } {
+      lappend drc_markers $marker
+    }
   }
 }
 close $stream
@@ -265,9 +269,9 @@ puts "eco_route: [llength $held] nets held"
 # repair round. Each marker of a signal net gets a blockage on its layer, 0.5 um wider
 # all round, for this route only, so that the net is drawn elsewhere.
 set blockages {}
+set margin 0.5
 foreach marker $drc_markers {
   lassign $marker layer x1 y1 x2 y2
-  set margin 0.5
   lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
     [ord::microns_to_dbu [expr { $x1 - $margin }]] [ord::microns_to_dbu [expr { $y1 - $margin }]] \
     [ord::microns_to_dbu [expr { $x2 + $margin }]] [ord::microns_to_dbu [expr { $y2 + $margin }]]]
