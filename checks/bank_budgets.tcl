@@ -13,7 +13,7 @@ if { ![file exists $budget_file] } {
 # budget views share: a constraint that it does not understand stops the check.
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow lib budgets.tcl]
 if { [catch { read_budgets $budget_file $::env(CHECK_MODE) } bank_budgets] } {
-  puts "$check_name FAIL: cannot run, $budget_file could not be read: $bank_budgets"
+  puts "$check_name FAIL: cannot run, $bank_budgets"
   exit 1
 }
 foreach name {period uncertainty clock_ports held delays} {

@@ -190,7 +190,8 @@ check-channel-cuts:
 # The bad inputs are copies of the placed bank (STAGE) made by
 # tests/cases/bank_cases.tcl, a copy of the RTL changed by
 # tests/cases/four_state_unreset.sed, the bank's flow settings with the top layer
-# raised and a wider halo, and views that do not exist.
+# raised and a wider halo, and views that do not exist. tests/cases/budget_view.tcl
+# tests the budget views' writer and reader on a small view of its own.
 SELFTEST := $(CHECKS_BUILD)/selftest
 selftest_expect = $(CHECKS_DIR)/expect_failure.sh
 selftest_case = CASE_SOURCE=$(call check_results,btb_bank)/$(STAGE).odb CASE_KIND=$(1) \
@@ -259,6 +260,9 @@ check-selftest: $(CHECKS_CELL_MODELS)
 		"BANK-BUDGETS FAIL: cannot run" \
 		-- $(check_make) check-bank-budgets CHECKS_BUILD=$(SELFTEST) \
 		BANK_BUDGET_SDC_func=$(SELFTEST)/missing.sdc BANK_BUDGET_SDC_shift=$(SELFTEST)/missing.sdc
+	@tclsh tests/cases/budget_view.tcl $(CURDIR) $(SELFTEST)/budget_view > $(SELFTEST)/budget_view.log 2>&1; \
+		status=$$?; cat $(SELFTEST)/budget_view.log; \
+		[ $$status = 0 ] || { echo "SELFTEST FAIL: the budget views' writer or reader"; exit 1; }
 	@python3 tests/cases/channel_cuts_crowded.py $(SELFTEST)/channel_crowded
 	@$(selftest_expect) check-channel-cuts $(SELFTEST)/channel_cuts.log \
 		"CHANNEL FAIL: south x = 206 um: 1320 nets cross on 1275 usable tracks" \

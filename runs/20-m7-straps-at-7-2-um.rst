@@ -92,5 +92,12 @@ run 19 already. The straps stay a trial (``flow/btb/trials/straps72.mk`` sets
 ``TOP_M7_STRAP_PITCH``, which ``power_grid.tcl`` reads, 10.8 um by default) until
 the top's flow constrains those boundary paths. The scan shift, channel cuts,
 four-state, targets and floorplan checks were started on run 20 too; their
-results were not read before this record was written.
+results were not read before this record was first written. Read in the next
+session (its log build/s10/checks20.log): scan shift PASS (16 chains, 200 bits
+each through up to 1,050 flops), channel cuts PASS (11 cuts within their usable
+tracks, no overflow), four-state PASS, and check-targets and check-floorplan FAIL on
+the 25.5 um south channel and the die height only, as in run 19.
+
+Later: run 21 takes the 7.2 um straps into the flow, together with the bank's
+budget views, which give the top's flow that term.
 
