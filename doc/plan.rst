@@ -641,6 +641,29 @@ see the clock about 20 ps later than banks 0 and 1 (a mean arrival of 449.6 and
 447.2 ps against 429.3 and 427.3 ps at SS), which gives their inputs more room and
 their outputs less. The scanner's budgets are not checked on the flat layout.
 
+The top's flow holds the bank budget through the bank's budget views (from run 21).
+Up to run 20 it read the bank's timing views, and so repaired each path through a
+bank pin against the whole cycle: a path could meet the cycle with the bank's
+share shorter than budgeted and the top's share longer, which run 20 did at bank
+3's ``scan_out[2]`` (18.4 ps over). A budget view is the timing view with each
+port's timing raised to what the budget leaves the bank, where that is longer than
+the layout's own, counted from the bank's mean register clock arrival at the
+view's corner (``flow/lib/budgets.tcl``). In the slow view an output's
+clock-to-output arc is at least the mean arrival plus the period, less the setup
+uncertainty and the budget, and an input's setup constraint at least the period
+less the setup uncertainty, the mean arrival and the budget. In the fast view an
+output's arc is at most the mean arrival plus the hold uncertainty, and an input's
+hold constraint at least the mean arrival less the hold uncertainty. Arcs are
+divided by the design's derate, which the top multiplies them by. For example, the
+bank's slow mean arrival is 206.9 ps from its clock pin (run 19's layout), so each
+result pin's arc becomes at least (206.9 + 1,176 - 35 - 980) / 1.05 = 350.4 ps,
+where the layout gives 317.6 to 549.4 ps (``result_hit``, rising) over the table's loads. On run 20's top,
+the budget views read bank 3's ``scan_out[2]`` at -14.0 ps and bank 2's
+``lookup_valid`` at +0.4 ps, where ``check-bank-budgets`` measured -18.4 and
+-3.0 ps; the other pins read were within 5 ps of the check. The flow's repair
+margins (40 ps setup, 20 ps hold at the top) cover that difference. Sign-off, the
+flat checks and the top's own hand-off views read the timing views.
+
 Floorplan
 ---------
 

@@ -23,9 +23,10 @@ export ADDITIONAL_LEFS = $(addsuffix .lef,$(VIEWS))
 # scan_out[2] 18.4 ps past its setup budget and bank 2's lookup_valid 3.0 ps under
 # its hold budget while every path met the cycle. The top's own views, and
 # sign-off, read the timing views.
-BANK_BUDGET_VIEWS = $(PROJECT_DIR)/build/btb_bank/views/btb_bank_budget
-LEVEL_SLOW_LIBS = $(PROJECT_DIR)/build/btb_scanner/views/btb_scanner_slow.lib $(BANK_BUDGET_VIEWS)_slow.lib
-LEVEL_FAST_LIBS = $(PROJECT_DIR)/build/btb_scanner/views/btb_scanner_fast.lib $(BANK_BUDGET_VIEWS)_fast.lib
+LEVEL_SLOW_LIBS = $(PROJECT_DIR)/build/btb_scanner/views/btb_scanner_slow.lib \
+  $(PROJECT_DIR)/build/btb_bank/views/btb_bank_budget_slow.lib
+LEVEL_FAST_LIBS = $(PROJECT_DIR)/build/btb_scanner/views/btb_scanner_fast.lib \
+  $(PROJECT_DIR)/build/btb_bank/views/btb_bank_budget_fast.lib
 export ADDITIONAL_GDS = $(foreach partition,btb_scanner btb_bank,\
   $(PROJECT_DIR)/build/$(partition)/results/asap7/$(partition)/base/6_final.gds)
 
