@@ -593,11 +593,11 @@ The check fails where a placement breaks a budget, where a bank pin has no budge
 or no path from ``clk``, and where a pin that the bank's constraints hold constant
 is timed in the flat design. In shift mode it holds the test enable of every clock gate at 0 instead of
 1, as the flat clock report does, because the timer loses the rising clock edge
-behind an ASAP7 clock gate whose enable or test enable is held at 1. Run 12 meets
-every budget in every placement. The table gives the worst margin of each pin group
+behind an ASAP7 clock gate whose enable or test enable is held at 1. Run 21 meets
+every budget in every placement (run 20 broke two, see below). The table gives the worst margin of each pin group
 over the four placements, and the placement where it occurs.
 
-.. list-table:: Bank budget margins, flat (run 12, ps)
+.. list-table:: Bank budget margins, flat (run 21, ps)
    :header-rows: 1
 
    * - Pins
@@ -606,40 +606,41 @@ over the four placements, and the placement where it occurs.
      - Shift setup, SS
      - Shift hold, FF
    * - ``insert_valid``, ``sweep``, ``insert_*``
-     - 438.3 (bank 3)
-     - 20.2 (bank 1)
-     - 438.3 (bank 3)
-     - 20.2 (bank 1)
+     - 420.4 (bank 3)
+     - 41.7 (bank 1)
+     - 420.4 (bank 3)
+     - 41.7 (bank 1)
    * - ``lookup_*``
-     - 383.4 (bank 3)
-     - 25.5 (bank 0)
-     - 383.4 (bank 3)
-     - 25.5 (bank 0)
+     - 405.9 (bank 3)
+     - 6.7 (bank 2)
+     - 405.9 (bank 3)
+     - 6.7 (bank 2)
    * - ``result_*``
-     - 17.1 (bank 3)
-     - 41.2 (bank 2)
-     - 17.1 (bank 3)
-     - 41.2 (bank 2)
+     - 17.5 (bank 3)
+     - 52.2 (bank 2)
+     - 17.5 (bank 3)
+     - 52.2 (bank 2)
    * - ``rst_n``
-     - 55.7 (bank 3)
-     - 23.0 (bank 1)
+     - 37.5 (bank 3)
+     - 42.8 (bank 1)
      - Held
      - Held
    * - ``scan_in``
-     - 406.8 (bank 1)
-     - 45.4 (bank 1)
-     - 2,706.8 (bank 1)
-     - 45.4 (bank 1)
+     - 374.6 (bank 1)
+     - 71.5 (bank 2)
+     - 2,674.6 (bank 1)
+     - 71.5 (bank 2)
    * - ``scan_out``
-     - 18.3 (bank 1)
-     - 137.7 (bank 2)
-     - 712.7 (bank 1)
-     - 135.6 (bank 2)
+     - 74.7 (bank 0)
+     - 116.4 (bank 1)
+     - 769.9 (bank 0)
+     - 112.6 (bank 1)
 
-The result and functional ``scan_out`` budgets are the tight ones. Banks 2 and 3
-see the clock about 20 ps later than banks 0 and 1 (a mean arrival of 449.6 and
-447.2 ps against 429.3 and 427.3 ps at SS), which gives their inputs more room and
-their outputs less. The scanner's budgets are not checked on the flat layout.
+The result budget in setup and bank 2's ``lookup_valid`` in hold are the tight
+ones. The banks' mean clock arrivals
+at SS lie within 11.2 ps of each other (437.3, 432.3, 443.5 and 435.3 ps for banks 0
+to 3 in run 21; in run 12 banks 2 and 3 saw the clock about 20 ps later than banks
+0 and 1). The scanner's budgets are not checked on the flat layout.
 
 The top's flow holds the bank budget through the bank's budget views (from run 21).
 Up to run 20 it read the bank's timing views, and so repaired each path through a

@@ -613,3 +613,13 @@ means ideal clocks and no extracted parasitics. Records are in the files named.
      - 0 (global route)
      - 0 (router)
      - 2,999.6 (22,219 cells)
+   * - 21
+     - ``btb`` with the bank's budget views in its flow and M7 straps 7.2 um apart
+       (partitions rebuilt by the new stamps, to the same layouts)
+     - GDS, sign-off run, flat checks
+     - +5.3 (sign-off); flat +2.7
+     - 0
+     - +6.8 (sign-off); flat +1.3
+     - 0 (global route)
+     - 0 (router); DRC passes (sampled windows)
+     - 3,019.3 (22,440 cells)

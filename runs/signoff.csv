@@ -2,19 +2,19 @@ name,figure,value
 btb,bench_cycles,2643
 btb,bench_lines_per_kcycle,1000
 btb,bench_lookup_latency_cycles,5
-btb,cell_area_um2,3013.5
+btb,cell_area_um2,3019.3
 btb,core_area_um2,92856.1
 btb,die_area_um2,93546.5
 btb,excepted_endpoints,388
 btb,exceptions,15
-btb,hold_slack_ns,0.006463
+btb,hold_slack_ns,0.006809
 btb,max_delays_ns,1.176
 btb,period_ns,1.176
-btb,power_mw,126.682
-btb,setup_slack_ns,0.015656
+btb,power_mw,119.006
+btb,setup_slack_ns,0.005323
 btb,synth_cells,17686
 btb,timed_endpoints,12453
-btb,wire_length_um,312829
+btb,wire_length_um,316459
 btb_bank,bench_cycles,2643
 btb_bank,bench_lines_per_kcycle,1000
 btb_bank,bench_lookup_latency_cycles,5
