@@ -10,7 +10,7 @@ btb,exceptions,15
 btb,hold_slack_ns,0.006809
 btb,max_delays_ns,1.176
 btb,period_ns,1.176
-btb,power_mw,119.006
+btb,power_mw,126.72
 btb,setup_slack_ns,0.005323
 btb,synth_cells,17686
 btb,timed_endpoints,12453
