@@ -14,12 +14,16 @@ GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the
 functional SDC. The two partitions inside are part of the block's GDS and netlist
 and need no views of their own at the SoC.
 
-Every figure that depends on the layout sits in a table whose title names the run
-that made it. The outline is that of run 17 (a 25.5 um south channel and the
-10.53 um scanner), which run 18 kept. The other tables are run 18's, with build 7
-of the scanner and the top rebuilt on it. The pin positions along the west and
-east edges, the clock figures, the grid, the IR drop, the power and the port
-budgets' margins change with every new layout and are read again from it.
+Every figure that depends on the layout names the run that made it, in the title
+of its table or beside it. The outline is that of run 17 (a 25.5 um south channel
+and the 10.53 um scanner), which every later run kept. The partitions are those of
+run 18 (build 7 of the scanner), unchanged since. The top was rebuilt on them in
+run 21 with its M7 straps 7.2 um apart, and run 22 built the same commit from a
+clean checkout into the same final layout. The figures of the top are run 22's
+sign-off and flat checks, whose flat reports match run 21's figure for figure. The
+pin positions along the west and east edges, the clock figures, the grid, the IR
+drop, the power and the port budgets' margins change with every new layout and are
+read again from it.
 
 Outline and keep-outs
 ---------------------
@@ -29,7 +33,7 @@ checked in R0 only. The LEF obstructs the whole outline on every routing layer
 from M1 to M9, so the SoC routes nothing over the block and reaches it only at its
 pins and its M9 supply straps. The LEF has no halo.
 
-.. list-table:: Outline (run 17)
+.. list-table:: Outline (run 17, the same in run 22)
    :header-rows: 1
 
    * - Item
@@ -63,7 +67,7 @@ and south edges. Buses are placed in bit order, lowest bit first, going east on
 the north and south edges and going north on the west and east edges. The
 coordinate in the table is the pin's centre along its edge.
 
-.. list-table:: Pins (run 18)
+.. list-table:: Pins (run 22, at the same places as in run 18)
    :header-rows: 1
 
    * - Edge
@@ -97,7 +101,7 @@ coordinate in the table is the pin's centre along its edge.
      - M5
      - ``fill_valid``, ``fill_ready``, ``fill_addr[41:0]``
      - x = 194.268, 194.796, then 195.372 to 217.740
-     - 0.480
+     - 0.528
    * - North
      - M5
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr[7:0]``,
@@ -109,7 +113,7 @@ coordinate in the table is the pin's centre along its edge.
      - ``scan_en``, ``test_mode``, then ``scan_in[i]`` and ``scan_out[i]`` in
        pairs from chain 0
      - x = 232.668 to 279.276
-     - 1.008
+     - 1.392
 
 The fill pins sit straight under the scanner pins that they feed, so the 512-bit
 fill bus should reach the block from directly south. ``lookup_addr[1:0]`` are
@@ -135,7 +139,7 @@ port path. The tap is balanced to the mean arrival at each corner. Where the
 SoC's tree cannot match the block's insertion at both corners, the difference
 counts against the setup and hold margins of the port budget table.
 
-.. list-table:: Core clock at the block's registers (run 18)
+.. list-table:: Core clock at the block's registers (run 22)
    :header-rows: 1
 
    * - Figure
@@ -143,32 +147,40 @@ counts against the setup and hold margins of the port budget table.
      - TT
      - FF
    * - Mean arrival that the budgets count from, from the ``clk`` pin (ps)
-     - 452.6
-     - 348.9
-     - 289.4
+     - 458.5
+     - 359.3
+     - 303.0
    * - Earliest and latest flop or SRAM clock pin, flat (ps)
-     - 447.0, 500.6
+     - 433.0, 530.1
      -
-     - 281.0, 329.3
+     - 283.7, 357.0
    * - Skew over the core domain, flat (ps)
-     - 53.5
+     - 97.1
      -
-     - 48.3
+     - 73.3
    * - Port register furthest from the mean (ps)
-     - 24.8
-     - 17.0
-     - 18.4
+     - 54.4
+     - 42.2
+     - 36.4
    * - ``clk`` pin capacitance (fF)
      - 2.339
      -
      -
+
+Both the flat skew and the port register furthest from the mean come from one
+early branch of the top's tree in run 22, at the west end of the north channel
+(``clk_leaf_north_0``). Its flops include the lookup address register, and
+sign-off reads ``predict.address[14]`` 54.4 ps before the mean at SS. A PC
+generator balanced to the mean therefore sees 54.4 ps of skew on that lookup path,
+within the 58.8 ps that the budgets allow. Run 18 had 53.5 ps of flat skew and
+24.8 ps at the furthest port register.
 
 ``reg_clk`` runs the register port at 10 ns and is asynchronous to ``clk``. It
 enters on the north edge, next to the register pins, and has a small tree of its
 own at the register bridge. All crossings between the two clocks are inside the
 block, so the SoC needs no relation between them.
 
-.. list-table:: Register clock (run 18)
+.. list-table:: Register clock (run 22)
    :header-rows: 1
 
    * - Figure
@@ -176,21 +188,21 @@ block, so the SoC needs no relation between them.
      - TT
      - FF
    * - Mean arrival that the budgets count from, from the ``reg_clk`` pin (ps)
-     - 80.6
-     - 58.7
-     - 46.7
+     - 81.5
+     - 59.3
+     - 47.1
    * - Port register furthest from the mean (ps)
-     - 1.6
-     - 1.6
+     - 1.8
      - 1.7
+     - 1.6
    * - ``reg_clk`` pin capacitance (fF)
-     - 5.527
+     - 5.454
      -
      -
 
 The mean arrivals and the port registers' distance from them are sign-off's, and
 the flat figures come from the flat clock report. The pin capacitances are those
-of the slow timing model written from run 18's layout in the way the views are.
+of the slow Liberty view that run 22's hand-off wrote.
 
 Resets
 ------
@@ -235,7 +247,7 @@ to every one of them. Below them, M8 straps run east to west, M7 straps join the
 partitions' M6 supply pins, and M1 and M2 carry the rails of the top's own cells.
 The partitions' grids (M1, M2 rails, M5 and M6 straps) are inside the block.
 
-.. list-table:: Supply grid of the block (run 18)
+.. list-table:: Supply grid of the block (run 22)
    :header-rows: 1
 
    * - Layer
@@ -262,10 +274,10 @@ The partitions' grids (M1, M2 rails, M5 and M6 straps) are inside the block.
    * - M7
      - vertical
      - 0.544
-     - 10.8
-     - x = 2.268 + 10.8 k
-     - x = 3.356 + 10.8 k
-     - 38
+     - 7.2
+     - x = 2.268 + 7.2 k
+     - x = 3.356 + 7.2 k
+     - 57
 
 The specification allows 3% static drop on each rail of 0.63 V. Because the drops
 of the levels add, it is split into 1% inside a partition and 2% in the top,
@@ -274,7 +286,7 @@ strap held at the supply along its whole length, so the SoC's own drop to the
 straps comes on top of them. The percentages are sign-off's, taken of the 0.7 V
 supply of its analysis, and the drops in mV are given beside them.
 
-.. list-table:: Static IR drop at the workload's power (run 18)
+.. list-table:: Static IR drop at the workload's power (top run 22, partitions run 18)
    :header-rows: 1
 
    * - Level
@@ -283,8 +295,8 @@ supply of its analysis, and the drops in mV are given beside them.
      - VSS
    * - ``btb`` own grid
      - 2%
-     - 2.33% (16.33 mV)
-     - 1.47% (10.27 mV)
+     - 0.89% (6.21 mV)
+     - 1.17% (8.18 mV)
    * - ``btb_bank``
      - 1%
      - 0.31% (2.16 mV)
@@ -295,17 +307,21 @@ supply of its analysis, and the drops in mV are given beside them.
      - 0.27% (1.92 mV)
    * - Worst sum, top and bank
      - 3%
-     - 2.64%
-     - 1.77%
+     - 1.20%
+     - 1.47%
 
-The top's VDD drop is over its 2% share in run 18, and the top's sign-off fails on
-it. The worst point lies at the top of the south channel (x = 192.4 um,
-y = 37.5 um), where run 17's worst drop (1.76%) was found as well. The sum with a
-bank stays under the 3% of the specification.
+With the M7 straps 7.2 um apart, the top's drop is within its 2% share on both
+rails. The worst VDD point is still at the top of the south channel (x = 179.8 um,
+y = 37.5 um), where run 18's straps 10.8 um apart gave 2.33%. The worst VSS point
+lies over the scanner (x = 206.0 um, y = 8.0 um). The partitions' figures are
+those of their own sign-off, which run 22 repeated with the same results.
 
-The workload's power (sustained fill and lookups, at TT) is 126.8 mW for each
-instance. Of this, 7.0 mW is the top's own cells, 7.7 mW the scanner and 28.0 mW
-each bank, and 95.0 mW of the banks' share is the SRAMs (run 18).
+The workload's power (sustained fill and lookups, at TT) is 126.7 mW for each
+instance (run 22). Of this, 6.9 mW is the top's own cells, 7.7 mW the scanner and
+28.0 mW each bank, and 95.0 mW of the banks' share is the SRAMs. Run 21's own
+sign-off of the same layout read 119.0 mW and a VSS drop of 0.70%, because it
+counted no power for the scanner, whose final GDS no sign-off run of that checkout
+had judged.
 
 Test
 ----
@@ -319,7 +335,7 @@ tester drives the scan inputs and reads the scan outputs with 2 ns on each side 
 the 10 ns cycle. In functional operation ``scan_en`` and ``test_mode`` must be held
 at 0.
 
-.. list-table:: Scan chains (run 18)
+.. list-table:: Scan chains (run 22, the same as run 18)
    :header-rows: 1
 
    * - Chains
@@ -358,7 +374,7 @@ launching at the mean can feed a pin with no delay between. Every port is driven
 as a BUFx4_ASAP7_75t_R and loaded with 5 fF in the block's timing. Every output
 comes from a flop.
 
-.. list-table:: Budgets and the block's margin on them (margins of run 18, flat)
+.. list-table:: Budgets and the block's flat margins on them (run in the last column)
    :header-rows: 1
 
    * - Ports
@@ -366,41 +382,49 @@ comes from a flop.
      - Budget outside (ps)
      - Setup margin at SS (ps)
      - Hold margin at FF, minimum 0 (ps)
+     - Margins of run
    * - ``lookup_valid``, ``lookup_addr``
      - ``clk``
      - 470 in
      - 141.9
      - 41.4
+     - 18
    * - ``fill_valid``, ``fill_addr``, ``fill_data``
      - ``clk``
      - 640 in
      - 25.5
      - 32.7
+     - 18
    * - ``fill_ready``
      - ``clk``
      - 640 out
      - 311.4
      - 60.6
+     - 18
    * - ``pred_*``
      - ``clk``
      - 530 out
      - 364.8
      - 62.5
+     - 18
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - 4,000 in
-     - 5,602.2
-     - 20.7
+     - 5,590.3
+     - 18.7
+     - 22
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - 4,000 out
      - 5,793.0
      - 43.7
+     - 18
    * - ``scan_in``, ``scan_out`` in shift mode
      - ``clk`` (``reg_clk`` for ``scan_out[15]``)
      - 2,000 in and out
-     - 4,316.8 (whole design)
-     - 1.7 (whole design)
+     - 4,296.7 (whole design)
+     - 1.3 (whole design)
+     - 22
 
 A margin is the worst slack of the group, read flat over the three levels with
 their extracted parasitics, 5% OCV and the specification's uncertainties. A
@@ -408,17 +432,29 @@ positive setup margin is time that the outside may take beyond its budget at the
 slow corner. A hold margin is how far the outside may fall short of the minimum
 at the fast corner, as an input that changes that much before the mean arrival,
 or an output whose receiver needs that much more hold time. For example, a fill
-line may arrive up to 640 + 25.5 ps after the mean clock arrival at SS before the
-scanner misses setup.
+line may arrive up to 640 + 25.5 ps after the mean clock arrival at SS (run 18)
+before the scanner misses setup.
+
+The flat timing of run 22 reports only the worst paths of each clock, and these
+give the register inputs and the whole design's worst slacks. The other groups
+have not been read from run 22's layout and keep run 18's margins. The top's
+rebuild can have moved them, so they must be read again before the SoC relies on
+them, the fill inputs first, since theirs was the thinnest setup margin.
 
 The block's Liberty views give the same ports as arcs relative to the ``clk`` and
 ``reg_clk`` pins, with the clock tree folded in. They are written from the
 block's layout with the partitions' own Liberty views inside, as sign-off timed
-it, and were not compared with flat timing. On run 18 flat timing read 0.2 ps less
-setup slack than the top's sign-off (+15.6 against +15.8 ps at SS). The flat hold
-slack of +1.7 ps at FF, against +14.9 ps in the top's sign-off, is on a path inside
-bank 2, where the bank's own sign-off reads +3.0 ps, and no port path comes near
-it. SoC timing on the views should still keep a few ps in hand at every port.
+it, and were not compared with flat timing. The top's flow repairs its paths
+against budget views of the bank instead, which hold every bank pin to its bank
+budget (see the implementation plan, section Partition port budgets), but neither
+sign-off nor the views use them. On run 22 flat timing read 2.6 ps less setup
+slack than the top's sign-off (+2.7 against +5.3 ps at SS), on bank 3's result
+path into the prediction register (``u_bank3/e3_slot[1]`` to
+``predict.target[15]``). The flat hold slack of +1.3 ps at FF, against +6.8 ps in
+the top's sign-off, is on a path inside bank 3 (``e2_counter[1]`` to a line
+register's scan input), where the bank's own sign-off reads +3.0 ps, and it is not
+a port path. SoC timing on the views should still keep a few ps in hand at every
+port.
 
 Estimates and what was not checked
 ----------------------------------
@@ -436,17 +472,19 @@ These were not checked:
 - The two instances together, their placement beside the cores, the SoC's routing
   to the pins and the SoC's drop to the M9 straps. The block was only built and
   checked in R0.
-- DRC was run on 194 of the block's 966 windows (run 18). LVS traces the layout to
+- DRC was run on 194 of the block's 966 windows (run 22). LVS traces the layout to
   the cells' pins, since the kit has no LVS deck, and the kit has no antenna rules.
 - IR drop is static only. Dynamic drop, current density and crosstalk were not
   analysed.
 - No capture or at-speed test mode was timed.
-- The SRAM clock pins are not held to a slew limit. Their worst slew is 61.6 ps at
-  SS on run 18.
+- The SRAM clock pins are not held to a slew limit. Their worst slew was 61.6 ps
+  at SS on run 18 and has not been read on run 22's layout.
 
-Run 18 is not signed off. Both partitions give SIGNOFF PASS, and the top's
-sign-off fails on the VDD drop of its own grid (2.33% against its 2% share, see
-Power) and leaves the die-area goal open (93,546 um2 against 88,500). The south
-channel is 25.5 um wide against the specification's 12 um, which sets the die
-height. The hold buffers are 8.07% of the design's cell area, under the 10%
-limit, but 11.40% of the scanner's own.
+Run 22 is not signed off. Both partitions give SIGNOFF PASS. Every design check
+of the top passes, with setup +5.3 ps at SS, hold +6.8 ps at FF and the IR drop
+given under Power, and the release run of the top fails only on its die-area goal,
+which stays open (93,546 um2 against 88,500). The south channel is 25.5 um
+wide against the specification's 12 um, which sets the die height, and the
+project's own floorplan and targets checks fail on it. The hold buffers are 8.13%
+of the design's cell area (run 22), under the 10% limit, but 11.40% of the
+scanner's own.

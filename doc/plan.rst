@@ -1101,7 +1101,7 @@ Clocking
 --------
 
 ``clk`` enters at the west edge, at the south channel, and the top builds its own
-trunk from there. The figures below are from run 18, read flat over the three
+trunk from there. The figures below are from run 22, read flat over the three
 levels with their extracted parasitics, and they change with every new layout.
 
 The trunk is made of BUFx16f buffers along the middle of the south channel. The
@@ -1122,9 +1122,9 @@ The top's own registers and clock gates are grouped by region (the south channel
 by bank pair, the gaps, the east strip and the north channel), and each region is
 cut into tiles of 30 um along its channel. Each group gets a BUFx12 root at the
 middle of its sinks, and the tree builder grows only below the roots. Clock gates
-form groups of their own, because their branches run about 90 ps longer. Run 18
-has 25 register groups, 3 gate groups and the 32 gates of the page table, which
-makes 62 branches with the five partition taps.
+form groups of their own, because their branches run about 90 ps longer. Run 22
+has 23 register groups, 3 gate groups and the 32 gates of the page table, which
+makes 60 branches with the five partition taps.
 
 After the tree is built, ``flow/btb/clock_taps.tcl`` delays every branch (a
 partition's tap, a group root or a clock gate) with BUFx2 stages of about 20 ps up
@@ -1134,8 +1134,8 @@ counts as its pin's arrival plus its own insertion delay at SS, which
 mean latest arrival over its registers (250.4 ps for a bank, 339.5 ps for build 7
 of the scanner). We use the latest arrival and not sign-off's midpoint of early and
 late arrivals, because the top's own groups and the flat skew are judged on latest
-arrivals. In run 18 the script added 205 delay stages in six rounds, to a target of
-503.5 ps set by bank 3's tap.
+arrivals. In run 22 the script added 157 delay stages in six rounds, to a target of
+503.5 ps set by bank 3's tap, and a seventh round found nothing more to add.
 
 The balance before routing cannot see the routed feed nets, and in run 17 the
 branches spread from 428 to 535 ps once routed. The ECO stage therefore balances
@@ -1143,15 +1143,27 @@ them again on the routed database with its extracted parasitics
 (``flow/lib/eco_clock.tcl``). A branch whose mean latest arrival is more than 8 ps
 from the middle of the spread takes a slower or a faster threshold-voltage flavour
 on the cells that serve it alone, first its delay stages, then its root, then the
-buffers below the root. A flavour swap moves no pin, so no wire changes. In run 18
-the branch means lay from 426.9 to 531.2 ps on the routed layout, and three rounds
-of swaps (68 to a slower flavour, 274 to a faster one) brought them to 458.3 to
-499.3 ps. The page table's gates and the south channel's leaves east of the centre
-came out late and took faster cells. The north channel's leaves came out early and
-took slower ones, and ``clk_leaf_north_0`` stayed at 458.3 ps once all its cells
-were RVT.
+buffers below the root. A flavour swap moves no pin, so no wire changes. In run 22
+the branch means lay from 408.6 to 559.6 ps on the routed layout, and three rounds
+of swaps (54 to a slower flavour, 334 to a faster one) brought them to 433.6 to
+528.1 ps. The page table's gates and most of the south channel's leaves from bank 1
+eastwards came out late and took faster cells. The north channel's leaves came out
+early and took slower ones.
 
-.. list-table:: Taps and partitions at SS (run 18)
+One branch stays early. ``clk_leaf_north_0`` clocks 35 of the ``predict.address``
+registers at the west end of the north channel, through a BUFx12 root and five
+BUFx12 buffers, with no delay stage of its own. On the placement's estimate it sat
+with the others at 492.5 ps, but on the routed layout its mean was 408.5 ps. The
+first round swapped all six cells to RVT, the slowest flavour, which brought it to
+433.5 ps, and no swap can slow it further. This branch sets both skew figures of
+run 22. Its ``predict.address[14]`` is the earliest clock pin of the flat report
+(433.0 ps at SS), which gives the flat skew of 97.1 ps against the specification's
+100 ps. In the top's sign-off the same register arrives at 404.1 ps, 54.4 ps before
+the mean of 458.5 ps over the top's 134 port registers, against the 58.8 ps window
+of the port budgets. A delay cell in front of the branch's root, routed by the
+routing repair, would bring it up to the others, but that has not been tried.
+
+.. list-table:: Taps and partitions at SS (run 22)
    :header-rows: 1
 
    * - Partition
@@ -1161,82 +1173,83 @@ were RVT.
      - Its SRAMs (ps)
    * - ``u_scanner``
      - Repeater at x = 103, one BUFx2 stage and the tap
-     - 145.6
-     - 456.7 to 496.7
+     - 146.4
+     - 457.4 to 497.5
      -
    * - ``u_bank0``
-     - Centre, one BUFx2 stage and the west tap
-     - 234.8
-     - 447.0 to 474.1
-     - 476.4 to 480.6
+     - Centre and the west tap
+     - 240.0
+     - 453.0 to 480.0
+     - 482.3 to 486.6
    * - ``u_bank1``
-     - Centre, one BUFx2 stage and the west tap
-     - 239.0
-     - 453.5 to 480.6
-     - 482.9 to 487.1
+     - Centre and the west tap
+     - 230.6
+     - 447.4 to 474.4
+     - 476.7 to 481.0
    * - ``u_bank2``
-     - Centre, one BUFx2 stage and the east tap
-     - 237.1
-     - 453.4 to 480.5
-     - 482.8 to 487.1
+     - Centre and the east tap
+     - 242.9
+     - 459.9 to 486.9
+     - 489.3 to 493.5
    * - ``u_bank3``
-     - Centre, one BUFx2 stage and the east tap
-     - 238.0
-     - 452.4 to 479.5
-     - 481.8 to 486.0
+     - Centre and the east tap
+     - 233.6
+     - 451.2 to 478.2
+     - 480.6 to 484.9
    * - ``btb`` own (2,313 flops)
      - Feed buffers, group roots and up to ten BUFx2 stages
      -
-     - 457.8 to 500.6
+     - 433.0 to 530.1
      -
 
 The scanner's tap is the earliest branch. Its own tree takes 339.5 ps against a
 bank's 250.4 ps, about 89 ps more, so its branch skips the centre buffer and
-carries a single delay stage. On the placement's estimate this brought the
-scanner's branch to 510.0 ps and the banks' to 509.3 to 509.6 ps. On the routed
-layout the branches of the scanner and of banks 2 and 3 came out 14 to 17 ps after
-the middle of the spread, and the ECO swapped the delay stage of each, and bank 2's
-tap buffer as well, to SLVT. The four bank pins now arrive within 4.2 ps of each
-other, where the east pair of run 17 came 28 ps after the west pair. The
-scanner's pin arrives about 90 ps before them, which is what its deeper tree needs.
-Every port register of the top is within 24.8 ps of the mean at SS, inside the
-58.8 ps window of the port budgets.
+carries a single delay stage, while the banks' taps hang on the centre net with
+none. On the placement's estimate this brought the scanner's branch to 510.8 ps and
+the banks' to 491.6 to 492.0 ps. On the routed layout bank 0's branch came out
+15 ps before the middle of the spread and the scanner's 13 ps after it. The ECO
+swapped bank 0's tap buffer to RVT, and the scanner's delay stage and tap buffer
+and bank 3's tap buffer to SLVT. The four bank pins arrive within 12.3 ps of each
+other, and the scanner's pin 84 to 97 ps before them, which is about what its
+deeper tree needs.
 
-.. list-table:: Core clock, planned and as built (run 18, ps)
+.. list-table:: Core clock, planned and as built (run 22, ps)
    :header-rows: 1
 
    * - Segment
      - Planned
-     - Run 18 at SS
+     - Run 22 at SS
    * - Pin to the centre buffer's output
      - 150
-     - 135.0
+     - 139.0
    * - Centre to a bank's pin
      - 100
-     - 99.8 to 104.0
+     - 91.6 to 103.9
    * - Repeater at x = 103 to the scanner's pin
      - 20 (from the centre)
-     - 72.7
+     - 72.4
    * - Inside a bank, pin to flops and SRAMs
      - 250
-     - 212.2 to 250.0
+     - 213.0 to 251.3
    * - Inside the scanner, pin to flops
      - 330
-     - 311.1 to 351.1
+     - 311.0 to 351.1
    * - Insertion, every flop and SRAM
      - 500
-     - 447.0 to 500.6
+     - 433.0 to 530.1
 
 The specification's targets, measured flat on the final layout, are an insertion
 of at most 600 ps to every flop and SRAM clock pin and a skew of at most 100 ps
-over the core domain. Run 18 has 500.6 ps and 53.5 ps at SS, and 329.3 ps and
-48.3 ps at FF (``make check-clock-report``). At SS the latest pins are the top's
-own registers and the earliest are bank 0's flops. At FF the scanner's flops come
-first and the SRAMs of bank 2 last.
+over the core domain. Run 22 has 530.1 ps and 97.1 ps at SS, and 357.0 ps and
+73.3 ps at FF (``make check-clock-report``). At SS both the latest and the earliest
+pins are the top's own registers, the earliest being those of ``clk_leaf_north_0``.
+At FF the scanner's flops come first and the top's own registers last.
 
-Each partition's tree is the tree builder's, with BUFx12 buffers and sink
-clusters of 12 within 20 um (463 buffers and 16 clock gates in a bank, 281 buffers
-and 52 clock gates in the scanner). In the scanner every leaf buffer is moved to
+The partitions are the same layouts in run 22 as in run 18, so the figures given
+below for their own trees are the same in both runs. Each partition's tree is the
+tree builder's, with BUFx12 buffers and sink clusters of 12 within 20 um (463
+buffers and 16 clock gates in a bank, 281 buffers and 52 clock gates in the
+scanner). In the scanner every leaf buffer is moved to
 the middle of its sinks, since in the flat strip the builder left some 80 um from
 their flops. The scanner's tree is built with ``-no_insertion_delay``. The builder
 would otherwise balance the 52 gated branches with delay buffers of its own, on
@@ -1257,35 +1270,38 @@ The tree builder gives the upper levels of a partition's tree a non-default rule
 of double spacing at the default width, and the partitions keep it (37 nets with
 1,379 of a bank's 12,500 um of clock wire, 106 nets with 1,252 of the scanner's
 6,157 um). The top's clock nets have no such rule. ``flow/btb/route.tcl`` takes it
-off all 112 of them before the global route, because the router booked each ruled
-net at up to 200 tracks in a gcell of 3. The top's 8,547 um of clock wire are
-therefore at the default width and spacing. The global route asks for M5 and M6
-for clock nets at every level. As routed, 68% of the top's clock wire, 30% of a
-bank's and 31% of the scanner's is on those layers, and the rest is mostly on M2
-to M4 near the sinks.
+off all of them before the global route (114 nets in run 22), because the router
+booked each ruled net at up to 200 tracks in a gcell of 3. The top's 8,391 um of
+clock wire in run 22 are therefore at the default width and spacing. The global
+route asks for M5 and M6 for clock nets at every level. As routed in run 22, 67% of
+the top's clock wire is on those layers, against 30% of a bank's and 31% of the
+scanner's, and the rest is mostly on M2 to M4 near the sinks.
 
 No constraint sets a slew limit on the clock paths. Sign-off holds register clock
-pins to 60 ps at TT, where the worst is 29.1 ps in the top, 30.9 ps in a bank and
-52.3 ps in the scanner. The table gives the worst slew at each kind of clock pin.
+pins to 60 ps at TT, where the worst in run 22 is 30.8 ps in the top, 30.9 ps in a
+bank and 52.3 ps in the scanner. The table gives the worst slew at each kind of
+clock pin. Only the top's rows and the bank's tree buffers differ from run 18,
+because the bank's first two buffers sit on its pin's net, which the top's tap
+drives.
 
-.. list-table:: Clock slews, flat (run 18, ps)
+.. list-table:: Clock slews, flat (run 22, ps)
    :header-rows: 1
 
    * - Pins
      - SS
      - FF
    * - Top, trunk and tree buffers
-     - 124.2
-     - 115.6
+     - 134.2
+     - 125.6
    * - Top, clock gates (CLK and GCLK)
-     - 25.5
-     - 12.4
+     - 21.3
+     - 11.4
    * - Top, register clock pins
-     - 36.9
-     - 25.5
+     - 35.5
+     - 28.8
    * - Bank, tree buffers
-     - 69.1
-     - 65.8
+     - 74.8
+     - 72.0
    * - Bank, clock gates
      - 36.8
      - 17.3
@@ -1306,12 +1322,13 @@ pins to 60 ps at TT, where the worst is 29.1 ps in the top, 30.9 ps in a bank an
      - 49.7
 
 The top's worst buffer pins are the inputs of the delay stages on the east feed,
-up to 124.2 ps at SS, and the loads of the centre net come next at about 97 ps.
-All are far inside the library's 320 ps.
+up to 134.2 ps at SS, and the loads of the centre net come next at about 127 ps
+(the taps of banks 2 and 3 and the delay stage in front of the east feed). All are far inside
+the library's 320 ps.
 
 ``reg_clk`` has its own small tree for the bridge's register side, next to its pin
-in the north channel. Its mean arrival is 80.6 ps at SS, and its 75 port registers
-lie within 1.6 ps of it (run 18). In shift mode both clocks run at 10 ns and are
+in the north channel. Its mean arrival is 81.5 ps at SS, and its 75 port registers
+lie within 1.8 ps of it (run 22). In shift mode both clocks run at 10 ns and are
 timed as one group.
 
 Power

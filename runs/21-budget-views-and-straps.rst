@@ -100,14 +100,18 @@ Sign-off and own checks
 Every design item passes: setup +5.3 ps at SS (``insert_scheduler.held_copy[1]`` to
 ``page_table.head_mask[28]``), hold +6.8 ps at FF (``predict.address[18]`` to
 ``predict.word[2]``'s scan input), both modes, on the partitions' timing views; IR
-drop VDD 0.886% (6.2 mV at x = 179.8, y = 37.5 um) and VSS 0.702%; clock skew 94.7 ps
+drop VDD 0.886% (6.2 mV at x = 179.8, y = 37.5 um) and VSS 0.702%, the latter
+without the scanner's current (below; run 22 reads 0.887% and 1.168%, the VSS
+worst over the scanner); clock skew 94.7 ps
 and port skew 54.4 ps at SS (limit 58.8 ps: the early ``clk_leaf_north_0`` holds
 ``predict.address[14]``, 404.1 ps against a mean of 458.5 ps); slew, capacitance,
-routing, DRC (sampled windows) and LVS pass; power 119.0 mW. The three failures are
-records, not the design: the pending row of the old drop (removed), the scanner's
-GDS, which this checkout's scanner sign-off had not judged since its final stage
-wrote it again, and the recorded power (126.7 mW in run 19; runs/signoff.csv now has
-this run's figures). The clean checkout's run 22 judges all three levels.
+routing, DRC (sampled windows) and LVS pass. The three failures are records, not
+the design: the pending row of the old drop (removed), the scanner's GDS, which this
+checkout's scanner sign-off had not judged since its final stage wrote it again, and
+the recorded power. This run read 119.0 mW against the recorded 126.7 mW, because
+without a run of its own on the scanner's new GDS it left the scanner's power out,
+and so the scanner's current out of the drop analysis too. The clean checkout's
+run 22 judges all three levels and reads 126.72 mW.
 
 The project's flat checks on this layout (build/checks21, ``CHECKS_THREADS=4``):
 

@@ -623,3 +623,13 @@ means ideal clocks and no extracted parasitics. Records are in the files named.
      - 0 (global route)
      - 0 (router); DRC passes (sampled windows)
      - 3,019.3 (22,440 cells)
+   * - 22
+     - every level, ``make -j2 signoff NUM_CORES=8`` from a clean checkout, then
+       ``make handoff`` and the release runs (release 1.1)
+     - GDS, sign-off runs, own checks, hand-off views
+     - as run 21
+     - 0
+     - as run 21
+     - 0 (global route)
+     - 0 (router); DRC passes (sampled windows)
+     - as run 21 (DEF of the top equal to run 21's, of the partitions to run 19's)
