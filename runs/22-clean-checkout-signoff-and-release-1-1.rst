@@ -9,17 +9,16 @@ checkout was fast-forwarded to 846aab5 at 13:11, after the three sign-off runs o
 ``make signoff`` had ended and while its own checks ran, and to 509eb85 before the
 top's release run. Both commits change only records and documents: the pending row
 of the old drop is removed, and the top's recorded figures are run 21's, with run
-22's power. No flow step, constraint, check or level configuration reads a changed
-file. A first start at 3ee4cb9 stopped in the top's synthesis stamp (runs/21) and
+22's power. No flow step, constraint or project check reads a changed file; the
+release runs read the new pending list and recorded figures, as they are meant to. A first start at 3ee4cb9 stopped in the top's synthesis stamp (runs/21) and
 was restarted at a7f76d5.
 
 Layouts
 -------
 
 The final DEF of the top is the same file as run 21's, and those of the bank and the
-scanner the same as run 19's (releases 1.0 and 1.1 share the partitions). The
-partitions' stamps changed with the new stamp mapping, so both were built again
-from synthesis to the same layouts.
+scanner the same as run 19's (releases 1.0 and 1.1 share the partitions), although
+every level was built here from an empty build folder.
 
 Sign-off
 --------

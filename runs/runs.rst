@@ -613,6 +613,17 @@ means ideal clocks and no extracted parasitics. Records are in the files named.
      - 0 (global route)
      - 0 (router)
      - 2,999.6 (22,219 cells)
+   * - 21, 22
+     - first attempts at 3ee4cb9, in the working checkout and in a clean one: the
+       new stamp check stopped the top's synthesis stamp on a make variable that held
+       the budget views' prefix (mended in a7f76d5)
+     - synthesis stamp (failed)
+     -
+     -
+     -
+     -
+     -
+     -
    * - 21
      - ``btb`` with the bank's budget views in its flow and M7 straps 7.2 um apart
        (partitions rebuilt by the new stamps, to the same layouts)
