@@ -143,16 +143,18 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco,$(level))))
 # Timing views of a routed partition for the top, one corner a session, since with
 # several corners loaded the fast view gets the slow clock-to-output
 VIEW_CORNERS := slow typical fast
-# The bank's budget views, slow and fast, which the top's flow reads in place of its
-# timing views so that it repairs against the bank's port budgets (flow/lib/budgets.tcl)
-BUDGET_PARTITIONS := btb_bank
-BUDGET_CORNERS := slow fast
-budget_sdc = $(if $(filter $(1),$(BUDGET_PARTITIONS)),$(if $(filter $(2),$(BUDGET_CORNERS)),$(CURDIR)/constraints/$(1)_func.sdc))
+# Budget views, which the top's flow reads in place of the timing views so that it
+# repairs against the partitions' port budgets (flow/lib/budgets.tcl): the bank's
+# slow and fast, and the scanner's fast one, for its minimum delays. The top is held
+# to the scanner's maximum delays only by the cycle.
+BUDGET_CORNERS_btb_bank := slow fast
+BUDGET_CORNERS_btb_scanner := fast
+budget_sdc = $(if $(filter $(2),$(BUDGET_CORNERS_$(1))),$(CURDIR)/constraints/$(1)_func.sdc)
 view_files = $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) \
-	$(if $(filter $(1),$(BUDGET_PARTITIONS)),$(foreach corner,$(BUDGET_CORNERS),$(1)_budget_$(corner).lib))
+	$(foreach corner,$(BUDGET_CORNERS_$(1)),$(1)_budget_$(corner).lib)
 define views
 $(call stamps,$(1))/views.in: $(call stamps,$(1))/final.out FORCE
-	@$(STAMP) $$@ $$< flow/lib/views.tcl flow/lib/budgets.tcl $(call budget_sdc,$(1),slow)
+	@$(STAMP) $$@ $$< flow/lib/views.tcl flow/lib/budgets.tcl $(call budget_sdc,$(1),fast)
 	@for result in $(foreach file,$(call view_files,$(1)),$(BUILD)/$(1)/views/$(file)); do [ -e $$$$result ] || touch $$@; done
 
 $(call stamps,$(1))/views.out: $(call stamps,$(1))/views.in

@@ -1,7 +1,9 @@
-# Bank port budgets held against the flat timing of each of the four bank placements
-# Run by make check-bank-budgets (checks/checks.mk), one session for each mode and corner.
+# Partition port budgets held against the flat timing of each placement
+# Run by make check-bank-budgets (checks/checks.mk), one session for each partition,
+# mode and corner.
 
 set check_name BANK-BUDGETS
+set partition $::env(CHECK_PARTITION)
 set budget_file $::env(CHECK_BUDGETS)
 if { ![file exists $budget_file] } {
   puts "$check_name FAIL: cannot run, $budget_file does not exist"
@@ -12,12 +14,12 @@ if { ![file exists $budget_file] } {
 # read in a Tcl interpreter of their own by flow/lib/budgets.tcl, which the flow's
 # budget views share: a constraint that it does not understand stops the check.
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow lib budgets.tcl]
-if { [catch { read_budgets $budget_file $::env(CHECK_MODE) } bank_budgets] } {
-  puts "$check_name FAIL: cannot run, $bank_budgets"
+if { [catch { read_budgets $budget_file $::env(CHECK_MODE) } partition_budgets] } {
+  puts "$check_name FAIL: cannot run, $partition_budgets"
   exit 1
 }
 foreach name {period uncertainty clock_ports held delays} {
-  set bank_$name [dict get $bank_budgets $name]
+  set partition_$name [dict get $partition_budgets $name]
 }
 
 proc port_match { patterns port } {
@@ -25,18 +27,41 @@ proc port_match { patterns port } {
 }
 
 proc budget { port side } {
-  return [port_budget $::bank_budgets $port $side]
+  return [port_budget $::partition_budgets $port $side]
 }
 
-# Pin groups, as the plan lists them
-set groups {
-  insert_* {insert_* sweep}
-  lookup_* {lookup_*}
-  result_* {result_*}
-  rst_n {rst_n}
-  scan_in {scan_in*}
-  scan_out {scan_out*}
+# Pin groups, as the plan lists them, and placements
+set partitions {
+  btb_bank {
+    placements 4
+    groups {
+      insert_* {insert_* sweep}
+      lookup_* {lookup_*}
+      result_* {result_*}
+      rst_n {rst_n}
+      scan_in {scan_in*}
+      scan_out {scan_out*}
+    }
+  }
+  btb_scanner {
+    placements 1
+    groups {
+      fill_* {fill_valid fill_addr* fill_data*}
+      fill_ready {fill_ready}
+      control {fill_stop flush line_hold}
+      line {line_valid line_addr* slot_* cross_page*}
+      rst_n {rst_n}
+      scan_in {scan_in*}
+      scan_out {scan_out*}
+    }
+  }
 }
+if { ![dict exists $partitions $partition] } {
+  puts "$check_name FAIL: cannot run, no pin groups for $partition"
+  exit 1
+}
+set groups [dict get $partitions $partition groups]
+set placements [dict get $partitions $partition placements]
 
 source [file join [file dirname [info script]] flat_design.tcl]
 
@@ -46,8 +71,8 @@ set check [dict get {max setup min hold} $side]
 
 set findings {}
 set top_period [get_property [get_clocks clk] period]
-if { $bank_period == {} || abs($bank_period - $top_period) > 0.01 } {
-  lappend findings "the bank's clk period ($bank_period) is not the top's ($top_period) in $mode mode"
+if { $partition_period == {} || abs($partition_period - $top_period) > 0.01 } {
+  lappend findings "the partition's clk period ($partition_period) is not the top's ($top_period) in $mode mode"
 }
 
 # Worst time of the paths launched by clk at a pin, in ps: the latest arrival or
@@ -115,27 +140,27 @@ proc mean_arrival { instance } {
   return [expr { $sum / $count }]
 }
 
-# Placements of the bank
-set banks {}
+# Placements of the partition
+set instances {}
 foreach cell [get_cells *] {
-  if { [get_property $cell ref_name] == "btb_bank" } {
-    lappend banks [get_full_name $cell]
+  if { [get_property $cell ref_name] == $partition } {
+    lappend instances [get_full_name $cell]
   }
 }
-set banks [lsort $banks]
-if { [llength $banks] != 4 } {
-  lappend findings "[llength $banks] instances of btb_bank, 4 are planned"
+set instances [lsort $instances]
+if { [llength $instances] != $placements } {
+  lappend findings "[llength $instances] instances of $partition, $placements planned"
 }
 
-# Time outside the bank at each pin, as the input or output delay that the flat
-# layout would need from the bank's constraints. A pin of the bank has no timing
-# node of its own, so each time is read at the bank's cell next to it: an input at
-# its loads inside the bank, an output at its driver, with the required time of the
+# Time outside the partition at each pin, as the input or output delay that the flat
+# layout would need from the partition's constraints. A pin of the partition has no timing
+# node of its own, so each time is read at the partition's cell next to it: an input at
+# its loads inside the partition, an output at its driver, with the required time of the
 # loads outside carried back along the wire. The short wire between that cell and
 # the pin is then counted as the top's.
 set rows {}
 set held_timed {}
-foreach instance $banks {
+foreach instance $instances {
   set mean [mean_arrival $instance]
   if { $mean == {} } {
     lappend findings "no register of $instance has a clk arrival"
@@ -147,7 +172,7 @@ foreach instance $banks {
   }
   foreach boundary [get_pins $instance/*] {
     set port [string range [get_full_name $boundary] [string length $instance/] end]
-    if { [port_match $bank_clock_ports $port] } {
+    if { [port_match $partition_clock_ports $port] } {
       continue
     }
     set inside {}
@@ -203,13 +228,13 @@ foreach instance $banks {
       if { $readings == {} } {
         set flat {}
       } elseif { $side == "max" } {
-        set flat [expr { $mean + $bank_period - [dict get $bank_uncertainty setup] - $readings }]
+        set flat [expr { $mean + $partition_period - [dict get $partition_uncertainty setup] - $readings }]
       } else {
-        set flat [expr { $mean + [dict get $bank_uncertainty hold] - $readings }]
+        set flat [expr { $mean + [dict get $partition_uncertainty hold] - $readings }]
       }
     }
 
-    if { [port_match $bank_held $port] } {
+    if { [port_match $partition_held $port] } {
       if { $flat != {} } {
         lappend held_timed "$instance/$port"
       }
@@ -251,16 +276,16 @@ foreach instance $banks {
   puts [format "  %s: mean clock arrival %.1f ps" $instance $mean]
 }
 if { [llength $held_timed] } {
-  lappend findings "[llength $held_timed] pins that the bank's constraints hold by case analysis are timed in the flat design, [lindex $held_timed 0] first"
+  lappend findings "[llength $held_timed] pins that the partition's constraints hold by case analysis are timed in the flat design, [lindex $held_timed 0] first"
 }
 if { ![llength $rows] } {
-  lappend findings "no pin of the bank was measured"
+  lappend findings "no pin of the partition was measured"
 }
 
 # Table
 set table [open $::env(CHECK_REPORT) w]
-puts $table "Bank budgets, $mode mode, $corner corner, $check: delays outside the bank (ps)"
-puts $table "Budgets from $budget_file. Flat is the delay that the flat layout needs outside the bank."
+puts $table "$partition budgets, $mode mode, $corner corner, $check: delays outside the partition (ps)"
+puts $table "Budgets from $budget_file. Flat is the delay that the flat layout gives outside the partition."
 puts $table [format "%-9s %-10s %-4s %7s %8s %8s  %s" instance group dir budget flat margin "worst pin"]
 foreach row $rows {
   lassign $row instance group direction value flat margin port
@@ -273,4 +298,4 @@ foreach row $rows {
 close $table
 puts [exec cat $::env(CHECK_REPORT)]
 
-verdict $check_name "$mode mode, $corner corner" $findings
+verdict $check_name "$partition, $mode mode, $corner corner" $findings

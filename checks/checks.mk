@@ -131,19 +131,32 @@ check-clock-report:
 	fi; \
 	exit $$status
 
-# Bank port budgets held against the flat timing of the four placements, setup at
-# the slow corner and hold at the fast one
+# Port budgets of the partitions held against the flat timing of their placements
+# (the bank's four and the scanner's one), setup at the slow corner and hold at the
+# fast one. The scanner's minimum delays are checked, and not its maximum ones,
+# which the top's flow does not hold (the Makefile's budget views).
 BANK_BUDGET_SESSIONS ?= func-slow func-fast shift-slow shift-fast
+SCANNER_BUDGET_SESSIONS ?= func-fast shift-fast
+budget_sessions_btb_bank = $(BANK_BUDGET_SESSIONS)
+budget_sessions_btb_scanner = $(SCANNER_BUDGET_SESSIONS)
+BUDGET_PARTITIONS_CHECKED ?= btb_bank btb_scanner
 BANK_BUDGET_SDC_func ?= $(CURDIR)/constraints/btb_bank_func.sdc
 BANK_BUDGET_SDC_shift ?= $(CURDIR)/constraints/btb_bank_shift.sdc
-bank_budget_parts = $(foreach session,$(BANK_BUDGET_SESSIONS),$(CHECKS_BUILD)/bank_budgets_$(subst -,_,$(session)).txt)
+SCANNER_BUDGET_SDC_func ?= $(CURDIR)/constraints/btb_scanner_func.sdc
+SCANNER_BUDGET_SDC_shift ?= $(CURDIR)/constraints/btb_scanner_shift.sdc
+budget_sdc_btb_bank = $(BANK_BUDGET_SDC_$(1))
+budget_sdc_btb_scanner = $(SCANNER_BUDGET_SDC_$(1))
+budget_part = $(CHECKS_BUILD)/$(subst btb_,,$(1))_budgets_$(subst -,_,$(2)).txt
+bank_budget_parts = $(foreach partition,$(BUDGET_PARTITIONS_CHECKED),\
+	$(foreach session,$(budget_sessions_$(partition)),$(call budget_part,$(partition),$(session))))
 .PHONY: check-bank-budgets
 check-bank-budgets:
 	@mkdir -p $(CHECKS_BUILD)
 	@rm -f $(CHECKS_BUILD)/bank_budgets.txt $(bank_budget_parts)
 	@status=0; \
-	$(foreach session,$(BANK_BUDGET_SESSIONS),CHECK_BUDGETS=$(BANK_BUDGET_SDC_$(call flat_mode,$(session))) \
-		$(call flat_session,$(call flat_mode,$(session)),$(call flat_corner,$(session)),bank_budgets,$(CHECKS_BUILD)/bank_budgets_$(subst -,_,$(session)).txt) || status=1;) \
+	$(foreach partition,$(BUDGET_PARTITIONS_CHECKED),$(foreach session,$(budget_sessions_$(partition)),\
+		CHECK_PARTITION=$(partition) CHECK_BUDGETS=$(call budget_sdc_$(partition),$(call flat_mode,$(session))) \
+		$(call flat_session,$(call flat_mode,$(session)),$(call flat_corner,$(session)),bank_budgets,$(call budget_part,$(partition),$(session))) || status=1;)) \
 	cat $(bank_budget_parts) > $(CHECKS_BUILD)/bank_budgets.txt 2>/dev/null || status=1; \
 	exit $$status
 
@@ -281,8 +294,8 @@ check-selftest: $(CHECKS_CELL_MODELS)
 
 # Self-test of the flat checks on the final views, outside CI since each session
 # takes minutes: constraints with a setup uncertainty longer than the period, with
-# 700 ps of source latency ahead of the tree, and a bank budget of 100 ps outside
-# for the lookup inputs
+# 700 ps of source latency ahead of the tree, a bank budget of 100 ps outside for
+# the lookup inputs, and a minimum of 200 ps outside for the insert inputs
 check-selftest-flat:
 	@mkdir -p $(SELFTEST)
 	@$(selftest_expect) check-flat-timing $(SELFTEST)/flat_timing_tight.log \
@@ -296,10 +309,17 @@ check-selftest-flat:
 	@$(selftest_expect) check-bank-budgets $(SELFTEST)/bank_budgets_tight.log \
 		"BANK-BUDGETS FAIL: u_bank0 lookup_* setup margin" \
 		"BANK-BUDGETS FAIL: u_bank3 lookup_* setup margin" \
-		-- $(check_make) check-bank-budgets BANK_BUDGET_SESSIONS=func-slow CHECKS_BUILD=$(SELFTEST) \
-		BANK_BUDGET_SDC_func=$(CURDIR)/tests/cases/bank_budgets_tight.sdc
+		-- $(check_make) check-bank-budgets BANK_BUDGET_SESSIONS=func-slow BUDGET_PARTITIONS_CHECKED=btb_bank \
+		CHECKS_BUILD=$(SELFTEST) BANK_BUDGET_SDC_func=$(CURDIR)/tests/cases/bank_budgets_tight.sdc
 	@! grep -q "FAIL: u_bank[0-3] [^l]" $(SELFTEST)/bank_budgets_tight.log || \
 		{ echo "SELFTEST FAIL: check-bank-budgets also fails pin groups other than lookup_*"; exit 1; }
+	@$(selftest_expect) check-bank-budgets $(SELFTEST)/bank_budgets_early.log \
+		"BANK-BUDGETS FAIL: u_bank0 insert_* hold margin" \
+		"BANK-BUDGETS FAIL: u_bank3 insert_* hold margin" \
+		-- $(check_make) check-bank-budgets BANK_BUDGET_SESSIONS=func-fast BUDGET_PARTITIONS_CHECKED=btb_bank \
+		CHECKS_BUILD=$(SELFTEST) BANK_BUDGET_SDC_func=$(CURDIR)/tests/cases/bank_budgets_early.sdc
+	@! grep -q "FAIL: u_bank[0-3] [^i]" $(SELFTEST)/bank_budgets_early.log || \
+		{ echo "SELFTEST FAIL: check-bank-budgets also fails pin groups other than insert_*"; exit 1; }
 
 # CI: the bank as placed globally, the four-state run and the self-test
 check-ci:

@@ -21,10 +21,22 @@
 #                                                          in shift mode, and here they are only kept timed
 #   clk, scan_en, test_mode                                clock, and test pins held by case analysis
 #
-# Minimum delays are 0, so the bank meets hold at its pins on its own. With 141 ps
-# inside, two hold buffers at the port registers broke setup at SS, so the inputs
-# keep 241 ps. Both are paths from one top register across a channel, for which
-# 900 ps is ample.
+# Minimum delays are the top's earliest arrival at the pin on the final layout, at
+# FF and in the earliest of the four placements, less 10 ps, in steps of 5 ps. The
+# 10 ps cover the 6 ps by which flat hold has read worse than the top's views
+# (flow/lib/eco_guards.tcl) and the rounding. A group whose earliest arrival is
+# within 10 ps of the clock keeps 0, and the top holds it there.
+#
+#   ports                          earliest    min delay
+#   insert_*, sweep                41.7 ps     30 ps
+#   lookup_*                        6.7 ps      0
+#   rst_n                          42.8 ps     30 ps
+#   scan_in                        71.5 ps     60 ps
+#   result_*, scan_out             outputs     0
+#
+# The top's flow holds these minimums through the bank's fast budget view, and
+# check-bank-budgets measures them on the flat layout. With 141 ps inside, two hold
+# buffers at the port registers broke setup at SS, so the inputs keep 241 ps.
 
 # clocks
 create_clock -name clk -period 1176 [get_ports clk]
@@ -59,7 +71,7 @@ set core [at_mean_arrival clk]
 # insert, south edge
 set insert [get_ports {insert_valid sweep insert_set[*] insert_tag[*] insert_slot_valid[*] insert_same_page[*] insert_slots[*]}]
 set_input_delay {*}$core -max 900 $insert
-set_input_delay {*}$core -min 0 $insert
+set_input_delay {*}$core -min 30 $insert
 
 # lookup, north edge
 set lookup [get_ports {lookup_valid lookup_tag[*] lookup_set[*] lookup_word[*]}]
@@ -73,12 +85,12 @@ set_output_delay {*}$core -min 0 $result
 
 # reset from the top
 set_input_delay {*}$core -max 400 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core -min 30 [get_ports rst_n]
 
 # scan chains
 # The chains only shift in shift mode, at 10 ns. Here they get the top's 400 ps plus
 # 300 ps of top wiring, so that no pin is left untimed and the flow repairs hold.
 set_input_delay {*}$core -max 700 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 60 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 700 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -7,7 +7,8 @@
 #   ports                          delay       bank keeps  reason
 #   scan_in                        in  3000 ps 6965 ps     2 ns at the tester plus 1 ns of top wiring
 #   scan_out                       out 3000 ps 6965 ps     the same in the other direction
-#   insert_*, sweep, lookup_*      in  900 ps              as in functional mode
+#   insert_*, sweep, lookup_*      in  900 ps              as in functional mode, and so are the
+#                                                          minimum delays (scan_in 60 ps, insert 30 ps)
 #   result_*                       out 980 ps              as in functional mode
 #   rst_n, scan_en, test_mode                              held by case analysis
 
@@ -42,14 +43,17 @@ set core [at_mean_arrival clk]
 
 # scan chains
 set_input_delay {*}$core -max 3000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 60 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # functional ports
-set inputs [get_ports {insert_valid sweep insert_set[*] insert_tag[*] insert_slot_valid[*] insert_same_page[*] insert_slots[*] lookup_valid lookup_tag[*] lookup_set[*] lookup_word[*]}]
-set_input_delay {*}$core -max 900 $inputs
-set_input_delay {*}$core -min 0 $inputs
+set insert [get_ports {insert_valid sweep insert_set[*] insert_tag[*] insert_slot_valid[*] insert_same_page[*] insert_slots[*]}]
+set_input_delay {*}$core -max 900 $insert
+set_input_delay {*}$core -min 30 $insert
+set lookup [get_ports {lookup_valid lookup_tag[*] lookup_set[*] lookup_word[*]}]
+set_input_delay {*}$core -max 900 $lookup
+set_input_delay {*}$core -min 0 $lookup
 set result [get_ports {result_hit result_same_page result_slot[*]}]
 set_output_delay {*}$core -max 980 $result
 set_output_delay {*}$core -min 0 $result

@@ -22,7 +22,24 @@
 #                                                             in shift mode, and here they are only kept timed
 #   clk, scan_en, test_mode                                   clock, and test pins held by case analysis
 #
-# Minimum delays are 0, so the scanner meets hold at its pins on its own.
+# Minimum delays are the top's earliest arrival at the pin on the final layout, at
+# FF, less 10 ps, in steps of 5 ps, as for the bank. The fill port arrives within
+# 10 ps of the clock and keeps 0. The line outputs feed T3 paths in the top that
+# need them held for 30.3 ps after the mean clock arrival, 22.3 ps past the hold
+# uncertainty, while the scanner holds them for 53.8 ps. Their minimum of -35 ps
+# writes that down with about 12 ps each way.
+#
+#   ports                          earliest    min delay
+#   fill_valid, fill_addr,          3.5 ps      0
+#     fill_data
+#   fill_stop, flush, line_hold    59.6 ps     45 ps
+#   rst_n                          68.6 ps     55 ps
+#   scan_in                        47.8 ps     35 ps
+#   line_valid, line_addr, slot_*,  out        -35 ps
+#     cross_page
+#   fill_ready, scan_out            out         0
+#
+# The top's flow holds these minimums through the scanner's fast budget view.
 
 # clocks
 create_clock -name clk -period 1176 [get_ports clk]
@@ -61,21 +78,21 @@ set_output_delay {*}$core -min 0 [get_ports fill_ready]
 # controls from the top
 set control [get_ports {fill_stop flush line_hold}]
 set_input_delay {*}$core -max 300 $control
-set_input_delay {*}$core -min 0 $control
+set_input_delay {*}$core -min 45 $control
 
 # line to T3, north edge
 set line [get_ports {line_valid line_addr[*] slot_valid[*] slot_class[*] slot_position[*] slot_offset[*] slot_same_page[*] cross_page[*]}]
 set_output_delay {*}$core -max 980 $line
-set_output_delay {*}$core -min 0 $line
+set_output_delay {*}$core -min -35 $line
 
 # reset from the top
 set_input_delay {*}$core -max 400 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core -min 55 [get_ports rst_n]
 
 # scan chains
 # The chains only shift in shift mode, at 10 ns. Here they get the top's 400 ps plus
 # 300 ps of top wiring, so that no pin is left untimed and the flow repairs hold.
 set_input_delay {*}$core -max 700 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 35 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 700 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -14,6 +14,8 @@
 #   line_valid, line_addr, slot_*, out 980 ps                 as in functional mode
 #     cross_page
 #   rst_n, scan_en, test_mode                                 held by case analysis
+#
+# The minimum delays are the functional ones (scan_in 35 ps).
 
 # clocks
 create_clock -name clk -period 10000 [get_ports clk]
@@ -43,7 +45,7 @@ set core [at_mean_arrival clk]
 
 # scan chains
 set_input_delay {*}$core -max 3000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 35 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
@@ -55,7 +57,7 @@ set_output_delay {*}$core -max 700 [get_ports fill_ready]
 set_output_delay {*}$core -min 0 [get_ports fill_ready]
 set control [get_ports {fill_stop flush line_hold}]
 set_input_delay {*}$core -max 300 $control
-set_input_delay {*}$core -min 0 $control
+set_input_delay {*}$core -min 45 $control
 set line [get_ports {line_valid line_addr[*] slot_valid[*] slot_class[*] slot_position[*] slot_offset[*] slot_same_page[*] cross_page[*]}]
 set_output_delay {*}$core -max 980 $line
-set_output_delay {*}$core -min 0 $line
+set_output_delay {*}$core -min -35 $line

@@ -32,8 +32,10 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = ["insert_valid", "sweep", "insert_set*", "insert_tag*", "insert_slot_valid*", "insert_same_page*", "insert_slots*",
-        "lookup_valid", "lookup_tag*", "lookup_set*", "lookup_word*"]
+name = ["insert_valid", "sweep", "insert_set*", "insert_tag*", "insert_slot_valid*", "insert_same_page*", "insert_slots*"]
+input_ns = [0.03, 0.9]
+[[timing.port]]
+name = ["lookup_valid", "lookup_tag*", "lookup_set*", "lookup_word*"]
 input_ns = [0.0, 0.9]
 
 [[timing.port]]
@@ -43,18 +45,18 @@ output_ns = [0.0, 0.98]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.03, 0.4]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [0.06, 0.7]
 output_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.06, 3.0]
 output_ns = [0.0, 3.0]
 
 # scan, stitched after placement

@@ -36,7 +36,7 @@ output_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = ["fill_stop", "flush", "line_hold"]
-input_ns = [0.0, 0.3]
+input_ns = [0.045, 0.3]
 
 [[timing.port]]
 name = ["line_valid", "line_addr*", "slot_valid*", "slot_class*", "slot_position*", "slot_offset*", "slot_same_page*", "cross_page*"]
@@ -45,18 +45,18 @@ output_ns = [0.0, 0.98]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.055, 0.4]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [0.035, 0.7]
 output_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.035, 3.0]
 output_ns = [0.0, 3.0]
 
 # scan, stitched after placement

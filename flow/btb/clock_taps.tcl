@@ -119,6 +119,30 @@ proc delay_pin { iterm stages master index } {
   }
 }
 
+# Branches that arrive early once routed
+# CLOCK_BRANCH_EARLY gives each by name with the ps that the balance takes off its
+# estimated arrival.
+set early {}
+if { [info exists ::env(CLOCK_BRANCH_EARLY)] } {
+  set early $::env(CLOCK_BRANCH_EARLY)
+}
+foreach {name offset} $early {
+  if { [$block findInst $name] == "NULL" } {
+    error "CLOCK_BRANCH_EARLY names $name, which is not a clock branch"
+  }
+}
+proc early_branches { branches early } {
+  set moved {}
+  foreach branch $branches {
+    lassign $branch name iterm arrival
+    if { [dict exists $early $name] } {
+      set arrival [expr { $arrival - [dict get $early $name] }]
+    }
+    lappend moved [list $name $iterm $arrival]
+  }
+  return $moved
+}
+
 # Balance
 # Every branch is delayed up to the latest one. A common buffer above several
 # branches first takes what its earliest descendant needs, and each branch the rest
@@ -130,7 +154,7 @@ set stage_delay 20.0
 set index 0
 set target ""
 for { set round 0 } { $round < 8 } { incr round } {
-  set branches [clock_branches $insertion]
+  set branches [early_branches [clock_branches $insertion] $early]
   set latest [dict create]
   set ancestors [dict create]
   foreach branch $branches {

@@ -15,9 +15,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 VIEWS = $(foreach partition,btb_scanner btb_bank,$(PROJECT_DIR)/build/$(partition)/views/$(partition))
 export ADDITIONAL_LEFS = $(addsuffix .lef,$(VIEWS))
-# Timing: the scanner's views, and the bank's budget views (flow/lib/budgets.tcl),
-# in which each port's timing is what the bank's budget leaves it wherever that is
-# longer than the layout's own. The flow then repairs the top's share of every path
+# Timing: the bank's budget views and the scanner's slow timing view and fast budget
+# view (flow/lib/budgets.tcl). In a budget view each port's timing is what the
+# partition's budget leaves it wherever that is longer than the layout's own. The flow then repairs the top's share of every path
 # through a bank pin against the budget, as check-bank-budgets measures it, and not
 # only against the cycle: with the timing views, the straps of run 20 moved bank 3's
 # scan_out[2] 18.4 ps past its setup budget and bank 2's lookup_valid 3.0 ps under
@@ -25,7 +25,7 @@ export ADDITIONAL_LEFS = $(addsuffix .lef,$(VIEWS))
 # sign-off, read the timing views.
 LEVEL_SLOW_LIBS = $(PROJECT_DIR)/build/btb_scanner/views/btb_scanner_slow.lib \
   $(PROJECT_DIR)/build/btb_bank/views/btb_bank_budget_slow.lib
-LEVEL_FAST_LIBS = $(PROJECT_DIR)/build/btb_scanner/views/btb_scanner_fast.lib \
+LEVEL_FAST_LIBS = $(PROJECT_DIR)/build/btb_scanner/views/btb_scanner_budget_fast.lib \
   $(PROJECT_DIR)/build/btb_bank/views/btb_bank_budget_fast.lib
 export ADDITIONAL_GDS = $(foreach partition,btb_scanner btb_bank,\
   $(PROJECT_DIR)/build/$(partition)/results/asap7/$(partition)/base/6_final.gds)
@@ -81,6 +81,11 @@ export PORT_BUFFERS_AT_PINS = 1
 # post-tree step follows.
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock_taps.tcl
+# The north channel's west group is balanced as if it arrived 20 ps earlier than the
+# placement estimate reads it. Routed, it came about 20 ps before the other branches
+# and set the flat skew (97.1 ps at SS, runs/21 and runs/26), and a delay of that
+# size at its root takes the skew to 82.7 ps with no worst slack lost (runs/27).
+export CLOCK_BRANCH_EARLY = clk_leaf_north_0 20
 
 # Routing
 # Only M7 crosses the partitions, so every west-to-east wire keeps to a channel.

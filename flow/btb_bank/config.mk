@@ -23,11 +23,6 @@ export MACRO_ROWS_HALO_Y = 2
 # Placement
 export PLACE_DENSITY = 0.60
 
-# Repair margins
-# Inputs are repaired against a minimum delay of -20 ps (clock.tcl), because their
-# hold read up to 25 ps worse at sign-off than in the flow.
-export INPUT_HOLD_MARGIN = 20
-
 # Clock tree
 # The SRAMs' clock pins come off before the tree and go onto the register tree after.
 export PRE_CTS_TCL = $(FLOW_LIB)/macro_clocks.tcl

@@ -22,9 +22,6 @@ export CORE_AREA = 0 0.54 387.99 9.99
 export PLACE_DENSITY = 0.55
 
 # Repair margins
-# Inputs are repaired against a minimum delay of -20 ps (clock.tcl), because their
-# hold read up to 25 ps worse at sign-off than in the flow.
-export INPUT_HOLD_MARGIN = 20
 # Setup is repaired to 25 ps. The fill address inputs to the far lanes read
 # 17 ps worse at sign-off than after the flow's last repair.
 export SETUP_SLACK_MARGIN = 25

@@ -111,21 +111,6 @@ set project [file dirname [file dirname $::env(FLOW_LIB)]]
 read_sdc $project/constraints/$::env(DESIGN_NAME)_func.sdc
 set_propagated_clock [all_clocks]
 
-# Hold at the input pins
-# Input paths of a partition read up to 25 ps worse in hold at sign-off than in
-# the flow's estimate, so the flow repairs them against a minimum input delay below
-# the SDC's. The SDC itself keeps 0, which sign-off requires. rst_n is left out,
-# since its reset tree gives it room and it reaches every flop.
-if { [info exists ::env(INPUT_HOLD_MARGIN)] } {
-  set inputs [get_ports -quiet * -filter "direction == input"]
-  set data_inputs {}
-  foreach port $inputs {
-    if { [lsearch -exact {clk rst_n scan_en test_mode} [get_full_name $port]] < 0 } {
-      lappend data_inputs $port
-    }
-  }
-  set_input_delay {*}[at_mean_arrival clk] -min [expr { -$::env(INPUT_HOLD_MARGIN) }] $data_inputs
-}
 estimate_parasitics -placement
 
 # Tree
