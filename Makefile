@@ -184,9 +184,9 @@ btb-views: $(call stamps,btb)/eco.out
 		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(call partition_libs,typical)' &&) true
 
 # Hand-off views of every level in build/handoff/LEVEL: GDS, LEF, Liberty at each
-# corner, netlists, SPEF and SDC of the final layout, and a manifest. handoff-views
-# only copies and writes, so it can be run on the layouts of another build folder
-# (BUILD=...).
+# corner, netlists, SPEF, the committed SDC and a plain SDC for each mode and corner
+# of the final layout, and a manifest. handoff-views only copies and writes, so it
+# can be run on the layouts of another build folder (BUILD=...).
 HANDOFF := $(BUILD)/handoff
 HANDOFF_THREADS := 4
 HANDOFF_SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
@@ -211,16 +211,45 @@ handoff-views:
 		openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) $(CURDIR)/flow/lib/handoff.tcl \
 		> $(HANDOFF)/logs/$(level).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(level).log; exit 1; };)
 
+	$(MAKE) --no-print-directory -j$(HANDOFF_THREADS) BUILD=$(BUILD) HANDOFF=$(HANDOFF) $(handoff_sdc_files)
+	$(MAKE) --no-print-directory check-handoff-sdc BUILD=$(BUILD) HANDOFF_CHECKED=$(HANDOFF)
+
 	klayout -b -r $(CURDIR)/flow/lib/handoff_gds.py -rd handoff=$(HANDOFF) -rd top=btb \
 		-rd partitions="$(PARTITIONS)" -rd macros=fakeram_256x128 > $(HANDOFF)/logs/gds.txt 2> $(HANDOFF)/logs/gds.log || \
 		{ cat $(HANDOFF)/logs/gds.log; exit 1; }
 
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_LEVELS="$(LEVELS)" HANDOFF_CORNERS="$(VIEW_CORNERS)" HANDOFF_BUILD=$(BUILD) \
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_LEVELS="$(LEVELS)" HANDOFF_CORNERS="$(VIEW_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
+		HANDOFF_BUILD=$(BUILD) \
 		HANDOFF_SOURCES="$(foreach level,$(LEVELS),$(level) $(call final_results,$(level)))" \
 		HANDOFF_GDS_REPORT=$(HANDOFF)/logs/gds.txt HANDOFF_SRAM_LIB=$(HANDOFF_SRAM_LIB) \
 		RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 		tclsh flow/lib/handoff_manifest.tcl
 	ls -l $(HANDOFF)/*
+
+# Plain constraints
+# One session for each level, mode and corner writes LEVEL_MODE_CORNER.plain.sdc
+# from the committed constraints as sign-off reads them on the final layout, with
+# the extraction that handoff.tcl wrote. The sessions run side by side on one thread
+# each. Liberty is read as for the views and sign-off: the platform's cells, the SRAM,
+# and at the top the partitions' views from this build.
+HANDOFF_MODES := func shift
+HANDOFF_KIT_slow := WC
+HANDOFF_KIT_typical := TC
+HANDOFF_KIT_fast := BC
+handoff_liberty = $(filter %.lib %.lib.gz,$(shell MAKEFLAGS= $(call orfs,$(1)) print-$(HANDOFF_KIT_$(2))_NLDM_LIB_FILES)) \
+	$(if $(filter btb,$(1)),$(call partition_libs,$(2))) $(if $(filter-out btb_scanner,$(1)),$(HANDOFF_SRAM_LIB))
+handoff_sdc_files = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).plain.sdc)))
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).plain.sdc:
+	HANDOFF_ODB=$(call final_results,$(1))/6_final.odb HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+		HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_LIBERTY="$$(call handoff_liberty,$(1),$(3))" \
+		HANDOFF_FIGURES=$(HANDOFF)/logs/$(1)_$(2)_$(3).figures \
+		openroad -exit -no_init -no_splash -threads 1 $(CURDIR)/flow/lib/handoff_sdc.tcl \
+		> $(HANDOFF)/logs/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1)_$(2)_$(3).log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
 # Timing of the final partition at each corner, with its own extracted parasitics
 define timing

@@ -199,12 +199,42 @@ check-channel-cuts:
 		--congestion $(CHANNEL_CONGESTION) > $(CHECKS_BUILD)/channel_cuts.txt; \
 	status=$$?; cat $(CHECKS_BUILD)/channel_cuts.txt; exit $$status
 
+# Plain constraints of a hand-off, each read back on its level's hand-off netlist and
+# SPEF with no sign-off helper, and timed against the figures that handoff-views took
+# from the committed constraints as sign-off reads them (handoff-views runs it too).
+# The sessions run side by side on one thread each.
+HANDOFF_CHECKED ?= $(BUILD)/handoff
+HANDOFF_SDC_LEVELS ?= $(CHECKS_LEVELS)
+HANDOFF_SDC_MODES ?= func shift
+HANDOFF_SDC_CORNERS ?= slow typical fast
+handoff_sdc_checks = $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),\
+	$(foreach corner,$(HANDOFF_SDC_CORNERS),check-handoff-sdc/$(level)/$(level)_$(mode)_$(corner))))
+.PHONY: check-handoff-sdc
+check-handoff-sdc:
+	@mkdir -p $(HANDOFF_CHECKED)/logs/check
+	@$(check_make) -k -O -j$(CHECKS_THREADS) $(handoff_sdc_checks)
+
+check-handoff-sdc/%:
+	@level=$(patsubst %/,%,$(dir $*)); corner=$(lastword $(subst _, ,$*)); \
+	log=$(HANDOFF_CHECKED)/logs/check/$(notdir $*).log; \
+	CHECK_LEVEL=$$level CHECK_SDC=$(HANDOFF_CHECKED)/$*.plain.sdc \
+	CHECK_FIGURES=$(HANDOFF_CHECKED)/logs/$(notdir $*).figures CHECK_NETLIST=$(HANDOFF_CHECKED)/$$level/$$level.v \
+	CHECK_SPEF=$(HANDOFF_CHECKED)/$$level/$${level}_$$corner.spef \
+	FLOW_HOME=$(CHECKS_FLOW_HOME) sta -no_init -no_splash -threads 1 -exit $(CHECKS_DIR)/handoff_sdc.tcl > $$log 2>&1; \
+	status=$$?; \
+	grep -e '^HANDOFF-SDC' -e '^  ' $$log; \
+	grep -q -e '^HANDOFF-SDC PASS' -e '^HANDOFF-SDC FAIL' $$log || \
+		{ tail -n 5 $$log; echo "HANDOFF-SDC FAIL: cannot run, no result in $$log"; exit 1; }; \
+	[ $$status = 0 ] && grep -q '^HANDOFF-SDC PASS' $$log
+
 # Self-test: each check fails on a bad input with its own message
 # The bad inputs are copies of the placed bank (STAGE) made by
 # tests/cases/bank_cases.tcl, a copy of the RTL changed by
 # tests/cases/four_state_unreset.sed, the bank's flow settings with the top layer
-# raised and a wider halo, and views that do not exist. tests/cases/budget_view.tcl
-# tests the budget views' writer and reader on a small view of its own.
+# raised and a wider halo, views that do not exist, and a plain constraint file with
+# the sign-off helper's source line left in (tests/cases/handoff_sourced.sdc).
+# tests/cases/budget_view.tcl tests the budget views' writer and reader on a small
+# view of its own.
 SELFTEST := $(CHECKS_BUILD)/selftest
 selftest_expect = $(CHECKS_DIR)/expect_failure.sh
 selftest_case = CASE_SOURCE=$(call check_results,btb_bank)/$(STAGE).odb CASE_KIND=$(1) \
@@ -290,6 +320,12 @@ check-selftest: $(CHECKS_CELL_MODELS)
 		"CHANNEL FAIL: cannot run" \
 		-- $(check_make) check-channel-cuts CHECKS_BUILD=$(SELFTEST) \
 		CHANNEL_GUIDE=$(SELFTEST)/missing.guide CHANNEL_LOG=$(SELFTEST)/missing.log
+	@mkdir -p $(SELFTEST)/handoff/btb_bank
+	@cp tests/cases/handoff_sourced.sdc $(SELFTEST)/handoff/btb_bank/btb_bank_func_slow.plain.sdc
+	@$(selftest_expect) check-handoff-sdc $(SELFTEST)/handoff_sdc.log \
+		"HANDOFF-SDC FAIL: btb_bank_func_slow.plain.sdc line 12 sources a file: source /opt/signoff/sdc.tcl" \
+		-- $(check_make) check-handoff-sdc HANDOFF_CHECKED=$(SELFTEST)/handoff HANDOFF_SDC_LEVELS=btb_bank \
+		HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=slow
 	@echo "SELFTEST PASS: every check fails on its bad inputs"
 
 # Self-test of the flat checks on the final views, outside CI since each session

@@ -3,6 +3,7 @@
 set handoff $::env(HANDOFF_DIR)
 set levels $::env(HANDOFF_LEVELS)
 set corners $::env(HANDOFF_CORNERS)
+set modes $::env(HANDOFF_MODES)
 set top [lindex $levels end]
 
 proc first_match {pattern path} {
@@ -84,13 +85,35 @@ puts $manifest "The platform has one set of extraction rules ([file tail $::env(
 files of a level are therefore one extraction of its final layout, written under the
 name of each sign-off corner (slow, typical and fast), and they are identical."
 puts $manifest ""
-puts $manifest "The SDC files are the project's constraints, as sign-off reads them. Sign-off
-defines the Tcl variable SIGNOFF_MODE before reading them, which holds scan_en and
-test_mode at 0 in the functional mode. The flow reads them without it and leaves
-scan_en free. They source /opt/signoff/sdc.tcl, which sets each port budget against
-the register nearest the mean clock arrival of the layout (-reference_pin). A session
-must therefore read the final netlist and its SPEF first, and set the Tcl variable
-clock_tree_built to 1 before the SDC, or the budgets count from an ideal clock."
+puts $manifest "Each level has two kinds of SDC. A chip-level timing run reads the plain ones,
+LEVEL_MODE_CORNER.plain.sdc, for the mode (func or shift) and at the corner (slow,
+typical or fast) that it times. They need no other file. Every port delay is a number
+against its clock, counted from the clock source, and the clocks are propagated. The
+numbers hold for this layout only, because each is the committed budget moved by the
+clock arrival at the register that sign-off times the ports from (late for maximum,
+early for minimum delays), as the header of each file lists."
+puts $manifest ""
+puts $manifest "LEVEL_func.sdc and LEVEL_shift.sdc are the committed constraints, the source
+that the sign-off command reads. They source /opt/signoff/sdc.tcl, which sets each port
+budget against that register (-reference_pin), and the functional mode holds scan_en
+and test_mode only where the Tcl variable SIGNOFF_MODE is defined. So they can be read
+only where the sign-off command is installed, after the final netlist and its SPEF, and
+with the Tcl variables clock_tree_built set to 1 and SIGNOFF_MODE to the mode."
+puts $manifest ""
+foreach level $levels {
+  foreach mode $modes {
+    foreach corner $corners {
+      set log $handoff/logs/check/${level}_${mode}_$corner.log
+      if { ![file exists $log] || [catch { exec grep -q "^HANDOFF-SDC PASS" $log }] } {
+        error "${level}_${mode}_$corner.plain.sdc has not passed check-handoff-sdc (see $log)"
+      }
+    }
+  }
+}
+puts $manifest "Every plain SDC was read back on its level's netlist and SPEF below with no
+sign-off helper. Its worst setup and hold slack, over all paths and over the paths
+from inputs and to outputs, came within 0.5 ps of the committed file's as sign-off
+reads it on the final layout (make check-handoff-sdc, logs/check/)."
 puts $manifest ""
 
 # GDS contents
@@ -127,8 +150,17 @@ foreach level $levels {
   foreach corner $corners {
     lappend files ${level}_$corner.spef "parasitics of the final layout for the $corner corner"
   }
-  lappend files ${level}_func.sdc "constraints of the functional mode"
-  lappend files ${level}_shift.sdc "constraints of the scan shift mode"
+  set names {func functional shift "scan shift"}
+  foreach mode $modes {
+    lappend files ${level}_$mode.sdc \
+      "committed constraints of the [dict get $names $mode] mode, the source that the sign-off command reads"
+  }
+  foreach mode $modes {
+    foreach corner $corners {
+      lappend files ${level}_${mode}_$corner.plain.sdc \
+        "plain constraints of the [dict get $names $mode] mode, read by chip-level timing at the $corner corner"
+    }
+  }
   foreach {name text} $files {
     set path $folder/$name
     if { ![file exists $path] } {
@@ -140,5 +172,7 @@ foreach level $levels {
   }
 }
 puts $manifest ""
-puts $manifest "logs/ holds the log of each session that wrote these files."
+puts $manifest "logs/ holds the log of each session that wrote these files, the sign-off figures
+that each plain SDC was checked against (LEVEL_MODE_CORNER.figures), and the logs of
+that check (logs/check/)."
 close $manifest
