@@ -413,10 +413,8 @@ The budgets are input and output delays from the mean clock arrival at the
 partition's registers, set in the partition's constraints for each mode. A
 partition keeps what the delay outside leaves of the period after the 35 ps of
 setup uncertainty, which is 1,141 ps in functional mode and 9,965 ps in shift mode.
-Every minimum delay is 0, so each partition meets hold at its pins on its own, and
-the top must not deliver a signal to a partition pin before that partition's mean
-clock arrival. One bank budget serves all four placements, so each pin group takes
-the worst placement. In shift mode the scan pins get 3,000 ps outside (the tester's
+One bank budget serves all four placements, so each pin group takes the worst
+placement. In shift mode the scan pins get 3,000 ps outside (the tester's
 2 ns and 1 ns of top wiring), and every other timed pin keeps its functional
 budget. The test pins are held by case analysis in both modes, and so is ``rst_n``
 in shift mode, where the top holds the reset released.
@@ -563,6 +561,92 @@ in shift mode, where the top holds the reset released.
      - Clock
      - See Clocking
 
+The minimum delays are the hold side of the same contract. A partition meets hold
+at its pins for any arrival from its minimum on, and the top must not deliver a
+signal earlier. Each minimum is the top's earliest arrival at the pin on the final
+layout, at FF and in the earliest of the four bank placements, less a margin of
+10 ps, rounded down to 5 ps. The margin covers the 6 ps by which flat hold has read
+worse than the top's own timing on the partitions' views (runs 10, 12, 18 and 21,
+the figure that ``flow/lib/eco_guards.tcl`` repairs to) and the rounding. A group
+that arrives within 10 ps of the clock keeps 0, and the top holds it there. The
+earliest arrivals are those of run 26, the layouts of release 1.1, read by ``make
+check-bank-budgets`` on the flat design. The minimums are the same in shift mode.
+
+.. list-table:: Minimum delays (ps)
+   :header-rows: 1
+
+   * - Partition
+     - Pins
+     - Earliest arrival, run 26
+     - Minimum delay
+   * - ``btb_bank``
+     - ``insert_valid``, ``sweep``, ``insert_*``
+     - 41.7 (bank 1)
+     - 30
+   * - ``btb_bank``
+     - ``lookup_*``
+     - 6.7 (bank 2)
+     - 0
+   * - ``btb_bank``
+     - ``rst_n``
+     - 42.8 (bank 1)
+     - 30
+   * - ``btb_bank``
+     - ``scan_in``
+     - 71.5 (bank 2)
+     - 60
+   * - ``btb_scanner``
+     - ``fill_valid``, ``fill_addr``, ``fill_data``
+     - 3.5
+     - 0
+   * - ``btb_scanner``
+     - ``fill_stop``, ``flush``, ``line_hold``
+     - 59.6
+     - 45
+   * - ``btb_scanner``
+     - ``rst_n``
+     - 68.6
+     - 55
+   * - ``btb_scanner``
+     - ``scan_in``
+     - 47.8
+     - 35
+   * - ``btb_scanner``
+     - ``line_valid``, ``line_addr``, ``slot_*``, ``cross_page``
+     - Output
+     - -35
+   * - Both
+     - Other outputs
+     - Output
+     - 0
+
+An output's minimum works the other way round. A minimum output delay of 0 promises
+only that the output holds until the mean clock arrival plus the hold uncertainty.
+Some of T3's paths from the scanner's line outputs are short and need those pins
+held 30.3 ps after the scanner's mean clock arrival, which the scanner does with
+53.8 ps (its worst output hold slack at FF is 45.8 ps). The line outputs therefore
+get a minimum of -35 ps, which writes down what the top relies on, with about 12 ps
+of margin on either side.
+
+Until release 1.1 every minimum was 0, and the partitions' flows repaired their
+inputs against -20 ps besides (``INPUT_HOLD_MARGIN``), because input hold had once
+read up to 25 ps worse at sign-off than in the flow. That margin is gone. On run 26
+the scanner's ``fill_data[100]`` read +30.0 ps of hold slack at sign-off's
+parasitics, against the 28 ps (20 ps and the flow's 8 ps hold margin) that the flow
+had repaired it to, so the flow's last repair no longer reads input hold better
+than sign-off does.
+
+The fill inputs carried most of the scanner's hold buffers (about 2,800 of 3,421 on
+run 26, about 5.4 for each pin). The fill pins come straight from the top's ports,
+whose minimum outside is 0, so the scanner must meet hold with them on its own.
+The S0 word registers that capture them sit behind clock gates and balance
+buffers. At FF their clock arrives 199.8 ps after the source (late derate) while the
+constraints count from the reference register at 171.4 ps (early), and about 19 ps
+of that is the 5% derate on 190 ps of insertion. With 8 ps of hold uncertainty and
+4.6 ps of hold time, each fill pin needs about 41 ps of delay, of which the pin
+buffer gives 10 ps. The flow's two margins (20 and 8 ps) came on top of that. Taking
+out the 20 ps leaves the registers' own need and the flow's 8 ps.
+
 Between the partitions this leaves the top most of each cycle. The scanner's line
 outputs are on its pins 161 ps after the clock, so T3 has 980 ps from those pins to
 the insert register, that register's setup included. In the next cycle the insert
@@ -640,7 +724,11 @@ The result budget in setup and bank 2's ``lookup_valid`` in hold are the tight
 ones. The banks' mean clock arrivals
 at SS lie within 11.2 ps of each other (437.3, 432.3, 443.5 and 435.3 ps for banks 0
 to 3 in run 21; in run 12 banks 2 and 3 saw the clock about 20 ps later than banks
-0 and 1). The scanner's budgets are not checked on the flat layout.
+0 and 1). For the scanner the check reads only the minimum delays, at FF in both
+modes. Its maximum delays are not held by the top's flow (below), and on run 26 the
+top took 15.5 ps more than the scanner's fill budget (``fill_addr[36]``) and
+36.4 ps more than its control budget (``line_hold``). The flat design still met the
+cycle there, since the scanner used less than its share.
 
 The top's flow holds the bank budget through the bank's budget views (from run 21).
 Up to run 20 it read the bank's timing views, and so repaired each path through a
@@ -662,7 +750,11 @@ where the layout gives 317.6 to 549.4 ps (``result_hit``, rising) over the table
 the budget views read bank 3's ``scan_out[2]`` at -14.0 ps and bank 2's
 ``lookup_valid`` at +0.4 ps, where ``check-bank-budgets`` measured -18.4 and
 -3.0 ps; the other pins read were within 5 ps of the check. The flow's repair
-margins (40 ps setup, 20 ps hold at the top) cover that difference. Sign-off, the
+margins (40 ps setup, 20 ps hold at the top) cover that difference. The scanner has a fast
+budget view only, so the top's flow holds its minimum delays but not its maximum
+ones. A slow budget view would make the top see the line outputs at 161 ps after
+the clock instead of the S2 clock-to-output that the scanner has, and T3 is the
+top's longest path. Sign-off, the
 flat checks and the top's own hand-off views read the timing views.
 
 Floorplan

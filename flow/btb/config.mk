@@ -82,9 +82,11 @@ export PORT_BUFFERS_AT_PINS = 1
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock_taps.tcl
 # The north channel's west group is balanced as if it arrived 20 ps earlier than the
-# placement estimate reads it. Routed, it came about 20 ps before the other branches
-# and set the flat skew (97.1 ps at SS, runs/21 and runs/26), and a delay of that
-# size at its root takes the skew to 82.7 ps with no worst slack lost (runs/27).
+# placement estimate reads it. Routed, its mean came 84 ps under that estimate, and
+# the slowest flavours of the routed repair left it about 20 ps before the other
+# branches, where it set the flat skew (97.1 ps at SS, runs/21 and runs/26). A delay
+# of that size at its root takes the skew to 82.7 ps with no worst slack lost
+# (runs/27).
 export CLOCK_BRANCH_EARLY = clk_leaf_north_0 20
 
 # Routing
