@@ -23,14 +23,20 @@
 #   clk, scan_en, test_mode                                   clock, and test pins held by case analysis
 #
 # Minimum delays are the top's earliest arrival at the pin on the final layout, at
-# FF, less 10 ps, in steps of 5 ps, as for the bank. The fill port arrives within
-# 10 ps of the clock and keeps 0. The line outputs feed T3 paths in the top that
-# need them held for 30.3 ps after the mean clock arrival, 22.3 ps past the hold
-# uncertainty, while the scanner holds them for 53.8 ps. Their minimum of -35 ps
-# writes that down with about 12 ps each way.
+# FF, less 10 ps, in steps of 5 ps, as for the bank. The line outputs feed T3 paths
+# in the top that need them held for 30.3 ps after the mean clock arrival, 22.3 ps
+# past the hold uncertainty, while the scanner holds them for 53.8 ps. Their minimum
+# of -35 ps writes that down with about 12 ps each way.
+#
+# The fill port is the exception. Its data arrive 3.5 ps after the mean on the final
+# layout, but at the clock stage the top's flow estimates them 6.6 ps before it and
+# repairs every pin to 20 ps over the budget. With a minimum of 0 the top took 1,740
+# hold buffers into its fill paths in the south channel and lost 38 ps of setup at
+# the global route (runs/28), so the fill minimum is -20 ps and the scanner keeps
+# the fill hold delay.
 #
 #   ports                          earliest    min delay
-#   fill_valid, fill_addr,          3.5 ps      0
+#   fill_valid, fill_addr,          3.5 ps     -20 ps
 #     fill_data
 #   fill_stop, flush, line_hold    59.6 ps     45 ps
 #   rst_n                          68.6 ps     55 ps
@@ -39,7 +45,8 @@
 #     cross_page
 #   fill_ready, scan_out            out         0
 #
-# The top's flow holds these minimums through the scanner's fast budget view.
+# The top's flow holds the input minimums through the scanner's fast budget view,
+# and check-bank-budgets measures all of them on the flat layout.
 
 # clocks
 create_clock -name clk -period 1176 [get_ports clk]
@@ -71,7 +78,7 @@ set core [at_mean_arrival clk]
 # fill port, south edge
 set fill [get_ports {fill_valid fill_addr[*] fill_data[*]}]
 set_input_delay {*}$core -max 680 $fill
-set_input_delay {*}$core -min 0 $fill
+set_input_delay {*}$core -min -20 $fill
 set_output_delay {*}$core -max 700 [get_ports fill_ready]
 set_output_delay {*}$core -min 0 [get_ports fill_ready]
 

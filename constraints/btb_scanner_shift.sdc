@@ -15,7 +15,7 @@
 #     cross_page
 #   rst_n, scan_en, test_mode                                 held by case analysis
 #
-# The minimum delays are the functional ones (scan_in 35 ps).
+# The minimum delays are the functional ones (scan_in 35 ps, fill -20 ps).
 
 # clocks
 create_clock -name clk -period 10000 [get_ports clk]
@@ -52,7 +52,7 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # functional ports
 set fill [get_ports {fill_valid fill_addr[*] fill_data[*]}]
 set_input_delay {*}$core -max 680 $fill
-set_input_delay {*}$core -min 0 $fill
+set_input_delay {*}$core -min -20 $fill
 set_output_delay {*}$core -max 700 [get_ports fill_ready]
 set_output_delay {*}$core -min 0 [get_ports fill_ready]
 set control [get_ports {fill_stop flush line_hold}]

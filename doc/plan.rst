@@ -598,7 +598,7 @@ check-bank-budgets`` on the flat design. The minimums are the same in shift mode
    * - ``btb_scanner``
      - ``fill_valid``, ``fill_addr``, ``fill_data``
      - 3.5
-     - 0
+     - -20
    * - ``btb_scanner``
      - ``fill_stop``, ``flush``, ``line_hold``
      - 59.6
@@ -626,7 +626,11 @@ Some of T3's paths from the scanner's line outputs are short and need those pins
 held 30.3 ps after the scanner's mean clock arrival, which the scanner does with
 53.8 ps (its worst output hold slack at FF is 45.8 ps). The line outputs therefore
 get a minimum of -35 ps, which writes down what the top relies on, with about 12 ps
-of margin on either side.
+of margin on either side. The scanner's fast budget view holds only the minimums of
+its inputs. With its outputs' arcs lowered to the line outputs' minimum as well, the
+top's flow saw those pins 11 ps earlier than the layout gives them and put about 110
+hold buffers on T3's paths (run 28). The line outputs' minimum is measured on the
+flat layout instead.
 
 Until release 1.1 every minimum was 0, and the partitions' flows repaired their
 inputs against -20 ps besides (``INPUT_HOLD_MARGIN``), because input hold had once
@@ -638,14 +642,22 @@ than sign-off does.
 
 The fill inputs carried most of the scanner's hold buffers (about 2,800 of 3,421 on
 run 26, about 5.4 for each pin). The fill pins come straight from the top's ports,
-whose minimum outside is 0, so the scanner must meet hold with them on its own.
+whose minimum outside is 0, so one of the two levels must meet hold on them.
 The S0 word registers that capture them sit behind clock gates and balance
 buffers. At FF their clock arrives 199.8 ps after the source (late derate) while the
 constraints count from the reference register at 171.4 ps (early), and about 19 ps
 of that is the 5% derate on 190 ps of insertion. With 8 ps of hold uncertainty and
 4.6 ps of hold time, each fill pin needs about 41 ps of delay, of which the pin
-buffer gives 10 ps. The flow's two margins (20 and 8 ps) came on top of that. Taking
-out the 20 ps leaves the registers' own need and the flow's 8 ps.
+buffer gives 10 ps. The flow's two margins (20 and 8 ps) came on top of that.
+
+Run 28 took the 20 ps out and gave the fill pins a minimum of 0. The scanner then
+carried 3.6 buffers for each fill pin, but the top took about three more into its
+own fill paths: at the clock stage its flow estimates the fill data 6.6 ps before
+the scanner's mean arrival (3.5 ps after it on the final layout), and it repairs
+every pin to 20 ps over the budget view. That put 1,740 hold buffers into the south
+channel, and the global route's repair ended at -74.5 ps against -36.4 ps in run
+26. The fill minimum is therefore -20 ps, the top's hold margin, so that the
+scanner keeps the whole fill hold delay once and the top adds none.
 
 Between the partitions this leaves the top most of each cycle. The scanner's line
 outputs are on its pins 161 ps after the clock, so T3 has 980 ps from those pins to
@@ -752,9 +764,9 @@ the budget views read bank 3's ``scan_out[2]`` at -14.0 ps and bank 2's
 -3.0 ps; the other pins read were within 5 ps of the check. The flow's repair
 margins (40 ps setup, 20 ps hold at the top) cover that difference. The scanner has a fast
 budget view only, so the top's flow holds its minimum delays but not its maximum
-ones. A slow budget view would make the top see the line outputs at 161 ps after
-the clock instead of the S2 clock-to-output that the scanner has, and T3 is the
-top's longest path. Sign-off, the
+ones, and it holds the minimums of the scanner's inputs only (above). A slow budget
+view would make the top see the line outputs at 161 ps after the clock instead of
+the S2 clock-to-output that the scanner has, and T3 is the top's longest path. Sign-off, the
 flat checks and the top's own hand-off views read the timing views.
 
 Floorplan

@@ -159,8 +159,9 @@ proc port_budget { budgets port side } {
 # The other checks of the view are left as they are. One table serves both the early
 # and the late analysis of a corner, so the slow view reads hold at the outputs
 # later than the layout gives, and the fast view setup earlier; neither binds there.
+# DIRECTIONS limits the ports whose budgets the view holds to inputs or outputs.
 # A line of the view that this writer does not understand stops it.
-proc write_budget_view { source target library budgets mean side } {
+proc write_budget_view { source target library budgets mean side {directions {in out}} } {
   set period [dict get $budgets period]
   set setup_uncertainty [dict get $budgets uncertainty setup]
   set hold_uncertainty [dict get $budgets uncertainty hold]
@@ -196,7 +197,7 @@ proc write_budget_view { source target library budgets mean side } {
         error "budget view: cannot read the values of $pin in $source: $line"
       }
       set limit [budget_limit $budgets $pin $related $type $table $side $mean \
-        $period $setup_uncertainty $hold_uncertainty $clock_ports]
+        $period $setup_uncertainty $hold_uncertainty $clock_ports $directions]
       if { $limit != {} } {
         lassign $limit bound value
         set values {}
@@ -224,7 +225,7 @@ proc write_budget_view { source target library budgets mean side } {
 
 # The bound that a budget sets on one table of a pin: {at_least|at_most value}, or
 # {} where the budget sets none.
-proc budget_limit { budgets pin related type table side mean period setup_uncertainty hold_uncertainty clock_ports } {
+proc budget_limit { budgets pin related type table side mean period setup_uncertainty hold_uncertainty clock_ports directions } {
   if { $pin == {} || [budget_port_match $clock_ports $pin] || ![budget_port_match $clock_ports $related] } {
     return {}
   }
@@ -233,6 +234,9 @@ proc budget_limit { budgets pin related type table side mean period setup_uncert
     return {}
   }
   lassign $budget direction value
+  if { $direction ni $directions } {
+    return {}
+  }
   set delay_table [expr { $table in {cell_rise cell_fall} }]
   set constraint_table [expr { $table in {rise_constraint fall_constraint} }]
   if { $direction == "out" && $type == "rising_edge" && $delay_table } {

@@ -104,6 +104,22 @@ foreach {side record} $expected {
   }
 }
 
+# A fast view of the inputs alone keeps the output's own arc
+write_budget_view $work/part_slow.lib $work/part_inputs_fast.lib part_inputs_fast $budgets 100.0 min in
+set source [open $work/part_inputs_fast.lib]
+set found [regexp -all -inline {values\("([^"]*)"\)} [read $source]]
+close $source
+set values {}
+foreach {all value} $found {
+  lappend values $value
+}
+set wanted {-50.00000 90.00000 200.00000,300.00000,900.00000 10.00000,20.00000,40.00000}
+if { $values != $wanted } {
+  fail "the inputs' min view has values $values, not $wanted"
+} else {
+  puts "BUDGET-VIEW PASS: the inputs' min view holds the input budgets and keeps the output arc"
+}
+
 # Bad inputs: values over two lines, a number that is not one, constraints with a
 # command that the reader does not know
 foreach {case text} [list \

@@ -85,9 +85,9 @@ OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`, ASAP7 platform), Yosys with
 | `make partitions` | Both partitions to GDS and their timing views |
 | `make LEVEL-STAGE` | One stage (`synth`, `floorplan`, `power_grid`, `global_place`, `place`, `cts`, `global_route`, `route`, `final`, and `views` for a partition) of one level |
 | `make btb-eco` | The top's repair on its routed database in the flow variant `eco`: threshold-voltage swaps that keep every wire (`flow/lib/eco.tcl`), then buffers and double-width wires for what swaps cannot mend, routed with every other wire held (`flow/lib/eco_route.tcl`), then its final report and GDS; the top's sign-off and own checks read this one |
-| `make handoff` | The hand-off views of every level in `build/handoff/LEVEL`: GDS (the top's with the partitions merged in), LEF, Liberty at the slow, typical and fast corners, the netlist and a netlist with supply pins, SPEF per corner, SDC by mode, the flat clock report and `MANIFEST.txt`; chip integration is described in `doc/integration.rst` |
+| `make handoff` | The hand-off views of every level in `build/handoff/LEVEL`: GDS (the top's with the partitions merged in), LEF, Liberty at the slow, typical and fast corners, the netlist and a netlist with supply pins, SPEF per corner, the committed SDC by mode and a plain SDC for each mode and corner (every port delay a number against its clock, read back by `check-handoff-sdc`), the flat clock report and `MANIFEST.txt`; chip integration is described in `doc/integration.rst` |
 | `make bench-lanes8` | The testbench on the 8-lane scanner |
-| `make check-…` | The project's own checks (`checks/checks.mk`): flat timing, the flat clock report, the bank budgets in all four placements, scan shift, four-state, targets, floorplan and channel cuts |
+| `make check-…` | The project's own checks (`checks/checks.mk`): flat timing, the flat clock report, the partitions' budgets (the bank's in all four placements, the scanner's minimum delays), scan shift, four-state, targets, floorplan, channel cuts and the hand-off's plain SDC |
 
 A stage is redone only when the content of its inputs changes. Threads are pinned,
 since results follow the count: 6 for the partitions, 8 for the top.
@@ -171,7 +171,7 @@ since results follow the count: 6 for the partitions, 8 for the top.
   margins within about 5 ps on run 20's layout, less than the flow's repair margins.
 - A stage's stamp counts only the project settings that its own stage reads, and
   stops on a named project file that is missing (d7a0106). Settings that no stage
-  is given stay in every stage's stamp, as `INPUT_HOLD_MARGIN` does.
+  is given stay in every stage's stamp, as `CLOCK_BRANCH_EARLY` does.
 - The bank's inputs carry about five hold buffers each inside the bank (160 to
   250 ps at SS), from its minimum input delay of 0 and the flow's 20 ps input hold
   margin, where flat timing would pass hold without them (runs/16).
