@@ -117,13 +117,17 @@ proc feed_chain { block register } {
 }
 
 # Clock buffers below a net, through buffers only
+# The tree builder can leave a buffer without a load (run 29), whose output has no net.
 proc clock_buffers_below { net } {
   set buffers {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if { [$iterm getIoType] == "INPUT" && [string match BUF* [[$inst getMaster] getName]] } {
       lappend buffers $inst
-      set buffers [concat $buffers [clock_buffers_below [[$inst findITerm Y] getNet]]]
+      set output [[$inst findITerm Y] getNet]
+      if { $output != "NULL" } {
+        set buffers [concat $buffers [clock_buffers_below $output]]
+      }
     }
   }
   return $buffers
