@@ -10,23 +10,30 @@ What the block does at its ports and registers is given in the interface
 specification.
 
 The views for integration are written by ``make handoff`` into ``build/handoff/btb``:
-GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the
-functional SDC. The two partitions inside are part of the block's GDS and netlist
-and need no views of their own at the SoC.
+GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and two kinds
+of SDC. A chip-level timing run reads ``btb_MODE_CORNER.plain.sdc`` for its mode and
+corner. Each is one file with the clocks, every port delay as a number against its
+clock, the uncertainties, derates, drive and load, and the exceptions with their
+reasons, and it needs nothing else. Its numbers hold for the layout it was written
+from, since each is the budget moved by the clock arrival at the register that the
+budgets count from (late for maximum, early for minimum delays), as its header
+lists. ``btb_func.sdc`` and ``btb_shift.sdc`` are the committed constraints that the
+sign-off command reads, and they need that command's helper. ``make handoff`` reads
+every plain file back on the hand-off netlist and SPEF with no helper, and its worst
+setup and hold slacks must agree with the committed file's within 0.5 ps. The two
+partitions inside are part of the block's GDS and netlist and need no views of
+their own at the SoC.
 
 Every figure that depends on the layout names the run that made it, in the title
 of its table or beside it. The outline is that of run 17 (a 25.5 um south channel
-and the 10.53 um scanner), which every later run kept. The partitions are those of
-run 18 (build 7 of the scanner), unchanged since. The top was rebuilt on them in
-run 21 with its M7 straps 7.2 um apart, and run 22 built the same commit from a
-clean checkout into the same final layout. The figures of the top are run 22's
-sign-off and flat checks, whose flat reports match run 21's figure for figure. Run
-26 built commit df61fee (the global route's repair in its own hook) from a clean
-checkout into the same layouts again, byte for byte, with the same sign-off figures;
-the port margins and the SRAM clock slew below were read on it. The
-pin positions along the west and east edges, the clock figures, the grid, the IR
-drop, the power and the port budgets' margins change with every new layout and are
-read again from it.
+and the 10.53 um scanner), which every later run kept. Release 1.2 is run 29, built
+from a clean checkout: both partitions and the top were rebuilt with minimum input
+budgets at the partition pins and the early clock branch delayed at the clock
+stage, so its layouts differ from release 1.1's (runs 21, 22 and 26) at every level.
+Figures that were not read again on run 29 name the run they come from. The pin
+positions along the west and east edges, the clock figures, the grid, the IR drop,
+the power and the port budgets' margins change with every new layout and are read
+again from it.
 
 Outline and keep-outs
 ---------------------
@@ -142,7 +149,7 @@ port path. The tap is balanced to the mean arrival at each corner. Where the
 SoC's tree cannot match the block's insertion at both corners, the difference
 counts against the setup and hold margins of the port budget table.
 
-.. list-table:: Core clock at the block's registers (run 22)
+.. list-table:: Core clock at the block's registers (run 29)
    :header-rows: 1
 
    * - Figure
@@ -150,40 +157,40 @@ counts against the setup and hold margins of the port budget table.
      - TT
      - FF
    * - Mean arrival that the budgets count from, from the ``clk`` pin (ps)
-     - 458.5
-     - 359.3
-     - 303.0
+     - 455.0
+     - 353.5
+     - 295.2
    * - Earliest and latest flop or SRAM clock pin, flat (ps)
-     - 433.0, 530.1
+     - 450.4, 500.0
      -
-     - 283.7, 357.0
+     - 287.6, 337.7
    * - Skew over the core domain, flat (ps)
-     - 97.1
+     - 49.6
      -
-     - 73.3
+     - 50.1
    * - Port register furthest from the mean (ps)
-     - 54.4
-     - 42.2
-     - 36.4
+     - 10.6
+     - 15.7
+     - 19.1
    * - ``clk`` pin capacitance (fF)
      - 2.339
      -
      -
 
-Both the flat skew and the port register furthest from the mean come from one
-early branch of the top's tree in run 22, at the west end of the north channel
-(``clk_leaf_north_0``). Its flops include the lookup address register, and
-sign-off reads ``predict.address[14]`` 54.4 ps before the mean at SS. A PC
-generator balanced to the mean therefore sees 54.4 ps of skew on that lookup path,
-within the 58.8 ps that the budgets allow. Run 18 had 53.5 ps of flat skew and
-24.8 ps at the furthest port register.
+The port register furthest from the mean is ``insert_scheduler.held_fourth_page[22]``
+at every corner, 19.1 ps after the mean at FF, so a neighbour balanced to the mean
+sees at most that much skew at a port path. In release 1.1 (run 22) one early branch
+of the top's tree (``clk_leaf_north_0``, which clocks the lookup address register)
+set both figures: 97.1 ps of flat skew at SS and 54.4 ps at the furthest port
+register, against the 58.8 ps that the budgets allow. The ``clk`` pin capacitance
+was read on run 22 and not again.
 
 ``reg_clk`` runs the register port at 10 ns and is asynchronous to ``clk``. It
 enters on the north edge, next to the register pins, and has a small tree of its
 own at the register bridge. All crossings between the two clocks are inside the
 block, so the SoC needs no relation between them.
 
-.. list-table:: Register clock (run 22)
+.. list-table:: Register clock (run 29)
    :header-rows: 1
 
    * - Figure
@@ -191,14 +198,14 @@ block, so the SoC needs no relation between them.
      - TT
      - FF
    * - Mean arrival that the budgets count from, from the ``reg_clk`` pin (ps)
-     - 81.5
-     - 59.3
-     - 47.1
+     - 81.9
+     - 59.6
+     - 47.4
    * - Port register furthest from the mean (ps)
-     - 1.8
-     - 1.7
-     - 1.6
-   * - ``reg_clk`` pin capacitance (fF)
+     - 1.3
+     - 1.3
+     - 1.4
+   * - ``reg_clk`` pin capacitance (fF, run 22)
      - 5.454
      -
      -
@@ -289,7 +296,7 @@ strap held at the supply along its whole length, so the SoC's own drop to the
 straps comes on top of them. The percentages are sign-off's, taken of the 0.7 V
 supply of its analysis, and the drops in mV are given beside them.
 
-.. list-table:: Static IR drop at the workload's power (top run 22, partitions run 18)
+.. list-table:: Static IR drop at the workload's power (run 29)
    :header-rows: 1
 
    * - Level
@@ -298,33 +305,30 @@ supply of its analysis, and the drops in mV are given beside them.
      - VSS
    * - ``btb`` own grid
      - 2%
-     - 0.89% (6.21 mV)
-     - 1.17% (8.18 mV)
+     - 0.86% (6.05 mV)
+     - 1.17% (8.21 mV)
    * - ``btb_bank``
      - 1%
      - 0.31% (2.16 mV)
-     - 0.30% (2.11 mV)
+     - 0.30% (2.12 mV)
    * - ``btb_scanner``
      - 1%
      - 0.26% (1.79 mV)
      - 0.27% (1.92 mV)
    * - Worst sum, top and bank
      - 3%
-     - 1.20%
+     - 1.17%
      - 1.47%
 
 With the M7 straps 7.2 um apart, the top's drop is within its 2% share on both
 rails. The worst VDD point is still at the top of the south channel (x = 179.8 um,
 y = 37.5 um), where run 18's straps 10.8 um apart gave 2.33%. The worst VSS point
 lies over the scanner (x = 206.0 um, y = 8.0 um). The partitions' figures are
-those of their own sign-off, which run 22 repeated with the same results.
+those of their own sign-off in run 29.
 
-The workload's power (sustained fill and lookups, at TT) is 126.7 mW for each
-instance (run 22). Of this, 6.9 mW is the top's own cells, 7.7 mW the scanner and
-28.0 mW each bank, and 95.0 mW of the banks' share is the SRAMs. Run 21's own
-sign-off of the same layout read 119.0 mW and a VSS drop of 0.70%, because it
-counted no power for the scanner, whose final GDS no sign-off run of that checkout
-had judged.
+The workload's power (sustained fill and lookups, at TT) is 126.5 mW for each
+instance (run 29). Of this, 6.9 mW is the top's own cells, 7.7 mW the scanner and
+28.0 mW each bank, and 95.0 mW of the banks' share is the SRAMs.
 
 Test
 ----
@@ -389,45 +393,45 @@ comes from a flop.
    * - ``lookup_valid``, ``lookup_addr``
      - ``clk``
      - 470 in
-     - 94.1
-     - 30.2
-     - 26
+     - 150.4
+     - 44.7
+     - 29
    * - ``fill_valid``, ``fill_addr``, ``fill_data``
      - ``clk``
      - 640 in
-     - 23.9
-     - 35.9
-     - 26
+     - 22.1
+     - 33.1
+     - 29
    * - ``fill_ready``
      - ``clk``
      - 640 out
-     - 312.6
-     - 57.1
-     - 26
+     - 309.6
+     - 60.9
+     - 29
    * - ``pred_*``
      - ``clk``
      - 530 out
-     - 357.9
-     - 62.6
-     - 26
+     - 363.3
+     - 56.0
+     - 29
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - 4,000 in
-     - 5,590.3
-     - 18.7
-     - 26
+     - 5,596.7
+     - 20.1
+     - 29
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - 4,000 out
-     - 5,701.0
+     - 5,801.8
      - 42.7
-     - 26
+     - 29
    * - ``scan_in``, ``scan_out`` in shift mode
      - ``clk`` (``reg_clk`` for ``scan_out[15]``)
      - 2,000 in and out
-     - 4,296.7 (whole design)
-     - 1.3 (whole design)
-     - 22
+     - 4,312.1 (whole design)
+     - 0.7 (whole design)
+     - 29
 
 A margin is the worst slack of the group, read flat over the three levels with
 their extracted parasitics, 5% OCV and the specification's uncertainties. A
@@ -435,14 +439,13 @@ positive setup margin is time that the outside may take beyond its budget at the
 slow corner. A hold margin is how far the outside may fall short of the minimum
 at the fast corner, as an input that changes that much before the mean arrival,
 or an output whose receiver needs that much more hold time. For example, a fill
-line may arrive up to 640 + 23.9 ps after the mean clock arrival at SS (run 26)
+line may arrive up to 640 + 22.1 ps after the mean clock arrival at SS (run 29)
 before the scanner misses setup.
 
 check-flat-timing prints each group's worst setup and hold slack beside the whole
-design's (since commit e0fb68f), and the margins above are its lines on run 26's
-layout, which is run 22's (its final DEF and netlist are the same files). The scan
-row gives the whole design's worst slacks in shift mode. The fill inputs keep the
-thinnest setup margin.
+design's, and the margins above are its lines on run 29's layout (release 1.2). The
+scan row gives the whole design's worst slacks in shift mode. The fill inputs keep
+the thinnest setup margin.
 
 The block's Liberty views give the same ports as arcs relative to the ``clk`` and
 ``reg_clk`` pins, with the clock tree folded in. They are written from the
@@ -450,14 +453,12 @@ block's layout with the partitions' own Liberty views inside, as sign-off timed
 it, and were not compared with flat timing. The top's flow repairs its paths
 against budget views of the bank instead, which hold every bank pin to its bank
 budget (see the implementation plan, section Partition port budgets), but neither
-sign-off nor the views use them. On run 22 flat timing read 2.6 ps less setup
-slack than the top's sign-off (+2.7 against +5.3 ps at SS), on bank 3's result
-path into the prediction register (``u_bank3/e3_slot[1]`` to
-``predict.target[15]``). The flat hold slack of +1.3 ps at FF, against +6.8 ps in
-the top's sign-off, is on a path inside bank 3 (``e2_counter[1]`` to a line
-register's scan input), where the bank's own sign-off reads +3.0 ps, and it is not
-a port path. SoC timing on the views should still keep a few ps in hand at every
-port.
+sign-off nor the views use them. On run 29 flat timing and the top's sign-off read
+the same worst setup slack (+18.4 ps at SS). The flat hold slack of +0.7 ps at FF,
+against +9.5 ps in the top's sign-off, is on a path inside bank 1
+(``e2_counter[1]`` to a line register's scan input), where the bank's own sign-off
+reads +2.1 ps, and it is not a port path. SoC timing on the views should still keep
+a few ps in hand at every port.
 
 Estimates and what was not checked
 ----------------------------------
@@ -475,20 +476,19 @@ These were not checked:
 - The two instances together, their placement beside the cores, the SoC's routing
   to the pins and the SoC's drop to the M9 straps. The block was only built and
   checked in R0.
-- DRC was run on 194 of the block's 966 windows (run 22). LVS traces the layout to
+- DRC was run on 194 of the block's 966 windows (run 29). LVS traces the layout to
   the cells' pins, since the kit has no LVS deck, and the kit has no antenna rules.
 - IR drop is static only. Dynamic drop, current density and crosstalk were not
   analysed.
 - No capture or at-speed test mode was timed.
-- The SRAM clock pins are not held to a slew limit. Their worst slew is 61.6 ps
-  at SS (run 26, the flat clock report, which lists each SRAM clock pin's slew
-  since commit 15b87e8), as on run 18: the banks are unchanged since.
+- The SRAM clock pins are not held to a slew limit. Their worst slew is 61.7 ps
+  at SS (run 29, the flat clock report).
 
-Run 22 is not signed off. Both partitions give SIGNOFF PASS. Every design check
-of the top passes, with setup +5.3 ps at SS, hold +6.8 ps at FF and the IR drop
-given under Power, and the release run of the top fails only on its die-area goal,
-which stays open (93,546 um2 against 88,500). The south channel is 25.5 um
-wide against the specification's 12 um, which sets the die height, and the
-project's own floorplan and targets checks fail on it. The hold buffers are 8.13%
-of the design's cell area (run 22), under the 10% limit, but 11.40% of the
+Run 29 (release 1.2) is not signed off. Both partitions give SIGNOFF PASS. Every
+design check of the top passes, with setup +18.4 ps at SS, hold +9.5 ps at FF and
+the IR drop given under Power, and the release run of the top fails only on its
+die-area goal, which stays open (93,546 um2 against 88,500). The south channel is
+25.5 um wide against the specification's 12 um, which sets the die height, and the
+project's own floorplan and targets checks fail on it. The hold buffers are 7.56%
+of the design's cell area (run 29), under the 10% limit, but 11.48% of the
 scanner's own.

@@ -689,51 +689,55 @@ The check fails where a placement breaks a budget, where a bank pin has no budge
 or no path from ``clk``, and where a pin that the bank's constraints hold constant
 is timed in the flat design. In shift mode it holds the test enable of every clock gate at 0 instead of
 1, as the flat clock report does, because the timer loses the rising clock edge
-behind an ASAP7 clock gate whose enable or test enable is held at 1. Run 21 meets
-every budget in every placement (run 20 broke two, see below). The table gives the worst margin of each pin group
-over the four placements, and the placement where it occurs.
+behind an ASAP7 clock gate whose enable or test enable is held at 1. Run 29 meets
+every budget in every placement, the new minimums included (run 20 broke two, see
+below). The table gives the worst margin of each pin group over the four
+placements, and the placement where it occurs.
 
-.. list-table:: Bank budget margins, flat (run 21, ps)
+.. list-table:: Bank budget margins, flat (run 29, ps)
    :header-rows: 1
 
    * - Pins
      - Functional setup, SS
-     - Functional hold, FF
+     - Functional hold, FF (minimum)
      - Shift setup, SS
      - Shift hold, FF
    * - ``insert_valid``, ``sweep``, ``insert_*``
-     - 420.4 (bank 3)
-     - 41.7 (bank 1)
-     - 420.4 (bank 3)
-     - 41.7 (bank 1)
+     - 396.9 (bank 3)
+     - 19.2 (bank 1, 30)
+     - 396.9 (bank 3)
+     - 19.2 (bank 1)
    * - ``lookup_*``
-     - 405.9 (bank 3)
-     - 6.7 (bank 2)
-     - 405.9 (bank 3)
-     - 6.7 (bank 2)
+     - 371.8 (bank 3)
+     - 15.2 (bank 2, 0)
+     - 371.8 (bank 3)
+     - 15.2 (bank 2)
    * - ``result_*``
-     - 17.5 (bank 3)
-     - 52.2 (bank 2)
-     - 17.5 (bank 3)
-     - 52.2 (bank 2)
+     - 49.1 (bank 3)
+     - 53.5 (bank 2, 0)
+     - 49.1 (bank 3)
+     - 53.5 (bank 2)
    * - ``rst_n``
-     - 37.5 (bank 3)
-     - 42.8 (bank 1)
+     - 113.1 (bank 3)
+     - 24.6 (bank 1, 30)
      - Held
      - Held
    * - ``scan_in``
-     - 374.6 (bank 1)
-     - 71.5 (bank 2)
-     - 2,674.6 (bank 1)
-     - 71.5 (bank 2)
+     - 348.4 (bank 3)
+     - 40.3 (bank 1, 60)
+     - 2,648.4 (bank 3)
+     - 40.3 (bank 1)
    * - ``scan_out``
-     - 74.7 (bank 0)
-     - 116.4 (bank 1)
-     - 769.9 (bank 0)
-     - 112.6 (bank 1)
+     - 103.2 (bank 0)
+     - 114.7 (bank 2, 0)
+     - 799.6 (bank 0)
+     - 110.1 (bank 2)
 
-The result budget in setup and bank 2's ``lookup_valid`` in hold are the tight
-ones. The banks' mean clock arrivals
+Bank 2's ``lookup_valid`` in hold and bank 1's insert pins against their new
+minimum are the tight ones. The scanner's minimums hold with 22.9 ps (line outputs)
+to 35.4 ps (control) of margin in functional mode, and its fill pins with 18.1 ps
+over -20 ps. In release 1.1 (run 21) the result budget had 17.5 ps in setup and
+bank 2's ``lookup_valid`` 6.7 ps in hold. The banks' mean clock arrivals
 at SS lie within 11.2 ps of each other (437.3, 432.3, 443.5 and 435.3 ps for banks 0
 to 3 in run 21; in run 12 banks 2 and 3 saw the clock about 20 ps later than banks
 0 and 1). For the scanner the check reads only the minimum delays, at FF in both
@@ -1209,8 +1213,9 @@ Clocking
 --------
 
 ``clk`` enters at the west edge, at the south channel, and the top builds its own
-trunk from there. The figures below are from run 22, read flat over the three
-levels with their extracted parasitics, and they change with every new layout.
+trunk from there. The figures below are read flat over the three levels with their
+extracted parasitics, from run 29 (release 1.2) where the text or table says so and
+from run 22 (release 1.1) elsewhere, and they change with every new layout.
 
 The trunk is made of BUFx16f buffers along the middle of the south channel. The
 root stands beside the pin, one repeater stands at x = 103, and the centre buffer
@@ -1258,20 +1263,26 @@ of swaps (54 to a slower flavour, 334 to a faster one) brought them to 433.6 to
 eastwards came out late and took faster cells. The north channel's leaves came out
 early and took slower ones.
 
-One branch stays early. ``clk_leaf_north_0`` clocks 35 of the ``predict.address``
+One branch came early. ``clk_leaf_north_0`` clocks 35 of the ``predict.address``
 registers at the west end of the north channel, through a BUFx12 root and five
-BUFx12 buffers, with no delay stage of its own. On the placement's estimate it sat
-with the others at 492.5 ps, but on the routed layout its mean was 408.5 ps. The
-first round swapped all six cells to RVT, the slowest flavour, which brought it to
-433.5 ps, and no swap can slow it further. This branch sets both skew figures of
-run 22. Its ``predict.address[14]`` is the earliest clock pin of the flat report
-(433.0 ps at SS), which gives the flat skew of 97.1 ps against the specification's
-100 ps. In the top's sign-off the same register arrives at 404.1 ps, 54.4 ps before
-the mean of 458.5 ps over the top's 134 port registers, against the 58.8 ps window
-of the port budgets. A delay cell in front of the branch's root, routed by the
-routing repair, would bring it up to the others, but that has not been tried.
+BUFx12 buffers. On the placement's estimate of run 22 it sat with the others at
+492.5 ps with no delay stage of its own, but on the routed layout its mean was
+408.5 ps. Its slowest flavours brought it only to 433.5 ps, and it set both skew
+figures of release 1.1: the flat skew of 97.1 ps, and the top's port skew of
+54.4 ps against the 58.8 ps window of the port budgets.
 
-.. list-table:: Taps and partitions at SS (run 22)
+Since release 1.2 the clock stage balances that branch as if it arrived 20 ps
+earlier than the estimate reads it (``CLOCK_BRANCH_EARLY`` in the top's settings),
+the delay that a timing what-if had found enough (runs/27). In run 29 this gave it
+one BUFx2 stage, and the estimate read it at 524.6 ps against a target of 503.6 ps.
+On the routed layout the 59 branch means lay from 429.8 to 541.2 ps, and three
+rounds of swaps brought them to 463.0 to 497.1 ps, with ``clk_leaf_north_0`` at
+481.5 ps. The earliest branches are now ``clk_leaf_north_11`` and
+``clk_leaf_north_12`` at the north channel's east end (466.9 and 463.0 ps), already
+at the slowest flavour. The top's sign-off reads a clock skew of 46.7 ps and a port
+skew of 19.1 ps (94.7 and 54.4 ps in run 22).
+
+.. list-table:: Taps and partitions at SS (run 29)
    :header-rows: 1
 
    * - Partition
@@ -1281,45 +1292,45 @@ routing repair, would bring it up to the others, but that has not been tried.
      - Its SRAMs (ps)
    * - ``u_scanner``
      - Repeater at x = 103, one BUFx2 stage and the tap
-     - 146.4
-     - 457.4 to 497.5
+     - 150.9
+     - 462.9 to 499.4
      -
    * - ``u_bank0``
      - Centre and the west tap
-     - 240.0
-     - 453.0 to 480.0
-     - 482.3 to 486.6
+     - 238.1
+     - 450.4 to 476.2
+     - 476.3 to 484.7
    * - ``u_bank1``
      - Centre and the west tap
-     - 230.6
-     - 447.4 to 474.4
-     - 476.7 to 481.0
+     - 241.0
+     - 457.2 to 482.9
+     - 483.1 to 491.4
    * - ``u_bank2``
      - Centre and the east tap
-     - 242.9
-     - 459.9 to 486.9
-     - 489.3 to 493.5
+     - 242.2
+     - 457.1 to 482.8
+     - 483.0 to 491.4
    * - ``u_bank3``
      - Centre and the east tap
-     - 233.6
-     - 451.2 to 478.2
-     - 480.6 to 484.9
+     - 244.2
+     - 460.6 to 486.3
+     - 486.5 to 494.9
    * - ``btb`` own (2,313 flops)
      - Feed buffers, group roots and up to ten BUFx2 stages
      -
-     - 433.0 to 530.1
+     - 462.1 to 500.0
      -
 
 The scanner's tap is the earliest branch. Its own tree takes 339.5 ps against a
 bank's 250.4 ps, about 89 ps more, so its branch skips the centre buffer and
 carries a single delay stage, while the banks' taps hang on the centre net with
-none. On the placement's estimate this brought the scanner's branch to 510.8 ps and
-the banks' to 491.6 to 492.0 ps. On the routed layout bank 0's branch came out
+none. In run 22, on the placement's estimate, this brought the scanner's branch to
+510.8 ps and the banks' to 491.6 to 492.0 ps. On the routed layout bank 0's branch came out
 15 ps before the middle of the spread and the scanner's 13 ps after it. The ECO
 swapped bank 0's tap buffer to RVT, and the scanner's delay stage and tap buffer
-and bank 3's tap buffer to SLVT. The four bank pins arrive within 12.3 ps of each
-other, and the scanner's pin 84 to 97 ps before them, which is about what its
-deeper tree needs.
+and bank 3's tap buffer to SLVT. In run 29 the four bank pins arrive within 6.1 ps
+of each other, and the scanner's pin 87 to 93 ps before them, which is about what
+its deeper tree needs.
 
 .. list-table:: Core clock, planned and as built (run 22, ps)
    :header-rows: 1
@@ -1348,10 +1359,11 @@ deeper tree needs.
 
 The specification's targets, measured flat on the final layout, are an insertion
 of at most 600 ps to every flop and SRAM clock pin and a skew of at most 100 ps
-over the core domain. Run 22 has 530.1 ps and 97.1 ps at SS, and 357.0 ps and
-73.3 ps at FF (``make check-clock-report``). At SS both the latest and the earliest
-pins are the top's own registers, the earliest being those of ``clk_leaf_north_0``.
-At FF the scanner's flops come first and the top's own registers last.
+over the core domain. Run 29 has 500.0 ps and 49.6 ps at SS, and 337.7 ps and
+50.1 ps at FF (``make check-clock-report``), where run 22 had 530.1 and 97.1 ps at
+SS and 357.0 and 73.3 ps at FF. At SS the latest pins are the top's own registers
+and the earliest bank 0's. At FF the scanner's flops come first and the top's own
+registers last.
 
 The partitions are the same layouts in run 22 as in run 18, so the figures given
 below for their own trees are the same in both runs. Each partition's tree is the

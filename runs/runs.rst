@@ -695,3 +695,25 @@ means ideal clocks and no extracted parasitics. Records are in the files named.
      - 0 (global route)
      - 0 (router); DRC passes (sampled windows)
      - as run 22 (final DEF of every level equal)
+   * - 28
+     - ``btb_bank`` and ``btb_scanner`` with minimum input delays and no
+       ``INPUT_HOLD_MARGIN``; ``btb`` with the scanner's fast budget view (working
+       checkout, c73b3c8)
+     - partitions: GDS and sign-off; top: stopped in the detailed route
+     - bank +24.0, scanner +13.7 (sign-off); top -74.5 (global route)
+     - 0
+     - bank +2.1, scanner +5.4 (sign-off); top +19.8 (global route)
+     - 0 (global route)
+     - not run (top)
+     - 2,360.9 / 2,140.8; top 3,715 hold buffers at the clock stage
+   * - 29
+     - every level, ``make -j2 signoff NUM_CORES=8`` from a clean checkout of
+       82a8b40, resumed at 71e9b08 after the ECO stage stopped (release 1.2)
+     - GDS, sign-off and release runs, own checks, hand-off
+     - -0.3 (global route); -10.0 routed, +18.4 after the ECO; sign-off +18.4; flat
+       +18.4
+     - 0
+     - sign-off +9.5; flat +0.7
+     - 0 (global route)
+     - 0 (router); DRC passes (sampled windows)
+     - 2,202.7 / 2,360.9 / 3,070.1

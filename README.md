@@ -10,66 +10,70 @@ four 256 x 128 SRAMs.
 
 ![Top level after routing](doc/images/btb_routed.png)
 
-The top after routing (run 21 in `runs/`; runs 22 and 26 rebuilt it from clean
-checkouts to the same layout): the 10.53 um scanner along the south edge, the four
-banks in a row above it with no cells in the gaps between them, and the top's own
-logic in the 25.5 um south channel and the 12 um north channel.
+The top after routing (run 29, release 1.2): the 10.53 um scanner along the south
+edge, the four banks in a row above it with no cells in the gaps between them, and
+the top's own logic in the 25.5 um south channel and the 12 um north channel.
 
-**Status: not signed off.** The figures come from run 26: `make signoff` from a
-clean checkout of commit df61fee, which built the partitions and the top in the same
-run. Its layouts are those of runs 21 and 22 byte for byte (final DEF and netlist of
-every level); the commits after df61fee add records, documents, two report lines of
-the checks and a what-if script, and change no stage of the flow. Release 1.1 (tag
-`release-1.1`, run 22) is the same layout built by the flow of a7f76d5; since then
-the global route's repair runs as explicit steps in its hook instead of through a
-wrapper (run 25), and a non-default rule for the clock trunk was tried and taken
-out again (run 24).
+**Status: not signed off.** Release 1.2 (tag `release-1.2`, commit 71e9b08) is run
+29: `make signoff` from a clean checkout of 82a8b40, which built the partitions and
+the top in the same run and stopped in the top's repair on the routed database,
+resumed after 71e9b08 mended one procedure of that stage, then `signoff run
+--release` on every level and `make handoff` on the same build. The figures below
+come from run 29 unless a row names another run. Release 1.1 (tag `release-1.1`,
+commit 3f67ff7) is run 22.
 
-In run 26 the bank and the scanner give SIGNOFF PASS, and every design item of the
-top passes: setup +5.3 ps at SS and hold +6.8 ps at FF in both modes, the static IR
-drop (VDD 0.887%, VSS 1.168%, against 2%), 0 router violations, DRC (sampled
-windows), LVS and clocks. The top's only open item is its die-area goal: the south
-channel is 25.5 um against 12 um, so the die is 93,547 um² against 88,500 um², after
-five placements at 12 um that did not route (runs/14 and runs/23). Every project
-check passes on run 26 except check-targets and check-floorplan, which fail only on
-the south channel and the die height, the listed rows of `signoff/pending`: the bank
-budgets in all four placements, flat timing (setup +2.7 ps, hold +1.3 ps), the flat
-clock report (insertion 530.1 ps, skew 97.1 ps at SS against 100), scan shift,
-four-state and channel cuts. The flat margins are thin, for causes given under What
-is open; a timing what-if (run 27) finds the flat skew at 82.7 ps with a 20 ps delay
-stage at the one early branch, which is the next step.
+In run 29 the bank and the scanner give SIGNOFF PASS, and every design item of the
+top passes: setup +18.4 ps at SS and hold +9.5 ps at FF in both modes, clock skew
+46.7 ps and port skew 19.1 ps, the static IR drop (1.172%, against 2%), 0 router
+violations, DRC (sampled windows), LVS and clocks. The top's only open item is its
+die-area goal: the south channel is 25.5 um against 12 um, so the die is 93,547 um²
+against 88,500 um², after five placements at 12 um that did not route (runs/14 and
+runs/23). Every project check passes except check-targets and check-floorplan,
+which fail only on the south channel and the die height, the listed rows of
+`signoff/pending`: flat timing (setup +18.4 ps, hold +0.7 ps), the flat clock report
+(insertion 500.0 ps, skew 49.6 ps at SS), the partitions' budgets, scan shift,
+four-state and channel cuts.
+
+Release 1.2 changed constraints, budgets and flow, and no function. Each partition
+input that the top drives has a minimum delay taken from the top's earliest arrival
+less 10 ps, the flows' extra 20 ps of input hold margin is gone, the top's flow holds
+the minimums through budget views, the north channel's early clock branch gets its
+delay when the tree is built, and the hand-off has a plain SDC for each mode and
+corner. Of the release's own aims, flat skew (49.6 ps against 90), flat setup
+(+18.4 ps against +5) and the sign-off verdicts are met. Three are missed and listed
+under What is open: the scanner's hold buffers are 11.48% of its cell area, the
+banks' hold-buffer area fell by 16% and not by half, and flat hold is +0.7 ps
+against +5. The before-and-after table is in runs/29.
 
 ## Targets and results
 
-Each figure names the run that made it; the runs are described in `runs/`. Runs 21,
-22, 25 and 26 share one set of final layouts, and run 26's sign-off and checks gave
-the top the same timing, clock, drop, power, cell and flat-check figures as runs 21
-and 22. Figures
-marked "placed" have ideal clocks and no extracted parasitics. SRAM figures rest on
+Each figure names the run that made it; the runs are described in `runs/`. Run 29
+is release 1.2, whose layouts differ from release 1.1's (runs 21, 22 and 26) at
+every level. Figures marked "placed" have ideal clocks and no extracted parasitics. SRAM figures rest on
 the SRAM's typical-only model and are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock `clk` | 1.176 ns at SS, 0.63 V, 100 C | bank +7.6 ps (sign-off); scanner +16.8 ps (sign-off); top -37.3 ps after the repair at global route on an estimate with R and C at 1.25 times (flow, on the bank's budget views), -75.6 ps on its routed layout and +5.3 ps after the repair on the routed database (sign-off) | 05, 18, 21, 22 |
+| Clock `clk` | 1.176 ns at SS, 0.63 V, 100 C | bank +24.0 ps, scanner +9.4 ps (sign-off); top -0.3 ps after the repair at global route on an estimate with R and C at 1.25 times (flow, on the bank's budget views), -10.0 ps on its routed layout and +18.4 ps after the repair on the routed database (sign-off) | 29 |
 | Sustained fill rate | 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, run 05 |
 | Lookup latency | at most 5 cycles | 5 | bench `test=workload`, run 05 |
 | Testbench | 12 runs pass | 12 of 12 (and 4 of 4 at 8 lanes) | 05 |
 | Coverage | 90% lines and branches | 100% lines and branches on each partition's run; 100% lines, 97.2% branches on the whole design | 05, 15 |
 | Mutants | 26 of 30, 14 of 20 | bank run 30 of 30, 19 of 20; scanner run 30 of 30, 20 of 20; whole design 27 of 30, 19 of 20 | 05, 15 |
 | Cells (synthesis) | scanner 40,000, bank 38,000, top 30,000 (locked, x1.5) | 11,658, 11,269, 17,686 (the top with two compare lanes) | 05, 13, 17 |
-| Utilization | bank 52%, scanner 50% | bank 52.4% (sign-off); scanner 50.7% as placed (check-targets) | 05, 22 |
-| Die | about 412 x 217 um; goal at most 88,500 um² | 411.972 x 227.07 um, 93,547 um² (miss of the channel below) | 17, 22 |
+| Utilization | bank 52%, scanner 50% | bank 50.4%, scanner 50.7% as placed (check-targets), the figures the targets are judged on, since the specification holds the placed design to them; sign-off reads the bank at 52.2% on its final layout, with the clock tree and 2,233 hold buffers that were added after placement | 29 |
+| Die | about 412 x 217 um; goal at most 88,500 um² | 411.972 x 227.07 um, 93,547 um² (miss of the channel below) | 17, 29 |
 | Channels at the top | at most 12 um | south channel 25.5 um (miss: four placements at 12 um kept 47,000 to 191,000 units of overflow, and the entries in the middle gap 133,051; 22.8 um 47, 25.5 um none); every other channel 12 um or less | 14, 23 |
-| SLVT share | at most 32% of cells | scanner 20.8%, bank 15.6%, top 15.5%; 16.4% over the three levels (final layouts, the top after its repair on the routed database) | 22 |
+| SLVT share | at most 32% of cells | scanner 22.2%, bank 15.8%, top 15.5%; 16.8% over the three levels (final layouts) | 29 |
 | Longest scan chain | at most 10% over the mean | 0.1% over (16 chains, placed; 21 of the top's flops ahead of each partition chain) | 07 |
-| Scan shift on the final netlist | every chain shifts | all 16 chains of the top with both partitions (200 bits each, up to 1,050 flops) pass | 22 |
-| Setup and hold, both modes, SS and FF, extracted | no negative slack | bank: setup +7.6 ps, hold +3.0 ps (sign-off); scanner: setup +16.8 ps, hold +6.3 ps (sign-off); top after the repair on the routed database: setup +5.3 ps (SS), hold +6.8 ps (FF), both modes (sign-off); flat across the levels: setup +2.7 ps (SS), hold +1.3 ps (FF), both modes | 05, 18, 21, 22 |
-| Clock insertion, skew | 600 ps, 100 ps flat | flat across the three levels: insertion 530.1 ps, skew 97.1 ps at SS; 357.0 and 73.3 ps at FF (53.5 ps at SS in run 19; one branch of the top stays 54.4 ps early in run 21, see What is open) | 21, 22 |
-| Hold buffers | under 10% of cell area | scanner 11.40%, bank 8.14%, top 5.75%; 8.13% over the three levels (final layouts) | 22 |
-| Static IR drop | 1% per partition, 2% at the top | bank 0.31%, scanner 0.27%; top VDD 0.887%, VSS 1.168% with M7 straps 7.2 um apart (sign-off, static; VDD 2.33% at 10.8 um in run 19) | 18, 22 |
-| Power at the workload's activity | | bank 28.0 mW (23.7 of it the SRAM estimate), scanner 7.71 mW (sign-off, TT); top 126.7 mW with the partitions' own runs (sign-off) | 05, 18, 22 |
-| DRC, LVS | clean | every level: DRC (sampled windows) and LVS pass (the top's LVS traced to the cells' pins; the kit has no LVS deck) | 22 |
-| Sign-off runs | SIGNOFF PASS | from a clean checkout of df61fee: bank PASS (28 checks), scanner PASS (27), top OPEN on the die-area goal alone (28 checks pass); with `--release` on the same layouts (run 22): bank and scanner PASS, top FAIL on that goal alone; the lock check is not applicable outside the project's own folder | 22, 26 |
+| Scan shift on the final netlist | every chain shifts | all 16 chains of the top with both partitions (200 bits each, up to 1,050 flops) pass | 29 |
+| Setup and hold, both modes, SS and FF, extracted | no negative slack | bank: setup +24.0 ps, hold +2.1 ps; scanner: setup +9.4 ps, hold +6.6 ps; top: setup +18.4 ps (SS), hold +9.5 ps (FF), both modes (sign-off); flat across the levels: setup +18.4 ps (SS), hold +0.7 ps (FF), both modes | 29 |
+| Clock insertion, skew | 600 ps, 100 ps flat | flat across the three levels: insertion 500.0 ps, skew 49.6 ps at SS; 337.7 and 50.1 ps at FF (97.1 ps at SS in release 1.1) | 29 |
+| Hold buffers | under 10% of cell area | scanner 11.48%, bank 6.90%, top 6.81%; 7.56% over the three levels (final layouts) | 29 |
+| Static IR drop | 1% per partition, 2% at the top | bank 0.31%, scanner 0.27%; top 1.172% (8.21 mV) with M7 straps 7.2 um apart (sign-off, static) | 29 |
+| Power at the workload's activity | | bank 27.95 mW (23.7 of it the SRAM estimate), scanner 7.74 mW (sign-off, TT); top 126.47 mW with the partitions' own runs (sign-off) | 29 |
+| DRC, LVS | clean | every level: DRC (sampled windows) and LVS pass (the top's LVS traced to the cells' pins; the kit has no LVS deck) | 29 |
+| Sign-off runs | SIGNOFF PASS | release 1.2 from a clean checkout: bank PASS (28 checks), scanner PASS (27), top OPEN on the die-area goal alone (28 checks pass); with `--release`: bank and scanner PASS, top FAIL on that goal alone; the lock check is not applicable outside the project's own folder | 29 |
 
 ## Using it
 
@@ -119,29 +123,49 @@ since results follow the count: 6 for the partitions, 8 for the top.
   the global route (runs/23). The table needs about 4,000 um² of rows at the
   placer's density, and no 12 um floorplan has that much in one place. A partition
   of its own, or a latch array for the entries, was not tried.
-- The flat margins of release 1.1 and run 26 are thin, though they pass. Flat clock skew is
-  97.1 ps against 100 at SS and the top's port skew 54.4 ps against 58.8 ps, because
-  one branch of the top's tree (`clk_leaf_north_0`, 35 flops at the north channel's
-  west end) stays 54.4 ps early on the routed layout: its cells were already
-  swapped to the slowest flavour, and the routed-layout balance adds no delay cells
-  (runs/21). A timing what-if with that branch's root 20 ps later reads the flat
-  skew at 82.7 ps with no worst slack lost (runs/27); the delay stage itself, placed
-  and routed by the routing repair, is the next step. Flat setup is +2.7 ps on bank 3's result path into the prediction
-  register, where the bank's share is about 15 ps longer in flat timing than in the
-  bank's own sign-off (17.5 ps of margin on the budget). Flat hold is +1.3 ps on a
-  scan path inside bank 3.
+- Three of release 1.2's own aims are missed (runs/29). The scanner's hold buffers
+  are 11.48% of its cell area, 2,930 of its 3,470 on the fill inputs. The fill pins
+  come straight from the top's ports, and the S0 registers behind them are clocked
+  late enough (gated branches and the 5% derate) that each pin needs about 31 ps of
+  delay past its pin buffer. Both levels' flows add their hold margins on that path,
+  and the top's flow also estimates the fill data 16.6 ps earlier against the
+  scanner's clock than the routed layout gives. With the fill minimum at 0 the top
+  took three hold buffers for each fill pin into the south channel and its global
+  route lost 38 ps (runs/28); at -20 ps the scanner carries five and the top one
+  (551). One owner for that delay, with one margin, was not tried.
+- The banks' hold-buffer area fell by 16% (194.7 to 162.8 um² each), not by half.
+  The buffers behind the pins halved (904 to 471), but 1,760 of the 2,233 sit on
+  scan-chain hops between the bank's own registers (a QN to the next SI, across
+  branches of the gated clock), which no port budget reaches. Chain order by clock
+  branch was not tried.
+- Flat hold is +0.7 ps at FF, against the release's aim of +5: a scan-chain hop
+  inside bank 1 with no hold buffer (`e2_counter[1]` to
+  `l1.entries[0].entry.line[30]`), which the bank's flow repairs to 8 ps on its
+  estimate and its own sign-off reads at +2.1 ps. A larger hold margin for the bank,
+  or a repair on its routed database, was not tried.
 - The clock branches are balanced twice: on the placement's estimate
-  (clock_taps.tcl), and again on the routed layout by flavour swaps of the cells
-  that serve one branch alone (eco_clock.tcl). The trunk routes at the default
-  width and spacing: with twice both on M5 and M6 (run 24), the detailed route left
-  193 violations, all on the trunk's 13 nets (192 'Rect Only' on M5 at the wide
-  wire's vias). A rule of double spacing alone was not tried.
-- The repair on the routed database still mends about 81 ps of setup (-75.6 ps on
-  the routed layout to +5.3 ps). The global route's own repair, on an estimate with
-  R and C at 1.25 times (set from run 12's difference to extraction), stops at
-  -37.3 ps: it swings between about -39 and -199 ps for 1,800 rounds without
-  closing (runs 21 and 25). The other 38 ps are what extraction reads worse than that
-  estimate on this layout.
+  (clock_taps.tcl), where `clk_leaf_north_0` is now taken 20 ps early because its
+  routed mean came 84 ps under the estimate (run 22), and again on the routed
+  layout by flavour swaps of the cells that serve one branch alone (eco_clock.tcl),
+  which in run 29 brought the 59 branch means from 429.8 to 541.2 ps into 463.0 to 497.1 ps.
+  The earliest branches are now `clk_leaf_north_11` and `clk_leaf_north_12` at the
+  north channel's east end, already at the slowest flavour. The 20 ps is a figure
+  for one branch, not a model of the estimate's error on long feed wires. The trunk
+  routes at the default width and spacing: with twice both on M5 and M6 (run 24),
+  the detailed route left 193 violations, all on the trunk's 13 nets.
+- The repair at the global route ended at -0.3 ps in run 29 (-36.4 ps in run 26),
+  after 2,163 seconds of rounds, and the routed layout read -10.0 ps, which flavour
+  swaps alone mended. Why this placement converged where release 1.1's swung between
+  -39 and -199 ps was not analysed.
+- The scanner's maximum delays are not held by the top's flow, which reads only its
+  fast budget view. On run 26 the top took 15.5 ps more than the fill budget and
+  36.4 ps more than the control budget, while the flat design met the cycle;
+  check-bank-budgets reads the scanner's minimums only. On run 29, read once by
+  hand with that check at SS, the fill pins take 46.7 ps more than their budget
+  (the top's hold buffer on each included), and the control pins keep 41.6 ps. The
+  flat design meets setup on the fill paths with 22.1 ps.
+- `runs/signoff.csv` holds release 1.1's figures. Run 29's are within the record
+  check's 2% of them (the check passed), and they were not recorded again.
 - The routing repair's first router step leaves violations for the nets it routes
   again (59 for 7 nets in run 17, 253 for 20 in run 12), which its later steps
   clear. The cause is known: neighbour nets that lie near a new cell are taken out
@@ -164,17 +188,12 @@ since results follow the count: 6 for the partitions, 8 for the top.
   worst slack, on the final layouts of runs 10, 12 and 21: setup 10.7, 5.8 and
   2.6 ps, hold 4.6, 4.3 and 5.5 ps (flow/lib/eco_guards.tcl). On run 18 the hold
   difference was 13.2 ps, but there the views' hold was +14.9 ps, above the margin.
-- The scanner's hold buffers are 11.40% of its own cell area (8.07% over the whole
-  design, which the check judges), most of them on the fill-data inputs (runs/16).
-  The smallest budget margins of run 21 are bank 2's `lookup_valid` at FF (6.7 ps)
-  and bank 3's result pins at SS (17.5 ps). The budget views read the check's
-  margins within about 5 ps on run 20's layout, less than the flow's repair margins.
+- The smallest budget margins of run 29 at FF are bank 2's `lookup_valid`
+  (15.2 ps over its minimum of 0) and the scanner's `fill_valid` (18.1 ps over
+  -20 ps).
 - A stage's stamp counts only the project settings that its own stage reads, and
   stops on a named project file that is missing (d7a0106). Settings that no stage
   is given stay in every stage's stamp, as `CLOCK_BRANCH_EARLY` does.
-- The bank's inputs carry about five hold buffers each inside the bank (160 to
-  250 ps at SS), from its minimum input delay of 0 and the flow's 20 ps input hold
-  margin, where flat timing would pass hold without them (runs/16).
 - The four bank instances in `btb.v` are written out one by one, and the two
   scanner adders repeat one prefix structure.
 - Surviving mutants and why no port-level test catches them are listed in
