@@ -11,6 +11,9 @@ stamp counts that file, so the stages before it were kept, and the ECO stage, th
 three sign-off runs and the project's own checks ran (55; make ended with status 2, on check-targets and check-floorplan minutes).
 Beside it, ``signoff run signoff/LEVEL.toml --release`` ran on every level of the same
 build, the partitions' while the top was being built, and ``make handoff`` after.
+The self-test of the flat checks (``make check-selftest-flat``, outside CI) ran on
+this build afterwards, with the new hold-side case of check-bank-budgets (a
+minimum of 200 ps at the insert pins), and every case failed as it must.
 
 What changed against release 1.1: the partitions' minimum input delays (runs/28,
 with the scanner's fill pins at -20 ps), no ``INPUT_HOLD_MARGIN``, the scanner's
@@ -119,6 +122,23 @@ The flat hold of +0.7 ps is a scan-chain hop inside bank 1
 buffer), the path that the bank's own sign-off reads at +2.1 ps. The flat budget
 margins at FF are at least 15.2 ps (bank 2's ``lookup_valid``, minimum 0) and
 18.1 ps (the scanner's ``fill_valid``, minimum -20 ps).
+
+Hand-off
+--------
+
+``make handoff`` on the same build (8 minutes, status 0) wrote every level's views,
+the merged GDS of the top (the scanner once and the banks four times, identical to
+their own GDS, and the 16 SRAM cells empty, as the platform has no layout of
+them), and the 18 plain SDC files, each of which check-handoff-sdc read back on its
+level's netlist and SPEF with no sign-off helper::
+
+    btb_func_slow.plain.sdc setup slack 18.431 ps, 18.431 ps as sign-off reads the committed file
+    btb_func_slow.plain.sdc hold slack 33.761 ps, 33.761 ps as sign-off reads the committed file
+    btb_func_slow.plain.sdc input_hold slack 54.472 ps, 54.476 ps as sign-off reads the committed file
+    HANDOFF-SDC PASS: btb_func_slow.plain.sdc
+
+All 18 passed. The manifest names commit 71e9b08 and a clean checkout, and says
+that a chip-level timing run reads the plain files.
 
 Cost and gain
 -------------
