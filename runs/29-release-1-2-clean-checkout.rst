@@ -8,8 +8,10 @@ balance met a buffer without a net (below). Commit 71e9b08 mends that one
 procedure in ``flow/lib/eco.tcl``. The clone was fast-forwarded to it and ``make
 -j2 signoff NUM_CORES=8`` was run again in the same folder. Only the ECO stage's
 stamp counts that file, so the stages before it were kept, and the ECO stage, the
-three sign-off runs and the project's own checks ran (55; make ended with status 2, on check-targets and check-floorplan minutes).
-Beside it, ``signoff run signoff/LEVEL.toml --release`` ran on every level of the same
+three sign-off runs and the project's own checks ran (55 minutes). make ended with
+status 2, on check-targets and check-floorplan. A clean checkout of 71e9b08 would
+give the same layouts, since no stage before the ECO reads the changed file, but
+that was not run. Beside it, ``signoff run signoff/LEVEL.toml --release`` ran on every level of the same
 build, the partitions' while the top was being built, and ``make handoff`` after.
 The self-test of the flat checks (``make check-selftest-flat``, outside CI) ran on
 this build afterwards, with the new hold-side case of check-bank-budgets (a
@@ -46,7 +48,7 @@ The clock stage gave ``clk_leaf_north_0`` one BUFx2 stage (524.6 ps on the
 estimate against a target of 503.6 ps). On the routed layout the 59 branch means
 lay from 429.8 to 541.2 ps, and the ECO's flavour swaps took them to 463.0 to
 497.1 ps in three rounds (run 22: 433.6 to 528.1 ps, with ``clk_leaf_north_0``
-stuck at 433.5 ps). ``clk_leaf_north_0`` now sits at 481.5 ps. The earliest branches
+stuck at 433.5 ps). ``clk_leaf_north_0`` went from 450.2 to 481.5 ps. The earliest branches
 are ``clk_leaf_north_11`` and ``clk_leaf_north_12`` at the north channel's east end
 (466.9 and 463.0 ps), both already at the slowest flavour.
 
