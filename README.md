@@ -34,9 +34,10 @@ which fail only on the south channel and the die height, the listed rows of
 (insertion 500.0 ps, skew 49.6 ps at SS), the partitions' budgets, scan shift,
 four-state and channel cuts.
 
-Release 1.2 changed constraints, budgets and flow, and no function. Each partition
-input that the top drives has a minimum delay taken from the top's earliest arrival
-less 10 ps, the flows' extra 20 ps of input hold margin is gone, the top's flow holds
+Release 1.2 changed constraints, budgets and flow, and no function. The partition
+inputs that the top drives have minimum delays taken from the top's earliest
+arrival less 10 ps (0 where that is within 10 ps of the clock, and -20 ps at the
+scanner's fill pins), the flows' extra 20 ps of input hold margin is gone, the top's flow holds
 the minimums through budget views, the north channel's early clock branch gets its
 delay when the tree is built, and the hand-off has a plain SDC for each mode and
 corner. Of the release's own aims, flat skew (49.6 ps against 90), flat setup
