@@ -46,12 +46,12 @@ if { [info exists ::env(BUDGET_SDC)] && $::env(BUDGET_SDC) ne "" } {
     error "budget view: no mean clock arrival for $::env(DESIGN_NAME) at the $corner corner"
   }
   set name $::env(DESIGN_NAME)_budget_$corner
-  set directions {in out}
+  set directions {}
   if { [info exists ::env(BUDGET_DIRECTIONS)] && $::env(BUDGET_DIRECTIONS) ne "" } {
-    set directions $::env(BUDGET_DIRECTIONS)
+    lappend directions $::env(BUDGET_DIRECTIONS)
   }
   set changed [write_budget_view $views/$::env(DESIGN_NAME)_$corner.lib $views/$name.lib \
-    $name $budgets $mean $side $directions]
+    $name $budgets $mean $side {*}$directions]
   puts [format "Budget view %s: mean clock arrival %.1f ps, %d table entries raised or lowered to the budgets" \
     $name $mean $changed]
 }
