@@ -56,6 +56,12 @@ export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/eco.tcl
 # parasitic estimates. The top uses the same margins.
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
+# The top's, which the partitions' budget views need for the inputs whose hold they
+# own (flow/lib/views.tcl)
+export TOP_HOLD_SLACK_MARGIN = 20
+
+# Hold repair takes the kit's delay cells (sourced by each level's setup.tcl)
+export HOLD_CELLS_TCL = $(FLOW_LIB)/hold_cells.tcl
 
 # Clock tree
 # The ports' budgets count from the registers' mean clock arrival, so the tree's

@@ -68,7 +68,7 @@ OPENROAD_STAGES = ["floorplan", "place", "cts", "grt", "route", "final", "genera
 LATER_STAGES = {name: OPENROAD_STAGES for name in (
     "LAYER_PARASITICS_FILE", "ADDITIONAL_LEFS", "CORNERS", "SLOW_LIB_FILES", "FAST_LIB_FILES",
     "LEVEL_SLOW_LIBS", "LEVEL_FAST_LIBS", "OPENROAD_ARGS", "NUM_CORES", "PARTITION_DATABASES",
-    "PLACEMENT_HOOK_TCL",)}
+    "PLACEMENT_HOOK_TCL", "HOLD_CELLS_TCL",)}
 # The project's own settings, each with the one stage whose scripts read it: the
 # partitions' GDS are merged in the final stage, the port buffers are placed in the
 # placement stage, the tree's gate balancing runs in the clock-tree stage, and the

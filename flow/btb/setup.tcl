@@ -6,6 +6,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # is routed.
 set_wire_rc -clock -layer M5
 
+# Hold repair with delay cells
+source $::env(HOLD_CELLS_TCL)
+
 # The platform gives M8 and M9 no resistance, which stops the drop analysis, so they
 # get the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3

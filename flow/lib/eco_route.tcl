@@ -184,10 +184,12 @@ dict for {name one} $wide_nets {
 }
 
 # Hold buffers, at their endpoints
+# The smallest delay cell gives more delay than BUFx2 in less area (16 against 15 ps
+# at the fast corner, 31 against 28 at the slow one).
 set count 0
 foreach pin $hold_pins {
   lassign [pin_xy $pin] x y
-  insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_R \
+  insert_buffer -load_pins [get_pins $pin] -buffer_cell HB1xp67_ASAP7_75t_R \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name eco_hold_$count -net_name eco_hold_net_$count
   incr count

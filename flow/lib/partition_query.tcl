@@ -7,8 +7,8 @@ foreach lib $::env(QUERY_LIBS) {
 read_db $::env(QUERY_DATABASE)
 set block [ord::get_db_block]
 
-# Next scan flop or scan_out port behind a net, through buffers, inverters and
-# lockup latches
+# Next scan flop or scan_out port behind a net, through buffers, delay cells,
+# inverters and lockup latches
 proc scan_successor { net depth } {
   foreach bterm [$net getBTerms] {
     if { [string match scan_out* [$bterm getName]] } {
@@ -25,7 +25,7 @@ proc scan_successor { net depth } {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { ![$iterm isInputSignal] || ![regexp {^(BUF|INV|DLL|DHL)} [[$inst getMaster] getName]] } {
+    if { ![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|DLL|DHL)} [[$inst getMaster] getName]] } {
       continue
     }
     foreach output [$inst getITerms] {
