@@ -1,4 +1,5 @@
 # Scan chains of a netlist, traced from scan_in[i] to scan_out[i], written out for the shift simulation
+# with a count of their hops between clock branches
 # Run by make check-scan-shift (checks/checks.mk) ahead of checks/scan_shift_tb.v.
 
 source [file join [file dirname [info script]] measure.tcl]
@@ -60,9 +61,61 @@ proc scan_loads { net } {
   return $found
 }
 
+# Clock gates and then the port behind a clock pin, through the tree's buffers and
+# inverters. The first element is the pin's branch and the last its clock. Empty
+# when the trace meets an open net, another kind of cell or a port that the bench
+# does not clock.
+proc clock_path { pin } {
+  if { $pin == "NULL" } {
+    return {}
+  }
+  set net [$pin net]
+  if { $net == "NULL" } {
+    return {}
+  }
+  set key [get_full_name $net]
+  if { [dict exists $::clock_paths $key] } {
+    return [dict get $::clock_paths $key]
+  }
+  set drivers {}
+  set pins [$net connected_pin_iterator]
+  while { [$pins has_next] } {
+    set other [$pins next]
+    if { [$other is_driver] && ([$other is_top_level_port] || [$other is_leaf]) } {
+      lappend drivers $other
+    }
+  }
+  $pins finish
+  set path {}
+  if { [llength $drivers] == 1 } {
+    set source [lindex $drivers 0]
+    if { [$source is_top_level_port] } {
+      if { [get_full_name $source] in {clk reg_clk} } {
+        set path [list [get_full_name $source]]
+      }
+    } else {
+      set inst [$source instance]
+      set cell [[$inst cell] name]
+      if { [string match {ICG*} $cell] } {
+        set above [clock_path [$inst find_pin CLK]]
+        if { [llength $above] } {
+          set path [concat [list [get_full_name $inst]] $above]
+        }
+      } elseif { [regexp {^(BUF|INV|CKINV|HB)} $cell] } {
+        set path [clock_path [$inst find_pin A]]
+      }
+    }
+  }
+  dict set ::clock_paths $key $path
+  return $path
+}
+set clock_paths [dict create]
+
 set expected [dict get {btb 16 btb_bank 3 btb_scanner 2} $level]
 set findings {}
 set chains {}
+set total_crossings 0
+set total_hops 0
 for { set index 0 } { $index < $expected } { incr index } {
   set net [get_nets -quiet "scan_in\[$index\]"]
   if { $net == {} } {
@@ -71,6 +124,7 @@ for { set index 0 } { $index < $expected } { incr index } {
   }
   set flops 0
   set inversions 0
+  set members {}
   set end {}
   while { $end == {} } {
     set loads [scan_loads $net]
@@ -85,6 +139,7 @@ for { set index 0 } { $index < $expected } { incr index } {
       break
     }
     set flop [lindex $load 1]
+    lappend members $flop
     incr flops
     incr inversions
     set net [[$flop find_pin QN] net]
@@ -102,9 +157,39 @@ for { set index 0 } { $index < $expected } { incr index } {
   if { $flops == 0 } {
     lappend findings "chain $index holds no flop"
   }
-  puts "  chain $index: $flops flops, [expr { $inversions % 2 ? "inverted" : "not inverted" }]"
+
+  # Hops between branches of one clock
+  set crossings 0
+  set previous {}
+  set untraced {}
+  foreach flop $members {
+    set path [clock_path [$flop find_pin CLK]]
+    if { $path == {} } {
+      lappend untraced [get_full_name $flop]
+      continue
+    }
+    if { $previous != {} && [lindex $path end] == [lindex $previous end] &&
+         [lindex $path 0] != [lindex $previous 0] } {
+      incr crossings
+    }
+    set previous $path
+  }
+  if { [llength $untraced] } {
+    set more ""
+    if { [llength $untraced] > 1 } {
+      set more ", nor those of [expr { [llength $untraced] - 1 }] more flops"
+    }
+    lappend findings "chain $index ($flops flops): the clock of [lindex $untraced 0] is traced\
+      to no clock gate or clock port$more"
+  }
+  incr total_crossings $crossings
+  incr total_hops [expr { $flops - 1 }]
+  puts "  chain $index: $flops flops, [expr { $inversions % 2 ? "inverted" : "not inverted" }],\
+    $crossings hops across clock branches"
   lappend chains [list $index $flops [expr { $inversions % 2 }]]
 }
+
+puts "  $total_crossings of $total_hops hops between flops cross clock branches"
 
 if { [llength $findings] } {
   verdict SCAN-SHIFT "the chains of $level" $findings

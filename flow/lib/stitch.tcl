@@ -1,9 +1,10 @@
 # Scan chains, stitched by placement after global placement
 
 # Chain k runs from scan_in[k] to scan_out[k]. A chain is the level's own when its
-# scan_in reaches no partition. The level's flops are cut into bands from west to
-# east, one band for each own chain, and each band is walked in rows from south to
-# north, turning at each end. SDFH has only QN, so a chain inverts at every flop.
+# scan_in reaches no partition. The level's core flops are grouped by the clock gate
+# or port that clocks them, the groups are taken from west to east and each is
+# walked in rows, turning at each end, and the own chains are cut from that order.
+# SDFH has only QN, so a chain inverts at every flop.
 
 proc driver { net } {
   foreach iterm [$net getITerms] {
@@ -14,40 +15,50 @@ proc driver { net } {
   return NULL
 }
 
-# The clock port behind a clock pin, through clock gates and buffers
-proc clock_source { iterm } {
+# Clock gates and then the clock port behind a clock pin, through buffers. The
+# first element is the pin's branch of the clock tree and the last its clock.
+proc clock_path { iterm } {
+  set path {}
   while { 1 } {
     set net [$iterm getNet]
     if { $net == "NULL" } {
-      return ""
+      return {}
     }
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [lappend path [$bterm getName]]
     }
     set source [driver $net]
     if { $source == "NULL" } {
-      return ""
+      return {}
     }
     set inst [$source getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      lappend path [$inst getName]
+    }
     set iterm [$inst findITerm CLK]
     if { $iterm == "NULL" } {
       set iterm [$inst findITerm A]
     }
     if { $iterm == "NULL" } {
-      return ""
+      return {}
     }
   }
 }
 
-# Rows of 2 um from south to north, in alternating directions
-proc walk { flops } {
+# Rows of 2 um, taken northward or southward, each walked the other way from the one
+# before
+proc walk { flops northward } {
   set rows [dict create]
   foreach entry $flops {
     dict lappend rows [expr { int([lindex $entry 2] / 2000) }] $entry
   }
+  set rows_in_order [lsort -integer [dict keys $rows]]
+  if { !$northward } {
+    set rows_in_order [lreverse $rows_in_order]
+  }
   set order {}
   set eastward 1
-  foreach row [lsort -integer [dict keys $rows]] {
+  foreach row $rows_in_order {
     set sorted [lsort -integer -index 1 [dict get $rows $row]]
     if { !$eastward } {
       set sorted [lreverse $sorted]
@@ -55,9 +66,12 @@ proc walk { flops } {
     lappend order {*}[lmap entry $sorted { lindex $entry 0 }]
     set eastward [expr { !$eastward }]
   }
+  return $order
+}
 
-  # A chain must not end on the first stage of a synchronizer, so such a flop moves
-  # up the chain.
+# A chain must not end on the first stage of a synchronizer, so such a flop moves
+# up the chain.
+proc clear_end { order } {
   set last [expr { [llength $order] - 1 }]
   while { $last > 0 && [string match *sync.stage1* [[lindex $order $last] getName]] } {
     set order [lreplace $order $last-1 $last [lindex $order $last] [lindex $order $last-1]]
@@ -147,29 +161,70 @@ set chains [lsort -integer $chains]
 # The core clock's flops fill the chains. Flops of any other clock (the register
 # port's) end the last chain behind a lockup latch, which holds the core flop's data
 # through the high phase of its clock.
-set core_flops {}
+set branches [dict create]
 set other_flops {}
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
     set entry [concat $inst [$inst getLocation]]
-    if { [clock_source [$inst findITerm CLK]] == "clk" } {
-      lappend core_flops $entry
+    set path [clock_path [$inst findITerm CLK]]
+    if { [lindex $path end] == "clk" } {
+      dict lappend branches [lindex $path 0] $entry
     } else {
       lappend other_flops $entry
     }
   }
 }
 
-set core_flops [lsort -integer -index 1 $core_flops]
+# Core flops by clock branch, a branch being the flops behind one clock gate or the
+# port itself. Flops of one branch see little skew between them, so a hop inside a
+# branch rarely needs a hold buffer in shift. The branches go from west to east by
+# the x of their centroid, and every other one is walked from north to south so that
+# it starts near where the one before it ended.
+set centroids {}
+dict for {branch flops} $branches {
+  set sum 0.0
+  foreach entry $flops {
+    set sum [expr { $sum + [lindex $entry 1] }]
+  }
+  lappend centroids [list $branch [expr { $sum / [llength $flops] }]]
+}
+set core_order {}
+set branch_of [dict create]
+set northward 1
+foreach centroid [lsort -real -index 1 $centroids] {
+  set branch [lindex $centroid 0]
+  foreach flop [walk [dict get $branches $branch] $northward] {
+    lappend core_order $flop
+    dict set branch_of $flop $branch
+  }
+  set northward [expr { !$northward }]
+}
+
+# Chains of equal length within one flop, cut from the core order, so that a branch
+# is split only at a chain's end
 set count [llength $chains]
-set size [expr { ([llength $core_flops] + [llength $other_flops] + $count - 1) / $count }]
+set total [expr { [llength $core_order] + [llength $other_flops] }]
+set start 0
 for { set i 0 } { $i < $count } { incr i } {
-  set last_chain [expr { $i == $count - 1 }]
-  set band [lrange $core_flops [expr { $i * $size }] \
-    [expr { $last_chain ? "end" : ($i + 1) * $size - 1 }]]
-  set others [expr { $last_chain ? $other_flops : {} }]
-  stitch [lindex $chains $i] [walk $band] [walk $others]
-  puts "Scan chain [lindex $chains $i]: [expr { [llength $band] + [llength $others] }] flops"
+  set size [expr { $total / $count + ($i < $total % $count) }]
+  if { $i == $count - 1 } {
+    set core_part [lrange $core_order $start end]
+    set others [clear_end [walk $other_flops 1]]
+  } else {
+    set core_part [lrange $core_order $start [expr { $start + $size - 1 }]]
+    set others {}
+  }
+  incr start $size
+  set core_part [clear_end $core_part]
+  set changes 0
+  for { set k 1 } { $k < [llength $core_part] } { incr k } {
+    if { [dict get $branch_of [lindex $core_part $k]] != [dict get $branch_of [lindex $core_part $k-1]] } {
+      incr changes
+    }
+  }
+  stitch [lindex $chains $i] $core_part $others
+  puts "Scan chain [lindex $chains $i]: [expr { [llength $core_part] + [llength $others] }] flops,\
+    $changes branch changes"
 }
 
 # Supplies of the cells added here and by timing-driven placement
