@@ -57,15 +57,15 @@ check-floorplan:
 	$(check_openroad) $(CHECKS_DIR)/floorplan.tcl
 
 # Targets of the whole design
-# Utilization and channels as placed, SLVT share and hold buffers on the final
-# layouts
+# Utilization and channels as placed, SLVT share and hold cells on the final
+# layouts. An empty TARGETS_CHANNEL_DB leaves the channels out.
 TARGETS_PLACED ?= 3_place
 TARGETS_FINAL ?= 6_final
 TARGETS_PLACED_DBS ?= $(foreach level,btb_scanner btb_bank,$(level) $(call check_results,$(level))/$(TARGETS_PLACED).odb)
 TARGETS_CHANNEL_DB ?= $(call check_results,btb)/$(TARGETS_PLACED).odb
 TARGETS_FINAL_DBS ?= $(foreach level,$(CHECKS_LEVELS),$(level) $(call final_results,$(level))/$(TARGETS_FINAL).odb)
 check-targets:
-	CHECK_PLACED="$(TARGETS_PLACED_DBS)" CHECK_CHANNELS=$(TARGETS_CHANNEL_DB) \
+	CHECK_PLACED="$(TARGETS_PLACED_DBS)" $(if $(TARGETS_CHANNEL_DB),CHECK_CHANNELS=$(TARGETS_CHANNEL_DB)) \
 	CHECK_FINAL="$(TARGETS_FINAL_DBS)" \
 	$(check_openroad) $(CHECKS_DIR)/targets.tcl
 
@@ -133,10 +133,9 @@ check-clock-report:
 
 # Port budgets of the partitions held against the flat timing of their placements
 # (the bank's four and the scanner's one), setup at the slow corner and hold at the
-# fast one. The scanner's minimum delays are checked, and not its maximum ones,
-# which the top's flow does not hold (the Makefile's budget views).
+# fast one, in both modes
 BANK_BUDGET_SESSIONS ?= func-slow func-fast shift-slow shift-fast
-SCANNER_BUDGET_SESSIONS ?= func-fast shift-fast
+SCANNER_BUDGET_SESSIONS ?= func-slow func-fast shift-slow shift-fast
 budget_sessions_btb_bank = $(BANK_BUDGET_SESSIONS)
 budget_sessions_btb_scanner = $(SCANNER_BUDGET_SESSIONS)
 BUDGET_PARTITIONS_CHECKED ?= btb_bank btb_scanner
@@ -229,10 +228,11 @@ check-handoff-sdc/%:
 
 # Self-test: each check fails on a bad input with its own message
 # The bad inputs are copies of the placed bank (STAGE) made by
-# tests/cases/bank_cases.tcl, a copy of the RTL changed by
-# tests/cases/four_state_unreset.sed, the bank's flow settings with the top layer
-# raised and a wider halo, views that do not exist, and a plain constraint file with
-# the sign-off helper's source line left in (tests/cases/handoff_sourced.sdc).
+# tests/cases/bank_cases.tcl and tests/cases/delay_cells.tcl, a copy of the RTL
+# changed by tests/cases/four_state_unreset.sed, the bank's flow settings with the
+# top layer raised and a wider halo, views that do not exist, and a plain constraint
+# file with the sign-off helper's source line left in
+# (tests/cases/handoff_sourced.sdc).
 # tests/cases/budget_view.tcl tests the budget views' writer and reader on a small
 # view of its own.
 SELFTEST := $(CHECKS_BUILD)/selftest
@@ -268,9 +268,18 @@ check-selftest: $(CHECKS_CELL_MODELS)
 		"btb_bank utilization" \
 		"um wide, over 12 um" \
 		"SLVT cells are" \
-		"hold buffers are" \
+		"hold cells are" \
 		-- $(check_make) check-targets TARGETS_PLACED_DBS="btb_bank $(SELFTEST)/$(STAGE)_faults.odb" \
 		TARGETS_CHANNEL_DB=$(SELFTEST)/$(STAGE)_faults.odb TARGETS_FINAL_DBS="btb_bank $(SELFTEST)/$(STAGE)_faults.odb"
+	@CASE_SOURCE=$(call check_results,btb_bank)/$(STAGE).odb CASE_OUTPUT=$(SELFTEST)/$(STAGE)_delay_cells.odb \
+		$(check_openroad) tests/cases/delay_cells.tcl > $(SELFTEST)/case_delay_cells.log 2>&1 || \
+		{ tail -n 5 $(SELFTEST)/case_delay_cells.log; echo "SELFTEST FAIL: the delay cells case was not made"; exit 1; }
+	@$(selftest_expect) check-targets-delay-cells $(SELFTEST)/targets_delay_cells.log \
+		"hold cells are" \
+		-- $(check_make) check-targets TARGETS_PLACED_DBS= TARGETS_CHANNEL_DB= \
+		TARGETS_FINAL_DBS="btb_bank $(SELFTEST)/$(STAGE)_delay_cells.odb"
+	@grep -q "^TARGETS FAIL: 1 findings" $(SELFTEST)/targets_delay_cells.log || \
+		{ echo "SELFTEST FAIL: check-targets fails the delay cells case on more than its hold cells"; exit 1; }
 
 	@cp -r rtl $(SELFTEST)/rtl
 	@sed -i -f tests/cases/four_state_unreset.sed $(SELFTEST)/rtl/*.v
@@ -301,7 +310,7 @@ check-selftest: $(CHECKS_CELL_MODELS)
 		FLAT_NETLISTS="btb $(SELFTEST)/missing.v btb_scanner $(SELFTEST)/missing.v btb_bank $(SELFTEST)/missing.v"
 	@$(selftest_expect) check-bank-budgets $(SELFTEST)/bank_budgets.log \
 		"BANK-BUDGETS FAIL: cannot run" \
-		-- $(check_make) check-bank-budgets CHECKS_BUILD=$(SELFTEST) \
+		-- $(check_make) check-bank-budgets CHECKS_BUILD=$(SELFTEST) BUDGET_PARTITIONS_CHECKED=btb_bank \
 		BANK_BUDGET_SDC_func=$(SELFTEST)/missing.sdc BANK_BUDGET_SDC_shift=$(SELFTEST)/missing.sdc
 	@tclsh tests/cases/budget_view.tcl $(CURDIR) $(SELFTEST)/budget_view > $(SELFTEST)/budget_view.log 2>&1; \
 		status=$$?; cat $(SELFTEST)/budget_view.log; \
@@ -328,10 +337,27 @@ check-selftest: $(CHECKS_CELL_MODELS)
 		HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=slow
 	@echo "SELFTEST PASS: every check fails on its bad inputs"
 
+# Bad budgets: one partition's constraints of the session's mode replaced by
+# tests/cases/NAME.sdc, which must fail on the pin group at each instance given and
+# on no other group. A further message can name the case's own budget, where the
+# layout may miss the group's real budget as well (the scanner's fill inputs).
+# $(call budget_case,NAME,partition,session,group,instances[,further messages])
+budget_prefix_btb_bank := BANK
+budget_prefix_btb_scanner := SCANNER
+budget_check = $(if $(filter slow,$(call flat_corner,$(1))),setup,hold)
+budget_case = $(selftest_expect) "check-bank-budgets $(1)" $(SELFTEST)/$(1).log \
+	$(foreach instance,$(5),"BANK-BUDGETS FAIL: $(instance) $(4) $(call budget_check,$(3)) margin") $(6) \
+	-- $(check_make) check-bank-budgets BUDGET_PARTITIONS_CHECKED=$(2) CHECKS_BUILD=$(SELFTEST) \
+	$(budget_prefix_$(2))_BUDGET_SESSIONS=$(3) \
+	$(budget_prefix_$(2))_BUDGET_SDC_$(call flat_mode,$(3))=$(CURDIR)/tests/cases/$(1).sdc && \
+	{ ! grep "^BANK-BUDGETS FAIL: u_" $(SELFTEST)/$(1).log | grep -qvF " $(4) $(call budget_check,$(3)) margin" || \
+	{ echo "SELFTEST FAIL: check-bank-budgets also fails pin groups other than $(4)"; exit 1; }; }
+
 # Self-test of the flat checks on the final views, outside CI since each session
 # takes minutes: constraints with a setup uncertainty longer than the period, with
 # 700 ps of source latency ahead of the tree, a bank budget of 100 ps outside for
-# the lookup inputs, and a minimum of 200 ps outside for the insert inputs
+# the lookup inputs, a minimum of 200 ps outside for the insert inputs, and a
+# scanner budget of 100 ps outside for the fill inputs
 check-selftest-flat:
 	@mkdir -p $(SELFTEST)
 	@$(selftest_expect) check-flat-timing $(SELFTEST)/flat_timing_tight.log \
@@ -342,20 +368,9 @@ check-selftest-flat:
 		"CLOCK-REPORT FAIL: insertion reaches" \
 		-- $(check_make) check-clock-report CLOCK_MODES=func CLOCK_CORNERS=slow CHECKS_BUILD=$(SELFTEST) \
 		FLAT_SDC_func=$(CURDIR)/tests/cases/clock_report_late.sdc
-	@$(selftest_expect) check-bank-budgets $(SELFTEST)/bank_budgets_tight.log \
-		"BANK-BUDGETS FAIL: u_bank0 lookup_* setup margin" \
-		"BANK-BUDGETS FAIL: u_bank3 lookup_* setup margin" \
-		-- $(check_make) check-bank-budgets BANK_BUDGET_SESSIONS=func-slow BUDGET_PARTITIONS_CHECKED=btb_bank \
-		CHECKS_BUILD=$(SELFTEST) BANK_BUDGET_SDC_func=$(CURDIR)/tests/cases/bank_budgets_tight.sdc
-	@! grep -q "FAIL: u_bank[0-3] [^l]" $(SELFTEST)/bank_budgets_tight.log || \
-		{ echo "SELFTEST FAIL: check-bank-budgets also fails pin groups other than lookup_*"; exit 1; }
-	@$(selftest_expect) check-bank-budgets $(SELFTEST)/bank_budgets_early.log \
-		"BANK-BUDGETS FAIL: u_bank0 insert_* hold margin" \
-		"BANK-BUDGETS FAIL: u_bank3 insert_* hold margin" \
-		-- $(check_make) check-bank-budgets BANK_BUDGET_SESSIONS=func-fast BUDGET_PARTITIONS_CHECKED=btb_bank \
-		CHECKS_BUILD=$(SELFTEST) BANK_BUDGET_SDC_func=$(CURDIR)/tests/cases/bank_budgets_early.sdc
-	@! grep -q "FAIL: u_bank[0-3] [^i]" $(SELFTEST)/bank_budgets_early.log || \
-		{ echo "SELFTEST FAIL: check-bank-budgets also fails pin groups other than insert_*"; exit 1; }
+	@$(call budget_case,bank_budgets_tight,btb_bank,func-slow,lookup_*,u_bank0 u_bank3)
+	@$(call budget_case,bank_budgets_early,btb_bank,func-fast,insert_*,u_bank0 u_bank3)
+	@$(call budget_case,scanner_budgets_tight,btb_scanner,func-slow,fill_*,u_scanner,"budget 100 ps")
 
 # CI: the bank as placed globally, the four-state run and the self-test
 check-ci:

@@ -1,4 +1,4 @@
-# Targets of the specification that signoff does not measure: partition utilization, channel width at the top, SLVT share and hold-buffer area
+# Targets of the specification that signoff does not measure: partition utilization, channel width at the top, SLVT share and hold-cell area
 # Run by make check-targets (checks/checks.mk), which passes the databases below.
 
 source [file join [file dirname [info script]] measure.tcl]
@@ -83,14 +83,19 @@ if { [info exists ::env(CHECK_CHANNELS)] } {
     }
     puts [format "  widest channel %.3f um (limit 12)" $widest]
   }
+} else {
+  puts "  channels not measured, no top database given"
 }
 
-# SLVT share and hold buffers, on the final layouts
+# SLVT share and hold cells, on the final layouts
 # Standard cells are every instance that is not a macro, tap, filler or decap.
 # SLVT cells are the masters ending in _SL, and the whole design counts the bank
-# four times. A hold buffer is a buffer or delay cell (BUF*, HB*) whose instance
-# name contains "hold", which is how the flow's hold repair names what it adds
-# (holdN). An ECO that adds hold buffers must keep that naming.
+# four times. A hold cell is any cell that hold repair inserted. Every delay cell
+# (HB*) counts whatever its name, since DONT_USE_CELLS keeps them out of the other
+# repairs (flow/lib/hold_cells.tcl). One that slips into another repair is counted
+# too, which errs on the safe side. A buffer (BUF*) counts when its instance name
+# contains "hold", as the flow's repair (holdN) and the routed repair (eco_hold_N)
+# name theirs, so an ECO that adds hold buffers must keep that naming.
 set total_cells 0
 set total_slvt 0
 set total_area 0.0
@@ -106,6 +111,7 @@ foreach {level file} $::env(CHECK_FINAL) {
   set area 0.0
   set hold 0.0
   set hold_count 0
+  set kinds [dict create "delay cells" {0 0.0} BUFx2 {0 0.0}]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -118,17 +124,31 @@ foreach {level file} $::env(CHECK_FINAL) {
     if { [string match {*_SL} $name] } {
       incr slvt
     }
-    if { [regexp {^(BUF|HB)} $name] && [string match -nocase {*hold*} [$inst getName]] } {
-      incr hold_count
-      set hold [expr { $hold + $cell_area }]
+    if { [string match HB* $name] } {
+      set kind "delay cells"
+    } elseif { [string match BUF* $name] && [string match -nocase {*hold*} [$inst getName]] } {
+      regsub {_ASAP7_75t_.*$} $name {} kind
+    } else {
+      continue
     }
+    incr hold_count
+    set hold [expr { $hold + $cell_area }]
+    if { ![dict exists $kinds $kind] } {
+      dict set kinds $kind {0 0.0}
+    }
+    lassign [dict get $kinds $kind] kind_count kind_area
+    dict set kinds $kind [list [incr kind_count] [expr { $kind_area + $cell_area }]]
   }
   if { $cells == 0 } {
     lappend findings "$level has no standard cell in $file"
     continue
   }
-  puts [format "  %s: %d cells, %.1f%% SLVT, %d hold buffers, %.1f of %.1f um2 (%.2f%%)" $level \
+  puts [format "  %s: %d cells, %.1f%% SLVT, %d hold cells, %.1f of %.1f um2 (%.2f%%)" $level \
     $cells [expr { 100.0 * $slvt / $cells }] $hold_count $hold $area [expr { 100.0 * $hold / $area }]]
+  dict for {kind figures} $kinds {
+    lassign $figures kind_count kind_area
+    puts [format "    %-12s %6d  %7.1f um2 (%.2f%%)" $kind $kind_count $kind_area [expr { 100.0 * $kind_area / $area }]]
+  }
   set weight [expr { $level == "btb_bank" ? 4 : 1 }]
   incr total_cells [expr { $weight * $cells }]
   incr total_slvt [expr { $weight * $slvt }]
@@ -139,13 +159,13 @@ foreach {level file} $::env(CHECK_FINAL) {
 if { $total_cells } {
   set slvt_share [expr { 100.0 * $total_slvt / $total_cells }]
   set hold_share [expr { 100.0 * $total_hold / $total_area }]
-  puts [format "  design (%s): %d cells, SLVT %.1f%% (limit 32%%), hold buffers %.2f%% of %.0f um2 (limit 10%%)" \
+  puts [format "  design (%s): %d cells, SLVT %.1f%% (limit 32%%), hold cells %.2f%% of %.0f um2 (limit 10%%)" \
     [join $counted ", "] $total_cells $slvt_share $hold_share $total_area]
   if { $slvt_share > 32.0 } {
     lappend findings [format "SLVT cells are %.1f%% of the standard cells, over 32%%" $slvt_share]
   }
   if { $hold_share >= 10.0 } {
-    lappend findings [format "hold buffers are %.2f%% of the standard-cell area, not under 10%%" $hold_share]
+    lappend findings [format "hold cells are %.2f%% of the standard-cell area, not under 10%%" $hold_share]
   }
 }
 
