@@ -144,27 +144,28 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco,$(level))))
 # several corners loaded the fast view gets the slow clock-to-output
 VIEW_CORNERS := slow typical fast
 # Budget views, which the top's flow reads in place of the timing views so that it
-# repairs against the partitions' port budgets (flow/lib/budgets.tcl): the bank's
-# slow and fast, and the scanner's fast one for the minimum delays at its inputs. The
-# top is held to the scanner's maximum delays only by the cycle. The scanner's view
-# keeps its outputs' own arcs: lowered to the line outputs' minimum, they put about
-# 110 hold buffers on T3's paths (runs/28).
+# repairs against the partitions' port budgets (flow/lib/budgets.tcl), slow and
+# fast for each partition. The scanner's fast view keeps its outputs' own arcs:
+# lowered to the line outputs' minimum, they put about 110 hold buffers on T3's
+# paths (runs/28). The scanner carries the fill inputs' hold delay with its own
+# margin, so its fast view keeps the top's margin off them.
 BUDGET_CORNERS_btb_bank := slow fast
-BUDGET_CORNERS_btb_scanner := fast
-BUDGET_DIRECTIONS_btb_scanner := in
+BUDGET_CORNERS_btb_scanner := slow fast
+BUDGET_DIRECTIONS_btb_scanner_fast := in
+BUDGET_HOLD_OWNED_btb_scanner_fast := fill_valid fill_addr[*] fill_data[*]
 budget_sdc = $(if $(filter $(2),$(BUDGET_CORNERS_$(1))),$(CURDIR)/constraints/$(1)_func.sdc)
 view_files = $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) \
 	$(foreach corner,$(BUDGET_CORNERS_$(1)),$(1)_budget_$(corner).lib)
 define views
 $(call stamps,$(1))/views.in: $(call stamps,$(1))/final.out FORCE
-	@$(STAMP) $$@ $$< flow/lib/views.tcl flow/lib/budgets.tcl $(call budget_sdc,$(1),fast) Makefile
+	@$(STAMP) $$@ $$< flow/lib/views.tcl flow/lib/budgets.tcl $(call budget_sdc,$(1),fast) Makefile flow/common.mk
 	@for result in $(foreach file,$(call view_files,$(1)),$(BUILD)/$(1)/views/$(file)); do [ -e $$$$result ] || touch $$@; done
 
 $(call stamps,$(1))/views.out: $(call stamps,$(1))/views.in
 	mkdir -p $(BUILD)/$(1)/views
 	$(foreach corner,$(VIEW_CORNERS),$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl \
 		RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) BUDGET_SDC=$(call budget_sdc,$(1),$(corner)) \
-		BUDGET_DIRECTIONS='$(BUDGET_DIRECTIONS_$(1))' \
+		BUDGET_DIRECTIONS='$(BUDGET_DIRECTIONS_$(1)_$(corner))' BUDGET_HOLD_OWNED='$(BUDGET_HOLD_OWNED_$(1)_$(corner))' \
 		TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)'
 	)
 	@$(STAMP) $$@ $(foreach file,$(call view_files,$(1)),$(BUILD)/$(1)/views/$(file))

@@ -28,15 +28,17 @@
 # past the hold uncertainty, while the scanner holds them for 53.8 ps. Their minimum
 # of -35 ps writes that down with about 12 ps each way.
 #
-# The fill port is the exception. Its data arrive 3.5 ps after the mean on the final
-# layout, but at the clock stage the top's flow estimates them 6.6 ps before it and
-# repairs every pin to 20 ps over the budget. With a minimum of 0 the top took 1,740
-# hold buffers into its fill paths in the south channel and lost 38 ps of setup at
-# the global route (runs/28), so the fill minimum is -20 ps and the scanner keeps
-# the fill hold delay.
+# The scanner owns the fill port's hold. With a minimum of 0 the top repaired every
+# fill pin to its 20 ps margin, took 1,740 hold buffers into its fill paths in the
+# south channel and lost 38 ps of setup at the global route (runs/28). The scanner's
+# fast budget view now lowers the fill pins' hold by the top's margin, so that the
+# top holds the minimum and adds no margin of its own, and the scanner repairs the
+# fill paths against the minimum with its own 8 ps. The minimum follows the rule
+# above from the earliest arrival of runs/29, -1.9 ps, and also covers the top's
+# estimate at the clock stage (6.6 ps before the mean on runs/26).
 #
 #   ports                          earliest    min delay
-#   fill_valid, fill_addr,          3.5 ps     -20 ps
+#   fill_valid, fill_addr,         -1.9 ps     -15 ps
 #     fill_data
 #   fill_stop, flush, line_hold    59.6 ps     45 ps
 #   rst_n                          68.6 ps     55 ps
@@ -78,7 +80,7 @@ set core [at_mean_arrival clk]
 # fill port, south edge
 set fill [get_ports {fill_valid fill_addr[*] fill_data[*]}]
 set_input_delay {*}$core -max 680 $fill
-set_input_delay {*}$core -min -20 $fill
+set_input_delay {*}$core -min -15 $fill
 set_output_delay {*}$core -max 700 [get_ports fill_ready]
 set_output_delay {*}$core -min 0 [get_ports fill_ready]
 

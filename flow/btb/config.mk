@@ -15,15 +15,15 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 VIEWS = $(foreach partition,btb_scanner btb_bank,$(PROJECT_DIR)/build/$(partition)/views/$(partition))
 export ADDITIONAL_LEFS = $(addsuffix .lef,$(VIEWS))
-# Timing: the bank's budget views and the scanner's slow timing view and fast budget
-# view (flow/lib/budgets.tcl). In a budget view each port's timing is what the
-# partition's budget leaves it wherever that is longer than the layout's own. The flow then repairs the top's share of every path
-# through a bank pin against the budget, as check-bank-budgets measures it, and not
+# Timing: the partitions' budget views (flow/lib/budgets.tcl). In a budget view each
+# port's timing is what the partition's budget leaves it wherever that is longer
+# than the layout's own. The flow then repairs the top's share of every path through
+# a partition pin against the budget, as check-bank-budgets measures it, and not
 # only against the cycle: with the timing views, the straps of run 20 moved bank 3's
 # scan_out[2] 18.4 ps past its setup budget and bank 2's lookup_valid 3.0 ps under
-# its hold budget while every path met the cycle. The top's own views, and
-# sign-off, read the timing views.
-LEVEL_SLOW_LIBS = $(PROJECT_DIR)/build/btb_scanner/views/btb_scanner_slow.lib \
+# its hold budget while every path met the cycle, and run 29's fill pins took 46.7 ps
+# past the scanner's. The top's own views, and sign-off, read the timing views.
+LEVEL_SLOW_LIBS = $(PROJECT_DIR)/build/btb_scanner/views/btb_scanner_budget_slow.lib \
   $(PROJECT_DIR)/build/btb_bank/views/btb_bank_budget_slow.lib
 LEVEL_FAST_LIBS = $(PROJECT_DIR)/build/btb_scanner/views/btb_scanner_budget_fast.lib \
   $(PROJECT_DIR)/build/btb_bank/views/btb_bank_budget_fast.lib
@@ -131,7 +131,7 @@ export DETAILED_ROUTE_END_ITERATION = 15
 # 180 pins broke the slew limit at 0.42 to 0.46 ns where the repair aimed at 0.27.
 # The top therefore repairs with more in hand than the partitions.
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = $(TOP_HOLD_SLACK_MARGIN)
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 25
 

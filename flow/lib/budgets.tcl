@@ -159,9 +159,23 @@ proc port_budget { budgets port side } {
 # The other checks of the view are left as they are. One table serves both the early
 # and the late analysis of a corner, so the slow view reads hold at the outputs
 # later than the layout gives, and the fast view setup earlier; neither binds there.
-# DIRECTIONS limits the ports whose budgets the view holds to inputs or outputs.
+# Options: -directions limits the ports whose budgets the view holds to inputs or
+# outputs. -owned names the inputs whose hold delay the partition carries with a
+# margin of its own: their hold constraints, once raised to the budget, are lowered
+# by -credit, the top's hold margin, so that the top's repair holds the budget (or
+# the layout's own need, if that is later) and adds no margin of its own.
 # A line of the view that this writer does not understand stops it.
-proc write_budget_view { source target library budgets mean side {directions {in out}} } {
+proc write_budget_view { source target library budgets mean side args } {
+  set options [dict create -directions {in out} -owned {} -credit 0.0]
+  foreach {option value} $args {
+    if { ![dict exists $options $option] } {
+      error "write_budget_view: unknown option $option"
+    }
+    dict set options $option $value
+  }
+  set directions [dict get $options -directions]
+  set owned [dict get $options -owned]
+  set credit [dict get $options -credit]
   set period [dict get $budgets period]
   set setup_uncertainty [dict get $budgets uncertainty setup]
   set hold_uncertainty [dict get $budgets uncertainty hold]
@@ -200,13 +214,14 @@ proc write_budget_view { source target library budgets mean side {directions {in
         $period $setup_uncertainty $hold_uncertainty $clock_ports $directions]
       if { $limit != {} } {
         lassign $limit bound value
+        set shift [expr { $side == "min" && [budget_port_match $owned $pin] ? $credit : 0.0 }]
         set values {}
         foreach number [split $numbers ,] {
           set number [string trim $number]
           if { ![string is double -strict $number] } {
             error "budget view: $number in the values of $pin in $source is not a number"
           }
-          set new [expr { $bound == "at_least" ? max($number, $value) : min($number, $value) }]
+          set new [expr { $bound == "at_least" ? max($number, $value) - $shift : min($number, $value) }]
           if { $new != $number } {
             incr changed
           }

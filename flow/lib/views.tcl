@@ -46,12 +46,17 @@ if { [info exists ::env(BUDGET_SDC)] && $::env(BUDGET_SDC) ne "" } {
     error "budget view: no mean clock arrival for $::env(DESIGN_NAME) at the $corner corner"
   }
   set name $::env(DESIGN_NAME)_budget_$corner
-  set directions {}
+  set options {}
   if { [info exists ::env(BUDGET_DIRECTIONS)] && $::env(BUDGET_DIRECTIONS) ne "" } {
-    lappend directions $::env(BUDGET_DIRECTIONS)
+    lappend options -directions $::env(BUDGET_DIRECTIONS)
+  }
+
+  # Inputs whose hold the partition owns take no margin of the top's
+  if { [info exists ::env(BUDGET_HOLD_OWNED)] && $::env(BUDGET_HOLD_OWNED) ne "" } {
+    lappend options -owned $::env(BUDGET_HOLD_OWNED) -credit $::env(TOP_HOLD_SLACK_MARGIN)
   }
   set changed [write_budget_view $views/$::env(DESIGN_NAME)_$corner.lib $views/$name.lib \
-    $name $budgets $mean $side {*}$directions]
+    $name $budgets $mean $side {*}$options]
   puts [format "Budget view %s: mean clock arrival %.1f ps, %d table entries raised or lowered to the budgets" \
     $name $mean $changed]
 }

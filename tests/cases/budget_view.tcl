@@ -13,6 +13,26 @@ proc fail { message } {
   incr ::failures
 }
 
+proc view_values { name } {
+  set source [open $name]
+  set found [regexp -all -inline {values\("([^"]*)"\)} [read $source]]
+  close $source
+  set values {}
+  foreach {all value} $found {
+    lappend values $value
+  }
+  return $values
+}
+
+proc check_view { name wanted what } {
+  set values [view_values $name]
+  if { $values != $wanted } {
+    fail "$what: values $values, not $wanted"
+  } else {
+    puts "BUDGET-VIEW PASS: $what"
+  }
+}
+
 proc write_file { name text } {
   set sink [open $name w]
   puts -nonewline $sink $text
@@ -105,19 +125,22 @@ foreach {side record} $expected {
 }
 
 # A fast view of the inputs alone keeps the output's own arc
-write_budget_view $work/part_slow.lib $work/part_inputs_fast.lib part_inputs_fast $budgets 100.0 min in
-set source [open $work/part_inputs_fast.lib]
-set found [regexp -all -inline {values\("([^"]*)"\)} [read $source]]
-close $source
-set values {}
-foreach {all value} $found {
-  lappend values $value
-}
-set wanted {-50.00000 90.00000 200.00000,300.00000,900.00000 10.00000,20.00000,40.00000}
-if { $values != $wanted } {
-  fail "the inputs' min view has values $values, not $wanted"
+write_budget_view $work/part_slow.lib $work/part_inputs_fast.lib part_inputs_fast $budgets 100.0 min -directions in
+check_view $work/part_inputs_fast.lib \
+  {-50.00000 90.00000 200.00000,300.00000,900.00000 10.00000,20.00000,40.00000} \
+  "the inputs' min view holds the input budgets and keeps the output arc"
+
+# An input whose hold the partition owns takes no margin of the top's: its hold
+# constraint is the budget's 90 ps less the 20 ps credit
+write_budget_view $work/part_slow.lib $work/part_owned_fast.lib part_owned_fast $budgets 100.0 min \
+  -directions in -owned {din} -credit 20
+check_view $work/part_owned_fast.lib \
+  {-50.00000 70.00000 200.00000,300.00000,900.00000 10.00000,20.00000,40.00000} \
+  "the owned input's hold constraint is its budget less the credit"
+if { [catch { write_budget_view $work/part_slow.lib $work/bad_out.lib bad $budgets 100.0 min -margin 20 } message] } {
+  puts "BUDGET-VIEW PASS: an unknown option stops the writer ($message)"
 } else {
-  puts "BUDGET-VIEW PASS: the inputs' min view holds the input budgets and keeps the output arc"
+  fail "a view was written with an unknown option"
 }
 
 # Bad inputs: values over two lines, a number that is not one, constraints with a
