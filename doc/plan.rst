@@ -415,8 +415,11 @@ partition keeps what the delay outside leaves of the period after the 35 ps of
 setup uncertainty, which is 1,141 ps in functional mode and 9,965 ps in shift mode.
 One bank budget serves all four placements, so each pin group takes the worst
 placement. In shift mode the scan pins get 3,000 ps outside (the tester's
-2 ns and 1 ns of top wiring), and every other timed pin keeps its functional
-budget. The test pins are held by case analysis in both modes, and so is ``rst_n``
+2 ns and 1 ns of top wiring), the scanner's fill port, which is wired straight
+through the top, gets the tester's 2 ns on top of its functional share, and every
+other timed pin keeps its functional budget. Until release 1.3 the fill port kept
+its functional budget in shift mode too, which the top's own shift constraints
+break by about 1.4 ns. The test pins are held by case analysis in both modes, and so is ``rst_n``
 in shift mode, where the top holds the reset released.
 
 .. list-table:: ``btb_scanner``
@@ -435,17 +438,18 @@ in shift mode, where the top holds the reset released.
      - Top fill pins
      - 3 um, straight up
      - 680 / 461
-     - 680 / 9,285
+     - 2,040 / 7,925
      - The specification's 640 ps outside the top, and 40 ps for the top's port
        buffer at the pin. It was 700 ps at first, and the scanner then missed
-       setup by 6.7 ps from ``fill_valid`` to the clock gate of word 14.
+       setup by 6.7 ps from ``fill_valid`` to the clock gate of word 14. In
+       shift mode the top's fill ports get the tester's 2 ns.
    * - ``fill_ready``
      - out
      - Top ``fill_ready`` pin
      - 3 um
      - 700 / 441
-     - 700 / 9,265
-     - The same in the other direction
+     - 2,060 / 7,905
+     - The same in the other direction, with 60 ps for the top
    * - ``fill_stop``, ``flush``, ``line_hold``
      - in
      - T3 flops
@@ -597,8 +601,8 @@ check-bank-budgets`` on the flat design. The minimums are the same in shift mode
      - 60
    * - ``btb_scanner``
      - ``fill_valid``, ``fill_addr``, ``fill_data``
-     - 3.5
-     - -20
+     - 3.5 (-1.9 in run 29)
+     - -15
    * - ``btb_scanner``
      - ``fill_stop``, ``flush``, ``line_hold``
      - 59.6
@@ -656,8 +660,24 @@ own fill paths: at the clock stage its flow estimates the fill data 6.6 ps befor
 the scanner's mean arrival (3.5 ps after it on the final layout), and it repairs
 every pin to 20 ps over the budget view. That put 1,740 hold buffers into the south
 channel, and the global route's repair ended at -74.5 ps against -36.4 ps in run
-26. The fill minimum is therefore -20 ps, the top's hold margin, so that the
-scanner keeps the whole fill hold delay once and the top adds none.
+26. Release 1.2 set the fill minimum to -20 ps, the top's hold margin, so that the
+scanner would keep the fill hold delay. Both flows still added their margins on
+that path, and the top took 551 hold buffers into the south channel.
+
+From release 1.3 the scanner owns the fill pins' hold, with one margin. Their
+minimum follows the rule above from run 29's earliest arrival (-1.9 ps less 10 ps,
+rounded down to -15 ps), which also covers the top's estimate at the clock stage
+(6.6 ps before the mean). The scanner repairs the fill paths against -15 ps with
+its flow's own 8 ps. The top must deliver nothing earlier than -15 ps and adds no
+margin of its own: the scanner's fast budget view lowers the fill pins' hold
+constraints by the top's 20 ps hold margin, so that the top's repair, which aims
+20 ps over the view, stops exactly at the minimum. The other inputs keep the top's
+margin. For example, with the scanner's fast mean arrival at 177.6 ps (run 31),
+``fill_data[3]`` has a hold constraint of 177.6 - 15 - 8 - 20 = 134.6 ps in the
+view, where ``fill_stop`` has 177.6 + 45 - 8 = 214.6 ps. The top's repair on the
+routed database reads the same view with its 6 ps margin, so there it would stop
+14 ps under the minimum. ``make check-bank-budgets`` reads the fill minimum on the
+flat layout, which is what holds it in the end.
 
 Between the partitions this leaves the top most of each cycle. The scanner's line
 outputs are on its pins 161 ps after the clock, so T3 has 980 ps from those pins to
@@ -689,12 +709,12 @@ The check fails where a placement breaks a budget, where a bank pin has no budge
 or no path from ``clk``, and where a pin that the bank's constraints hold constant
 is timed in the flat design. In shift mode it holds the test enable of every clock gate at 0 instead of
 1, as the flat clock report does, because the timer loses the rising clock edge
-behind an ASAP7 clock gate whose enable or test enable is held at 1. Run 29 meets
-every budget in every placement, the new minimums included (run 20 broke two, see
-below). The table gives the worst margin of each pin group over the four
+behind an ASAP7 clock gate whose enable or test enable is held at 1. Run 31 meets
+every budget in every placement, and the scanner's too (run 20 broke two of the
+bank's, see below). The table gives the worst margin of each pin group over the four
 placements, and the placement where it occurs.
 
-.. list-table:: Bank budget margins, flat (run 29, ps)
+.. list-table:: Bank budget margins, flat (run 31, ps)
    :header-rows: 1
 
    * - Pins
@@ -703,48 +723,63 @@ placements, and the placement where it occurs.
      - Shift setup, SS
      - Shift hold, FF
    * - ``insert_valid``, ``sweep``, ``insert_*``
-     - 396.9 (bank 3)
-     - 19.2 (bank 1, 30)
-     - 396.9 (bank 3)
-     - 19.2 (bank 1)
+     - 342.8 (bank 3)
+     - 17.7 (bank 1, 30)
+     - 342.8 (bank 3)
+     - 17.7 (bank 1)
    * - ``lookup_*``
-     - 371.8 (bank 3)
-     - 15.2 (bank 2, 0)
-     - 371.8 (bank 3)
-     - 15.2 (bank 2)
+     - 357.3 (bank 3)
+     - 17.3 (bank 2, 0)
+     - 357.3 (bank 3)
+     - 17.3 (bank 2)
    * - ``result_*``
-     - 49.1 (bank 3)
-     - 53.5 (bank 2, 0)
-     - 49.1 (bank 3)
-     - 53.5 (bank 2)
+     - 21.6 (bank 3)
+     - 52.9 (bank 2, 0)
+     - 21.6 (bank 3)
+     - 52.9 (bank 2)
    * - ``rst_n``
-     - 113.1 (bank 3)
-     - 24.6 (bank 1, 30)
+     - 57.7 (bank 3)
+     - 32.6 (bank 1, 30)
      - Held
      - Held
    * - ``scan_in``
-     - 348.4 (bank 3)
-     - 40.3 (bank 1, 60)
-     - 2,648.4 (bank 3)
-     - 40.3 (bank 1)
+     - 354.5 (bank 2)
+     - 29.0 (bank 2, 60)
+     - 2,654.5 (bank 2)
+     - 29.0 (bank 2)
    * - ``scan_out``
-     - 103.2 (bank 0)
-     - 114.7 (bank 2, 0)
-     - 799.6 (bank 0)
-     - 110.1 (bank 2)
+     - 51.9 (bank 0)
+     - 117.3 (bank 1, 0)
+     - 746.3 (bank 0)
+     - 112.6 (bank 1)
 
-Bank 2's ``lookup_valid`` in hold and bank 1's insert pins against their new
-minimum are the tight ones. The scanner's minimums hold with 22.9 ps (line outputs)
-to 35.4 ps (control) of margin in functional mode, and its fill pins with 18.1 ps
-over -20 ps. In release 1.1 (run 21) the result budget had 17.5 ps in setup and
-bank 2's ``lookup_valid`` 6.7 ps in hold. The banks' mean clock arrivals
-at SS lie within 11.2 ps of each other (437.3, 432.3, 443.5 and 435.3 ps for banks 0
-to 3 in run 21; in run 12 banks 2 and 3 saw the clock about 20 ps later than banks
-0 and 1). For the scanner the check reads only the minimum delays, at FF in both
-modes. Its maximum delays are not held by the top's flow (below), and on run 26 the
-top took 15.5 ps more than the scanner's fill budget (``fill_addr[36]``) and
-36.4 ps more than its control budget (``line_hold``). The flat design still met the
-cycle there, since the scanner used less than its share.
+Bank 2's ``lookup_valid`` and bank 1's insert pins are the tight ones in hold, and
+bank 3's result pins in setup (21.6 ps, against 49.1 ps in run 29). In release 1.1
+(run 21) the result budget had 17.5 ps in setup and bank 2's ``lookup_valid`` 6.7 ps
+in hold. The banks' mean clock arrivals at SS lie within 11.2 ps of each other
+(437.3, 432.3, 443.5 and 435.3 ps for banks 0 to 3 in run 21; in run 12 banks 2 and
+3 saw the clock about 20 ps later than banks 0 and 1).
+
+The check reads the scanner's budgets in the same way, maximums at SS and minimums
+at FF in both modes (until release 1.2 the minimums only). On run 31 every scanner
+group holds. The tightest are the fill inputs, with 7.5 ps under their 680 ps
+maximum (``fill_data[263]``) and 9.4 ps over their -15 ps minimum
+(``fill_data[212]``), then the line outputs (22.9 ps at SS, 28.8 ps at FF). On run
+29 the fill pins had taken 46.7 ps more than their maximum (``fill_data[297]``),
+while the flat design met setup on those paths with 22.1 ps.
+
+The fill port is the one path that comes from a top port straight into a
+partition, so its budget adds up only if the scanner's mean clock arrival lies
+with the top's. The top's input delay of 640 ps counts from the top's own reference
+register, and the scanner's 680 ps from the scanner's mean. At the clock stage of
+run 31 the top's reference register is clocked at 502.9 ps at SS and the scanner's
+mean lies at 449.7 ps, 53.2 ps earlier, so the top's flow read its fill paths
+33 ps past the scanner's budget, which a port buffer and 3 um of wire cannot
+mend. The repair on the routed database closed it through the clock: where a port
+path into a partition misses setup, it gives the partition's tap, and then the
+delay buffers above it, a slower flavour while the total negative slack improves
+and hold stays, and it took the scanner's tap and one delay buffer from LVT to RVT
+(``flow/lib/eco.tcl``). The line outputs to T3 keep 22.9 ps after that.
 
 The top's flow holds the bank budget through the bank's budget views (from run 21).
 Up to run 20 it read the bank's timing views, and so repaired each path through a
@@ -766,12 +801,12 @@ where the layout gives 317.6 to 549.4 ps (``result_hit``, rising) over the table
 the budget views read bank 3's ``scan_out[2]`` at -14.0 ps and bank 2's
 ``lookup_valid`` at +0.4 ps, where ``check-bank-budgets`` measured -18.4 and
 -3.0 ps; the other pins read were within 5 ps of the check. The flow's repair
-margins (40 ps setup, 20 ps hold at the top) cover that difference. The scanner has a fast
-budget view only, so the top's flow holds its minimum delays but not its maximum
-ones, and it holds the minimums of the scanner's inputs only (above). A slow budget
-view would make the top see the line outputs at 161 ps after the clock instead of
-the S2 clock-to-output that the scanner has, and T3 is the top's longest path. Sign-off, the
-flat checks and the top's own hand-off views read the timing views.
+margins (40 ps setup, 20 ps hold at the top) cover that difference. From release
+1.3 the top's flow reads the scanner's slow budget view as well, so it sees the
+line outputs at their 161 ps after the scanner's mean instead of the S2
+clock-to-output that the scanner has, and the fill and control inputs at their
+maximums. The scanner's fast view holds the minimums of its inputs only (above).
+Sign-off, the flat checks and the top's own hand-off views read the timing views.
 
 Floorplan
 ---------
@@ -1510,12 +1545,85 @@ estimate from the flop counts and an activity of about 0.15 (higher in the
 scanner, which takes a new line every cycle). The workload run gives the
 activity for the sign-off figures.
 
+Hold repair
+-----------
+
+Hold is repaired at the clock stage and after the global route of every level, each
+time after setup repair, and at the top once more on the routed database. The flows
+aim at 8 ps over the hold check in the partitions and 20 ps at the top. The kit's
+delay cells (HB1xp67 to HB4xp67) serve hold repair alone: ``DONT_USE_CELLS`` keeps
+them from setup and design repair, which would pick them for drive, and
+``flow/lib/hold_cells.tcl`` lets them in for the hold passes only. The repair
+takes one cell for a whole pass, by delay per area, so it runs twice:
+
+.. list-table:: Hold cells (regular threshold voltage, fast corner, light load)
+   :header-rows: 1
+
+   * - Cell
+     - Delay (ps)
+     - Area (um2)
+     - Used for
+   * - HB4xp67
+     - 46
+     - 0.102
+     - Endpoints more than 16 ps short of the margin, first pass
+   * - HB1xp67
+     - 16
+     - 0.058
+     - The rest, second pass, and the routed-database repair
+   * - BUFx2
+     - 15
+     - 0.073
+     - Until release 1.2
+
+Most endpoints are a few picoseconds short, so the smallest cell wins there. Past
+16 ps, one HB4xp67 costs less than two HB1xp67. A delay cell is 2.2 times slower at
+SS than at FF, against 1.9 times for BUFx2, so on a path with little setup slack
+(the scanner's fill inputs) the cell's overshoot is paid at SS. On the bank's
+clock-stage database of release 1.2, BUFx2 took 147.8 um2, HB4xp67 alone 182.9,
+HB1xp67 alone 116.5 and the two passes 111.8 (runs/30).
+
+The other cause of hold cells was the scan chains. Stitched by position alone, 1,751
+of the bank's 3,083 chain hops joined flops on different branches of the gated
+clock, and 1,723 of its hold cells sat on such hops. The chains now follow the
+clock branches (section Test), and the bank's hold cells fell from 2,233 BUFx2
+(162.8 um2, 6.90% of its cells) to 44 HB4xp67 and 237 HB1xp67 (18.3 um2, 0.83%) in
+run 31. The scanner's fell from 3,470 BUFx2 (253.0 um2, 11.48%) to 545 HB4xp67 and
+678 HB1xp67 (95.2 um2, 4.68%), most of them still on the fill inputs, whose hold it
+owns (section Partition port budgets).
+
 Test
 ----
 
 The design has full scan with SDFHx1 flops, stitched by placement after global
 placement, in 16 chains. The SDFHx1 output is inverted, so a chain's output can be
 the inverse of its input.
+
+The chains of a level follow its clock branches. Its core flops are grouped by the
+clock gate (or the clock port) that clocks them, the groups are taken from west to
+east by their centre and each is walked in 2 um rows, and the level's chains are
+cut from that order, equal within one flop. A group is split only where a chain
+ends, so a hop crosses branches only between two groups. A hop inside one branch
+sees little skew in shift mode, and one across branches gets its hold delay once,
+in the level that owns both flops. ``make check-scan-shift`` counts the hops across
+branches on the final netlist.
+
+.. list-table:: Hops across clock branches
+   :header-rows: 1
+
+   * - Level
+     - Release 1.2 (run 29)
+     - Run 31
+   * - ``btb_bank``, 17 branches
+     - 1,751 of 3,083
+     - 16
+   * - ``btb_scanner``, 53 branches
+     - 521 of 2,049
+     - 52
+
+The price is wire. At global placement the bank's scan hops add up to 12,625 um
+against 3,524 um, mostly in the 16 L1 entry branches, whose 138 flops each are
+spread over the same column. The bank still routed with no violation left.
 
 .. list-table::
    :header-rows: 1
