@@ -10,41 +10,27 @@ four 256 x 128 SRAMs.
 
 ![Top level after routing](doc/images/btb_routed.png)
 
-The top after routing (run 29, release 1.2): the 10.53 um scanner along the south
-edge, the four banks in a row above it with no cells in the gaps between them, and
-the top's own logic in the 25.5 um south channel and the 12 um north channel.
+The top after routing (run 32, release 1.3): the 10.53 um scanner along the south
+edge, the four banks in a row above it, and the top's own logic in the 25.5 um
+south channel and the 12 um north channel.
 
-**Status: not signed off.** Release 1.2 (tag `release-1.2`, commit 71e9b08) is run
-29: `make signoff` from a clean checkout of 82a8b40, which built the partitions and
-the top in the same run and stopped in the top's repair on the routed database,
-resumed after 71e9b08 mended one procedure of that stage, then `signoff run
---release` on every level and `make handoff` on the same build. The figures below
-come from run 29 unless a row names another run. Release 1.1 (tag `release-1.1`,
-commit 3f67ff7) is run 22.
+**Status: not signed off.** Release 1.3 (tag `release-1.3`, commit 944b37a) is run
+32: `make signoff` from a clean checkout of that commit, not resumed, whose layouts
+equal those of run 31 byte for byte. It gives SIGNOFF PASS for the bank and the
+scanner and SIGNOFF OPEN for the top (28 checks pass, the die-area goal of the
+25.5 um south channel open). `signoff run --release` and `make handoff` were not
+run on release 1.3. Release 1.2 (tag `release-1.2`, commit 71e9b08) is run 29.
 
-In run 29 the bank and the scanner give SIGNOFF PASS, and every design item of the
-top passes: setup +18.4 ps at SS and hold +9.5 ps at FF in both modes, clock skew
-46.7 ps and port skew 19.1 ps, the static IR drop (1.172%, against 2%), 0 router
-violations, DRC (sampled windows), LVS and clocks. The top's only open item is its
-die-area goal: the south channel is 25.5 um against 12 um, so the die is 93,547 um²
-against 88,500 um², after five placements at 12 um that did not route (runs/14 and
-runs/23). Every project check passes except check-targets and check-floorplan,
-which fail only on the south channel and the die height, the listed rows of
-`signoff/pending`: flat timing (setup +18.4 ps, hold +0.7 ps), the flat clock report
-(insertion 500.0 ps, skew 49.6 ps at SS), the partitions' budgets, scan shift,
-four-state and channel cuts.
-
-Release 1.2 changed constraints, budgets and flow, and no function. The partition
-inputs that the top drives have minimum delays taken from the top's earliest
-arrival less 10 ps (0 where that is within 10 ps of the clock, and -20 ps at the
-scanner's fill pins), the flows' extra 20 ps of input hold margin is gone, the top's flow holds
-the minimums through budget views, the north channel's early clock branch gets its
-delay when the tree is built, and the hand-off has a plain SDC for each mode and
-corner. Of the release's own aims, flat skew (49.6 ps against 90), flat setup
-(+18.4 ps against +5) and the sign-off verdicts are met. Three are missed and listed
-under What is open: the scanner's hold buffers are 11.48% of its cell area, the
-banks' hold-buffer area fell by 16% and not by half, and flat hold is +0.7 ps
-against +5. The before-and-after table is in runs/29.
+Release 1.3 changed hold repair and scan stitching, and no function. Hold repair
+takes the kit's delay cells (HB4xp67, then HB1xp67), the scan chains follow the
+gated clock's branches (bank hops across branches 1,751 to 16), the scanner owns
+the fill pins' hold with one margin (minimum -15 ps), and the top's flow reads the
+scanner's slow budget view. Hold cells over the design fell from 1,113 to 253 um²
+(1.83% of the cell area), each level under 10%, every partition budget holds on the
+flat layout, and power fell at every level. Two aims are missed (runs/32): flat
+setup reads -0.0 ps at SS on bank 3's result path into `predict.target[12]`, so
+check-flat-timing fails, and flat hold is +3.9 ps against +5. The top's own
+sign-off on its views reads setup +17.2 ps and hold +12.5 ps.
 
 ## Targets and results
 
@@ -124,6 +110,15 @@ since results follow the count: 6 for the partitions, 8 for the top.
   the global route (runs/23). The table needs about 4,000 um² of rows at the
   placer's density, and no 12 um floorplan has that much in one place. A partition
   of its own, or a latch array for the entries, was not tried.
+- Release 1.3 misses two of its aims (runs/32). Flat setup is -0.0 ps (under
+  0.05 ps) at SS from bank 3's `e3_slot[1]` to `predict.target[12]`:
+  check-flat-timing fails on it. Flat timing reads that path about 17 ps worse than
+  the top's views, and the routed repair aims at 15 ps over the views. Flat hold is
+  +3.9 ps against +5, on the scanner's scan hop `skid_cross_page[128]` to
+  `skid_cross_page[15]`. A larger setup guard for the banks' result paths, and a
+  larger hold margin in the scanner, were not tried. `signoff run --release` and
+  `make handoff` were not run on release 1.3. The sections below on release 1.2's
+  misses are its history.
 - Three of release 1.2's own aims are missed (runs/29). The scanner's hold buffers
   are 11.48% of its cell area, 2,930 of its 3,470 on the fill inputs. The fill pins
   come straight from the top's ports, and the S0 registers behind them are clocked
