@@ -717,3 +717,34 @@ means ideal clocks and no extracted parasitics. Records are in the files named.
      - 0 (global route)
      - 0 (router); DRC passes (sampled windows)
      - 2,202.7 / 2,360.9 / 3,070.1
+   * - 30
+     - ``btb_bank`` and ``btb_scanner`` with HB4xp67 for hold (probe, working
+       checkout)
+     - GDS and sign-off
+     - bank +31.0, scanner -9.2 (sign-off, fill paths)
+     - 0
+     - bank +1.2, scanner +6.0 (sign-off)
+     - 0 (global route)
+     - 0 (router); DRC and LVS pass
+     - 1,844 and 1,605 HB4xp67
+   * - 31
+     - every level with delay cells, chains by clock branch and the scanner's
+       budgets (working checkout); the top's first attempt stopped in its global
+       placement on a chain trace
+     - GDS, sign-off, flat checks
+     - top -79.0 (global route, budget views); sign-off +17.2; flat -0.0
+     - 0
+     - sign-off +12.5; flat +3.9
+     - 0 (global route)
+     - 0 (router); DRC passes (sampled windows)
+     - 2,034.3 / 2,217.0 / 2,953.6
+   * - 32
+     - every level, ``make -j2 signoff NUM_CORES=8`` from a clean checkout of
+       944b37a (release 1.3)
+     - GDS, sign-off runs, own checks
+     - as run 31 (final DEF of every level equal)
+     - 0
+     - as run 31
+     - 0 (global route)
+     - 0 (router); DRC passes (sampled windows)
+     - as run 31

@@ -30,7 +30,9 @@ scanner's slow budget view. Hold cells over the design fell from 1,113 to 253 um
 flat layout, and power fell at every level. Two aims are missed (runs/32): flat
 setup reads -0.0 ps at SS on bank 3's result path into `predict.target[12]`, so
 check-flat-timing fails, and flat hold is +3.9 ps against +5. The top's own
-sign-off on its views reads setup +17.2 ps and hold +12.5 ps.
+sign-off on its views reads setup +17.2 ps and hold +12.5 ps. The table below
+still gives release 1.2's figures (run 29) and was not refreshed; run 32's are in
+runs/32.
 
 ## Targets and results
 
