@@ -228,7 +228,9 @@ check-handoff-sdc/%:
 
 # Self-test: each check fails on a bad input with its own message
 # The bad inputs are copies of the placed bank (STAGE) made by
-# tests/cases/bank_cases.tcl and tests/cases/delay_cells.tcl, a copy of the RTL
+# tests/cases/bank_cases.tcl, tests/cases/delay_cells.tcl and
+# tests/cases/slvt_level.tcl (the last two also as levels of their own, each over
+# a limit while the design's totals stay under it), a copy of the RTL
 # changed by tests/cases/four_state_unreset.sed, the bank's flow settings with the
 # top layer raised and a wider halo, views that do not exist, and a plain constraint
 # file with the sign-off helper's source line left in
@@ -267,19 +269,29 @@ check-selftest: $(CHECKS_CELL_MODELS)
 	@$(selftest_expect) check-targets $(SELFTEST)/targets.log \
 		"btb_bank utilization" \
 		"um wide, over 12 um" \
-		"SLVT cells are" \
-		"hold cells are" \
+		"btb_bank SLVT cells are" "design SLVT cells are" \
+		"btb_bank hold cells are" "design hold cells are" \
 		-- $(check_make) check-targets TARGETS_PLACED_DBS="btb_bank $(SELFTEST)/$(STAGE)_faults.odb" \
 		TARGETS_CHANNEL_DB=$(SELFTEST)/$(STAGE)_faults.odb TARGETS_FINAL_DBS="btb_bank $(SELFTEST)/$(STAGE)_faults.odb"
 	@CASE_SOURCE=$(call check_results,btb_bank)/$(STAGE).odb CASE_OUTPUT=$(SELFTEST)/$(STAGE)_delay_cells.odb \
 		$(check_openroad) tests/cases/delay_cells.tcl > $(SELFTEST)/case_delay_cells.log 2>&1 || \
 		{ tail -n 5 $(SELFTEST)/case_delay_cells.log; echo "SELFTEST FAIL: the delay cells case was not made"; exit 1; }
 	@$(selftest_expect) check-targets-delay-cells $(SELFTEST)/targets_delay_cells.log \
-		"hold cells are" \
+		"btb_bank hold cells are" "design hold cells are" \
 		-- $(check_make) check-targets TARGETS_PLACED_DBS= TARGETS_CHANNEL_DB= \
 		TARGETS_FINAL_DBS="btb_bank $(SELFTEST)/$(STAGE)_delay_cells.odb"
-	@grep -q "^TARGETS FAIL: 1 findings" $(SELFTEST)/targets_delay_cells.log || \
+	@grep -q "^TARGETS FAIL: 2 findings" $(SELFTEST)/targets_delay_cells.log || \
 		{ echo "SELFTEST FAIL: check-targets fails the delay cells case on more than its hold cells"; exit 1; }
+	@CASE_SOURCE=$(call check_results,btb_bank)/$(STAGE).odb CASE_OUTPUT=$(SELFTEST)/$(STAGE)_slvt_level.odb \
+		$(check_openroad) tests/cases/slvt_level.tcl > $(SELFTEST)/case_slvt_level.log 2>&1 || \
+		{ tail -n 5 $(SELFTEST)/case_slvt_level.log; echo "SELFTEST FAIL: the SLVT level case was not made"; exit 1; }
+	@$(selftest_expect) check-targets-level-shares $(SELFTEST)/targets_level_shares.log \
+		"hold_level hold cells are" "slvt_level SLVT cells are" \
+		-- $(check_make) check-targets TARGETS_PLACED_DBS= TARGETS_CHANNEL_DB= \
+		TARGETS_FINAL_DBS="btb_bank $(call check_results,btb_bank)/$(STAGE).odb \
+		hold_level $(SELFTEST)/$(STAGE)_delay_cells.odb slvt_level $(SELFTEST)/$(STAGE)_slvt_level.odb"
+	@grep -q "^TARGETS FAIL: 2 findings" $(SELFTEST)/targets_level_shares.log || \
+		{ echo "SELFTEST FAIL: check-targets fails the level shares case on more than its two levels"; exit 1; }
 
 	@cp -r rtl $(SELFTEST)/rtl
 	@sed -i -f tests/cases/four_state_unreset.sed $(SELFTEST)/rtl/*.v

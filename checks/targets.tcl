@@ -1,4 +1,4 @@
-# Targets of the specification that signoff does not measure: partition utilization, channel width at the top, SLVT share and hold-cell area
+# Targets of the specification that signoff does not measure: partition utilization, channel width at the top, SLVT share and hold-cell area of each level and of the design
 # Run by make check-targets (checks/checks.mk), which passes the databases below.
 
 source [file join [file dirname [info script]] measure.tcl]
@@ -89,8 +89,9 @@ if { [info exists ::env(CHECK_CHANNELS)] } {
 
 # SLVT share and hold cells, on the final layouts
 # Standard cells are every instance that is not a macro, tap, filler or decap.
-# SLVT cells are the masters ending in _SL, and the whole design counts the bank
-# four times. A hold cell is any cell that hold repair inserted. Every delay cell
+# SLVT cells are the masters ending in _SL. Each level is held to the limits on
+# its own cells, and the whole design, which counts the bank four times, on its
+# totals. A hold cell is any cell that hold repair inserted. Every delay cell
 # (HB*) counts whatever its name, since DONT_USE_CELLS keeps them out of the other
 # repairs (flow/lib/hold_cells.tcl). One that slips into another repair is counted
 # too, which errs on the safe side. A buffer (BUF*) counts when its instance name
@@ -143,8 +144,16 @@ foreach {level file} $::env(CHECK_FINAL) {
     lappend findings "$level has no standard cell in $file"
     continue
   }
+  set level_slvt [expr { 100.0 * $slvt / $cells }]
+  set level_hold [expr { 100.0 * $hold / $area }]
   puts [format "  %s: %d cells, %.1f%% SLVT, %d hold cells, %.1f of %.1f um2 (%.2f%%)" $level \
-    $cells [expr { 100.0 * $slvt / $cells }] $hold_count $hold $area [expr { 100.0 * $hold / $area }]]
+    $cells $level_slvt $hold_count $hold $area $level_hold]
+  if { $level_slvt > 32.0 } {
+    lappend findings [format "%s SLVT cells are %.1f%% of its standard cells, over 32%%" $level $level_slvt]
+  }
+  if { $level_hold >= 10.0 } {
+    lappend findings [format "%s hold cells are %.2f%% of its standard-cell area, not under 10%%" $level $level_hold]
+  }
   dict for {kind figures} $kinds {
     lassign $figures kind_count kind_area
     puts [format "    %-12s %6d  %7.1f um2 (%.2f%%)" $kind $kind_count $kind_area [expr { 100.0 * $kind_area / $area }]]
@@ -162,10 +171,10 @@ if { $total_cells } {
   puts [format "  design (%s): %d cells, SLVT %.1f%% (limit 32%%), hold cells %.2f%% of %.0f um2 (limit 10%%)" \
     [join $counted ", "] $total_cells $slvt_share $hold_share $total_area]
   if { $slvt_share > 32.0 } {
-    lappend findings [format "SLVT cells are %.1f%% of the standard cells, over 32%%" $slvt_share]
+    lappend findings [format "design SLVT cells are %.1f%% of the standard cells, over 32%%" $slvt_share]
   }
   if { $hold_share >= 10.0 } {
-    lappend findings [format "hold cells are %.2f%% of the standard-cell area, not under 10%%" $hold_share]
+    lappend findings [format "design hold cells are %.2f%% of the standard-cell area, not under 10%%" $hold_share]
   }
 }
 
