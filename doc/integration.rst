@@ -220,7 +220,9 @@ Resets
 ``rst_n`` (core) and ``reg_rst_n`` (register port) are asynchronous, active-low
 inputs. Each is synchronized inside the block by two flops on its own clock, and a
 reset of one domain does not reset the other. The registers take their reset on a
-clock edge, so both clocks must run while either reset is low. The two resets can
+clock edge, so both clocks must run while either reset is low. ``reg_clk`` may
+stop between accesses, while ``reg_req`` and ``reg_ack`` are low and neither reset
+is asserted. The two resets can
 be asserted and released in any order and at any time, and at power-on both are
 held low together for at least the longer of the two minimum lengths. The
 behaviour around each reset is given in the interface specification (sections

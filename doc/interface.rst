@@ -317,14 +317,19 @@ Fills and inserts
 -----------------
 
 A line is taken in every cycle in which ``fill_valid`` and ``fill_ready`` are both
-high. ``fill_ready`` does not depend on ``fill_valid`` in the same cycle. With 16
-scan lanes the BTB takes one line a cycle for as long as the insert path does not
-stall, so a workload of lines with at most two cross-page targets, whose inserts
-never meet a lookup in their bank, runs at 1,000 lines per 1,000 cycles. At 8
-lanes a line is taken at most every second cycle. The line's words are decoded,
-its slots are formed, and its cross-page targets are given page-table pointers.
-A line with at least one branch is then inserted into the bank given by
-``fill_addr[1:0]``, in the set ``fill_addr[9:2]`` with tag ``fill_addr[41:10]``.
+high. ``fill_valid`` may fall, and ``fill_addr`` and ``fill_data`` may change, in
+any cycle. Only a cycle with both high takes a line. ``fill_ready`` does not depend
+on ``fill_valid`` in the same cycle. With 16 scan lanes the BTB takes one line a
+cycle for as long as the insert path does not stall, so a workload of lines with
+at most two cross-page targets, whose inserts never meet a lookup in their bank,
+runs at 1,000 lines per 1,000 cycles. At 8 lanes a line is taken at most every
+second cycle. Outside the reset and invalidate windows, ``fill_ready`` is low only
+in the cycle after a cycle in which a line stays in T3 beyond its first, and at 8
+lanes also two cycles after such a cycle and in the cycle after a line is taken.
+The line's words are decoded, its slots are formed, and its cross-page targets
+are given page-table pointers. A line with at least one branch is then inserted
+into the bank given by ``fill_addr[1:0]``, in the set ``fill_addr[9:2]`` with tag
+``fill_addr[41:10]``.
 
 Insert stages
 ~~~~~~~~~~~~~
@@ -404,9 +409,10 @@ victim entry, which is written with its page and marked valid.
   by one.
 
 So the entry that a slot points to holds the slot's page when the line is
-written and for at least the line's first lookup. After that an entry can be
-reused. Reuse is not tracked, so an older slot that points to a reused entry
-predicts the new page.
+written, and a lookup accepted in the cycle after the line's issue reads that
+page. Once four more lines have been issued, the entry can be reused. Reuse is
+not tracked, so an older slot that points to a reused entry predicts the new
+page.
 
 A lookup accepted in cycle t reads the page table in cycle t+4. It sees every
 allocation made in a T3 cycle before t+4.
@@ -421,7 +427,8 @@ again for the next access once ``reg_ack`` is low. ``reg_rdata`` holds the read 
 while ``reg_ack`` is high, and is 0 for a write and while ``reg_ack`` is low. All inputs are sampled on the rising edge
 of ``reg_clk``. The access itself is done in the core clock domain, so ``reg_ack``
 rises two to eight ``reg_clk`` cycles after ``reg_req`` is first sampled high,
-unless the core is in reset (see `Resets`_).
+unless the core is in reset (see `Resets`_), and falls two to eight ``reg_clk``
+cycles after ``reg_req`` is first sampled low.
 A write has taken effect before ``reg_ack`` rises. A read returns the register's
 value at some core cycle between the sampling of ``reg_req`` and the rise of
 ``reg_ack``.
@@ -443,8 +450,8 @@ value at some core cycle between the sampling of ``reg_req`` and the rise of
      - ``INVALIDATE``
      - RW
      - 0x00000001
-     - A write with bit 0 set starts an invalidate, unless one is running. Bit 0
-       reads as the busy bit. Other bits read 0.
+     - A write with bit 0 set starts an invalidate unless the busy bit is 1.
+       Bit 0 reads as the busy bit. Other bits read 0.
    * - 0x08
      - ``HITS``
      - RW
@@ -458,7 +465,9 @@ value at some core cycle between the sampling of ``reg_req`` and the rise of
 
 Other addresses read 0 and ignore writes. The busy bit reads 1 from the write that
 starts an invalidate until the sweep has ended, and during the sweep after a core
-reset. A counter written in the same cycle as it counts takes the written value.
+reset. A read includes a prediction from the cycle after ``pred_hit`` is high,
+and an issued line from the second cycle after its issue. A write in the
+prediction's cycle, or in the issue's cycle or the next, takes the written value.
 
 Invalidate and sweep
 ~~~~~~~~~~~~~~~~~~~~
@@ -476,7 +485,8 @@ the sweep's last cycle.
 At the ports this means that no line taken before ``fill_ready`` fell is seen by a
 lookup accepted after ``fill_ready`` has risen again. A lookup accepted between the
 write and the rise of ``fill_ready`` either misses or sees the lines as they were
-before the invalidate. ``fill_ready`` stays low for at least 256 cycles.
+before the invalidate. The drain takes at most two cycles, so ``fill_ready`` rises
+258 to 260 cycles after the write takes effect.
 
 Clearing the enable bit makes every lookup accepted after it miss and makes T3 drop
 every line (rule 1 above), but it clears nothing. Inserts issued before it are
@@ -557,4 +567,6 @@ the 16 chains shift from ``scan_in[i]`` to ``scan_out[i]``. The chains are made 
 SDFHx1 scan flops, whose output is inverted, so a chain's output can be the
 inverse of its input. Every clock gate is open in shift mode. With ``test_mode``
 high the internal resets follow ``rst_n`` and ``reg_rst_n`` directly, without
-their synchronizers, so that a test pattern controls them.
+their synchronizers and with no delay, so that a test pattern controls them. The
+core reset acts from F to R-1, the sweep runs from R to R+255 and ``fill_ready``
+rises in R+256, and the register reset acts from G to Q-1.
