@@ -367,7 +367,8 @@ budget_case = $(selftest_expect) "check-bank-budgets $(1)" $(SELFTEST)/$(1).log 
 
 # Self-test of the flat checks on the final views, outside CI since each session
 # takes minutes: constraints with a setup uncertainty longer than the period, with
-# 700 ps of source latency ahead of the tree, a bank budget of 100 ps outside for
+# 700 ps of source latency ahead of the core clock's tree and, apart, of the
+# register clock's, a bank budget of 100 ps outside for
 # the lookup inputs, a minimum of 200 ps outside for the insert inputs, and a
 # scanner budget of 100 ps outside for the fill inputs
 check-selftest-flat:
@@ -380,6 +381,12 @@ check-selftest-flat:
 		"CLOCK-REPORT FAIL: insertion reaches" \
 		-- $(check_make) check-clock-report CLOCK_MODES=func CLOCK_CORNERS=slow CHECKS_BUILD=$(SELFTEST) \
 		FLAT_SDC_func=$(CURDIR)/tests/cases/clock_report_late.sdc
+	@$(selftest_expect) check-clock-report-reg-clk $(SELFTEST)/clock_report_reg_late.log \
+		"CLOCK-REPORT FAIL: reg_clk insertion reaches" \
+		-- $(check_make) check-clock-report CLOCK_MODES=func CLOCK_CORNERS=slow CHECKS_BUILD=$(SELFTEST) \
+		FLAT_SDC_func=$(CURDIR)/tests/cases/clock_report_reg_late.sdc
+	@grep -q "^CLOCK-REPORT FAIL: 1 findings" $(SELFTEST)/clock_report_reg_late.log || \
+		{ echo "SELFTEST FAIL: check-clock-report fails the late reg_clk case on more than reg_clk"; exit 1; }
 	@$(call budget_case,bank_budgets_tight,btb_bank,func-slow,lookup_*,u_bank0 u_bank3)
 	@$(call budget_case,bank_budgets_early,btb_bank,func-fast,insert_*,u_bank0 u_bank3)
 	@$(call budget_case,scanner_budgets_tight,btb_scanner,func-slow,fill_*,u_scanner,"budget 100 ps")

@@ -1,17 +1,18 @@
-# Flat clock report of the core clock in one mode at one corner: insertion at each partition tap and SRAM clock pin, and the spread over each level's flops
+# Flat clock report in one mode at one corner: the core clock's insertion at each partition tap and SRAM clock pin and its spread over each level's flops, and the register clock's insertion at its flops
 # Run by make check-clock-report (checks/checks.mk), one session for each mode and corner.
 
 set check_name CLOCK-REPORT
 source [file join [file dirname [info script]] flat_design.tcl]
 
-# Insertion is the latest arrival of the rising edge of clk at a pin, with the
+# Insertion is the latest arrival of the rising edge of a clock at a pin, with the
 # SDC's derates, and skew is the spread of insertion over every flop and SRAM
-# clock pin of clk. The specification's limits are 600 ps and 100 ps, held here
-# in both modes and at both corners.
+# clock pin of clk. The specification's limits are 600 ps of insertion to every
+# flop and SRAM clock pin, clk's and reg_clk's, and 100 ps of skew over the core
+# domain (clk), held here in both modes and at both corners.
 sta::worst_slack_cmd max
 
-proc insertion { pin } {
-  set times [clk_arrivals $pin max]
+proc insertion { pin { clock clk } } {
+  set times [clk_arrivals $pin max $clock]
   if { ![llength $times] } {
     return {}
   }
@@ -68,6 +69,23 @@ if { [llength $srams] != 16 } {
   lappend findings "[llength $srams] SRAM clock pins have a clk arrival, 16 are placed"
 }
 
+# Sinks of reg_clk, the register port's flops, grouped by level
+set register_levels [dict create]
+set unclocked 0
+foreach pin [all_registers -clock reg_clk -clock_pins] {
+  set name [get_full_name $pin]
+  set time [insertion $pin reg_clk]
+  if { $time == {} } {
+    incr unclocked
+    continue
+  }
+  set level [expr { [regexp {^(u_[a-z0-9]+)/} $name -> instance] ? $instance : "btb" }]
+  dict lappend register_levels $level $time
+}
+if { $unclocked } {
+  lappend findings "$unclocked register clock pins of reg_clk have no rising reg_clk arrival"
+}
+
 # Report
 set table [open $::env(CHECK_REPORT) w]
 puts $table "Core clock clk, $mode mode, $corner corner: latest rising arrival (ps)"
@@ -111,6 +129,24 @@ if { [llength $every] } {
   }
 } else {
   lappend findings "no flop or SRAM is clocked by clk"
+}
+puts $table ""
+puts $table "Register clock reg_clk: flops by level (no skew limit holds this domain)"
+puts $table [format "  %-20s %7s %9s %9s" level flops earliest latest]
+set every {}
+dict for {level times} $register_levels {
+  puts $table [format "  %-20s %7d %9.1f %9.1f" $level [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  lappend every {*}$times
+}
+if { [llength $every] } {
+  set latest [tcl::mathfunc::max {*}$every]
+  puts $table [format "reg_clk insertion %.1f ps (limit 600)" $latest]
+  if { $latest > 600.0 } {
+    lappend findings [format "reg_clk insertion reaches %.1f ps in %s mode at the %s corner, over 600 ps" $latest $mode $corner]
+  }
+} else {
+  lappend findings "no flop is clocked by reg_clk"
 }
 if { [llength $findings] } {
   foreach finding $findings {

@@ -62,15 +62,15 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 suppress_msg 1521
 set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "name == SE"]
 
-# Arrivals of the propagated rising edge of clk at a pin, in ps, on the min or max
-# side
-proc clk_arrivals { pin side } {
+# Arrivals of the propagated rising edge of a clock (clk unless named) at a pin, in
+# ps, on the min or max side
+proc clk_arrivals { pin side { clock clk } } {
   set times {}
   foreach vertex [$pin vertices] {
     set paths [$vertex path_iterator rise $side]
     while { [$paths has_next] } {
       set path [$paths next]
-      if { [regexp {^\S+ \S+ \S+ clk \^ \(clock prop} [$path tag]] } {
+      if { [regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop" [$path tag]] } {
         lappend times [sta::time_sta_ui [$path arrival]]
       }
     }
