@@ -104,8 +104,9 @@ coordinate in the table is the pin's centre along its edge.
    * - South
      - M5
      - ``fill_data[511:0]``
-     - x = 12.252 to 399.708, each word under its scanner lane (about 24.25 um a
-       word)
+     - Words 0 to 7 at x = 12.252 to 145.740 and words 8 to 15 at x = 266.268 to
+       399.708, each word under its scanner lane, 16.752 um a word; no
+       ``fill_data`` pin in the 120.528 um between (run 33)
      - 0.480
    * - South
      - M5
@@ -205,13 +206,18 @@ block, so the SoC needs no relation between them.
      - 1.3
      - 1.3
      - 1.4
+   * - Latest arrival at a ``reg_clk`` flop, flat (ps, run 33; limit 600)
+     - 89.7
+     -
+     - 52.6
    * - ``reg_clk`` pin capacitance (fF, run 22)
      - 5.454
      -
      -
 
 The mean arrivals and the port registers' distance from them are sign-off's, and
-the flat figures come from the flat clock report. The pin capacitances are those
+the flat figures come from the flat clock report, which reads all 79 ``reg_clk``
+flops (every one in the top) in both modes at SS and FF. The pin capacitances are those
 of the slow Liberty view that run 22's hand-off wrote.
 
 Resets

@@ -861,10 +861,12 @@ a placement blockage, so that they carry wires only (see Channel tracks).
      - E4 and the prediction register
 
 The scanner's lanes run west to east in word order, each under the ``fill_data``
-pins of its word (about 24 um a lane), so the 512-bit fill bus never runs along the
-scanner. ``fill_valid``, ``fill_addr`` and ``fill_ready`` sit at the middle of the
-south edge, between words 7 and 8, next to the address register that feeds all
-lanes. The scanner's outputs leave at the middle of its north edge (about x = 181
+pins of its word, so the 512-bit fill bus never runs along the scanner. Words 0 to
+7 sit over the west 134 um of the scanner and words 8 to 15 over the east 134 um,
+16.75 um a word; at the top their pins lie at x = 12.252 to 145.740 and 266.268 to
+399.708 um (run 33). The middle 120.5 um, with no ``fill_data`` pin, is the
+select's, and only ``fill_valid``, ``fill_ready`` and ``fill_addr`` enter there (x =
+194.268 to 217.740), next to the address register that feeds all lanes. The scanner's outputs leave at the middle of its north edge (about x = 181
 to 231), opposite T3 and the page table.
 
 In a bank, two SRAMs are stacked at the west edge and two at the east edge, flush
@@ -1398,7 +1400,10 @@ over the core domain. Run 29 has 500.0 ps and 49.6 ps at SS, and 337.7 ps and
 50.1 ps at FF (``make check-clock-report``), where run 22 had 530.1 and 97.1 ps at
 SS and 357.0 and 73.3 ps at FF. At SS the latest pins are the top's own registers
 and the earliest bank 0's. At FF the scanner's flops come first and the top's own
-registers last.
+registers last. The same report holds the register clock to 600 ps at each of its
+79 flops, all in the top: 89.7 ps at SS and 52.6 ps at FF in run 33, where the
+core clock reads 525.8 ps with 70.6 ps of skew at SS and 348.1 ps with 54.3 ps at
+FF.
 
 The partitions are the same layouts in run 22 as in run 18, so the figures given
 below for their own trees are the same in both runs. Each partition's tree is the

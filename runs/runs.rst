@@ -748,3 +748,14 @@ means ideal clocks and no extracted parasitics. Records are in the files named.
      - 0 (global route)
      - 0 (router); DRC passes (sampled windows)
      - as run 31
+   * - 33
+     - every level rebuilt at 7fcfb6a (release 1.3's flow) in an empty build
+       folder, sign-off and the own checks of 26d8717 (per-level targets,
+       ``reg_clk`` insertion)
+     - GDS, sign-off runs, own checks
+     - as run 31 (final DEF of every level equal); flat -0.0
+     - 0
+     - as run 31; flat +3.9
+     - 0 (global route)
+     - 0 (router); DRC passes (sampled windows)
+     - as run 31

@@ -10,59 +10,58 @@ four 256 x 128 SRAMs.
 
 ![Top level after routing](doc/images/btb_routed.png)
 
-The top after routing (run 32, release 1.3): the 10.53 um scanner along the south
-edge, the four banks in a row above it, and the top's own logic in the 25.5 um
-south channel and the 12 um north channel.
+The top after routing (run 32, release 1.3; run 33's layout is the same file): the
+10.53 um scanner along the south edge, the four banks in a row above it, and the
+top's own logic in the 25.5 um south channel and the 12 um north channel.
 
-**Status: not signed off.** Release 1.3 (tag `release-1.3`, commit 944b37a) is run
-32: `make signoff` from a clean checkout of that commit, not resumed, whose layouts
-equal those of run 31 byte for byte. It gives SIGNOFF PASS for the bank and the
-scanner and SIGNOFF OPEN for the top (28 checks pass, the die-area goal of the
-25.5 um south channel open). `signoff run --release` and `make handoff` were not
-run on release 1.3. Release 1.2 (tag `release-1.2`, commit 71e9b08) is run 29.
+**Status: not signed off.** Release 1.3 (tag `release-1.3`, commit 944b37a) was
+built from a clean checkout in run 32 and rebuilt in an empty build folder in run
+33 at commit 26d8717, whose flow is release 1.3's and whose own checks hold each
+level to its targets; each level's final DEF is the same in runs 31, 32 and 33. Run 33 gives SIGNOFF PASS
+for the bank (29 checks) and the scanner (28) and SIGNOFF OPEN for the top (29
+checks pass, the die-area goal of the 25.5 um south channel open). Three own
+checks fail, each on a listed miss: check-targets and check-floorplan on the south channel, and
+check-flat-timing on flat setup of -0.0 ps at SS (bank 3's result path into
+`predict.target[12]`). `signoff run --release` and `make handoff` were not run on
+release 1.3. Release 1.2 (tag `release-1.2`, commit 71e9b08) is run 29.
 
 Release 1.3 changed hold repair and scan stitching, and no function. Hold repair
 takes the kit's delay cells (HB4xp67, then HB1xp67), the scan chains follow the
 gated clock's branches (bank hops across branches 1,751 to 16), the scanner owns
 the fill pins' hold with one margin (minimum -15 ps), and the top's flow reads the
 scanner's slow budget view. Hold cells over the design fell from 1,113 to 253 um²
-(1.83% of the cell area), each level under 10%, every partition budget holds on the
-flat layout, and power fell at every level. Two aims are missed (runs/32): flat
-setup reads -0.0 ps at SS on bank 3's result path into `predict.target[12]`, so
-check-flat-timing fails, and flat hold is +3.9 ps against +5. The top's own
-sign-off on its views reads setup +17.2 ps and hold +12.5 ps. The table below
-still gives release 1.2's figures (run 29) and was not refreshed; run 32's are in
-runs/32.
+(1.83% of the cell area, each level under 10%), every partition budget holds on the
+flat layout, and power fell at every level (runs/32).
 
 ## Targets and results
 
-Each figure names the run that made it; the runs are described in `runs/`. Run 29
-is release 1.2, whose layouts differ from release 1.1's (runs 21, 22 and 26) at
-every level. Figures marked "placed" have ideal clocks and no extracted parasitics. SRAM figures rest on
-the SRAM's typical-only model and are estimates.
+Each figure names the run that made it; the runs are described in `runs/`. Run 33
+rebuilt release 1.3 (runs 31 and 32 gave the same layouts). Figures marked "placed"
+have ideal clocks and no extracted parasitics. SRAM figures rest on the SRAM's
+typical-only model and are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock `clk` | 1.176 ns at SS, 0.63 V, 100 C | bank +24.0 ps, scanner +9.4 ps (sign-off); top -0.3 ps after the repair at global route on an estimate with R and C at 1.25 times (flow, on the bank's budget views), -10.0 ps on its routed layout and +18.4 ps after the repair on the routed database (sign-off) | 29 |
+| Clock `clk` | 1.176 ns at SS, 0.63 V, 100 C | bank +20.4 ps, scanner +22.1 ps, top +17.2 ps after the repair on its routed database (sign-off; the top on the partitions' views); flat across the three levels -0.0 ps (miss, check-flat-timing) | 33 |
 | Sustained fill rate | 1,000 lines per 1,000 cycles | 1,000 | bench `test=workload`, run 05 |
 | Lookup latency | at most 5 cycles | 5 | bench `test=workload`, run 05 |
 | Testbench | 12 runs pass | 12 of 12 (and 4 of 4 at 8 lanes) | 05 |
 | Coverage | 90% lines and branches | 100% lines and branches on each partition's run; 100% lines, 97.2% branches on the whole design | 05, 15 |
 | Mutants | 26 of 30, 14 of 20 | bank run 30 of 30, 19 of 20; scanner run 30 of 30, 20 of 20; whole design 27 of 30, 19 of 20 | 05, 15 |
 | Cells (synthesis) | scanner 40,000, bank 38,000, top 30,000 (locked, x1.5) | 11,658, 11,269, 17,686 (the top with two compare lanes) | 05, 13, 17 |
-| Utilization | bank 52%, scanner 50% | bank 50.4%, scanner 50.7% as placed (check-targets), the figures the targets are judged on, since the specification holds the placed design to them; sign-off reads the bank at 52.2% on its final layout, with the clock tree and 2,233 hold buffers that were added after placement | 29 |
-| Die | about 412 x 217 um; goal at most 88,500 um² | 411.972 x 227.07 um, 93,547 um² (miss of the channel below) | 17, 29 |
+| Utilization | bank 52%, scanner 50% | bank 50.4%, scanner 50.7% as placed (check-targets), the figures the targets are judged on, since the specification holds the placed design to them; sign-off reads the bank at 51.2% on its final layout, with the clock tree and its 281 hold cells | 33 |
+| Die | about 412 x 217 um; goal at most 88,500 um² | 411.972 x 227.07 um, 93,547 um² (miss of the channel below) | 17, 33 |
 | Channels at the top | at most 12 um | south channel 25.5 um (miss: four placements at 12 um kept 47,000 to 191,000 units of overflow, and the entries in the middle gap 133,051; 22.8 um 47, 25.5 um none); every other channel 12 um or less | 14, 23 |
-| SLVT share | at most 32% of cells | scanner 22.2%, bank 15.8%, top 15.5%; 16.8% over the three levels (final layouts) | 29 |
-| Longest scan chain | at most 10% over the mean | 0.1% over (16 chains, placed; 21 of the top's flops ahead of each partition chain) | 07 |
-| Scan shift on the final netlist | every chain shifts | all 16 chains of the top with both partitions (200 bits each, up to 1,050 flops) pass | 29 |
-| Setup and hold, both modes, SS and FF, extracted | no negative slack | bank: setup +24.0 ps, hold +2.1 ps; scanner: setup +9.4 ps, hold +6.6 ps; top: setup +18.4 ps (SS), hold +9.5 ps (FF), both modes (sign-off); flat across the levels: setup +18.4 ps (SS), hold +0.7 ps (FF), both modes | 29 |
-| Clock insertion, skew | 600 ps, 100 ps flat | flat across the three levels: insertion 500.0 ps, skew 49.6 ps at SS; 337.7 and 50.1 ps at FF (97.1 ps at SS in release 1.1) | 29 |
-| Hold buffers | under 10% of cell area | scanner 11.48%, bank 6.90%, top 6.81%; 7.56% over the three levels (final layouts) | 29 |
-| Static IR drop | 1% per partition, 2% at the top | bank 0.31%, scanner 0.27%; top 1.172% (8.21 mV) with M7 straps 7.2 um apart (sign-off, static) | 29 |
-| Power at the workload's activity | | bank 27.95 mW (23.7 of it the SRAM estimate), scanner 7.74 mW (sign-off, TT); top 126.47 mW with the partitions' own runs (sign-off) | 29 |
-| DRC, LVS | clean | every level: DRC (sampled windows) and LVS pass (the top's LVS traced to the cells' pins; the kit has no LVS deck) | 29 |
-| Sign-off runs | SIGNOFF PASS | release 1.2 from a clean checkout: bank PASS (28 checks), scanner PASS (27), top OPEN on the die-area goal alone (28 checks pass); with `--release`: bank and scanner PASS, top FAIL on that goal alone; the lock check is not applicable outside the project's own folder | 29 |
+| SLVT share | at most 32% of cells | scanner 23.2%, bank 18.3%, top 16.9%, each held to the limit; 18.8% over the three levels (final layouts, check-targets) | 33 |
+| Longest scan chain | at most 10% over the mean | 0.1% over (16 chains of 1,046 to 1,050 flops, placed, check-floorplan) | 33 |
+| Scan shift on the final netlist | every chain shifts | all 16 chains of the top with both partitions (200 bits each, up to 1,050 flops) pass | 33 |
+| Setup and hold, both modes, SS and FF, extracted | no negative slack | bank: setup +20.4 ps, hold +7.9 ps; scanner: setup +22.1 ps, hold +3.9 ps; top: setup +17.2 ps (SS), hold +12.5 ps (FF), both modes (sign-off); flat across the levels: setup -0.0 ps (SS, func mode, the miss above), hold +3.9 ps (FF) | 33 |
+| Clock insertion, skew | 600 ps to every flop and SRAM clock pin, 100 ps skew flat | `clk` flat across the three levels: insertion 525.8 ps, skew 70.6 ps at SS; 348.1 and 54.3 ps at FF; `reg_clk` (79 flops, all in the top): insertion 89.7 ps at SS, 52.6 ps at FF; both modes (check-clock-report) | 33 |
+| Hold buffers | under 10% of cell area | scanner 4.68%, bank 0.83%, top 2.87% of each level's own cell area, each held to the limit; 1.83% over the three levels (final layouts, check-targets) | 33 |
+| Static IR drop | 1% per partition, 2% at the top | bank 0.18%, scanner 0.26%; top 1.149% (8.04 mV) with M7 straps 7.2 um apart (sign-off, static) | 33 |
+| Power at the workload's activity | | bank 27.91 mW (sign-off, TT; the SRAMs' share is an estimate), scanner 7.58 mW; top 126.08 mW with the partitions' own runs (sign-off) | 33 |
+| DRC, LVS | clean | every level: DRC (sampled windows) and LVS pass (the top's LVS traced to the cells' pins; the kit has no LVS deck) | 33 |
+| Sign-off runs | SIGNOFF PASS | bank PASS (29 checks), scanner PASS (28), top OPEN on the die-area goal alone (29 checks pass); `--release` was not run on release 1.3 (release 1.2, run 29: bank and scanner PASS, top FAIL on that goal alone) | 33 |
 
 ## Using it
 
@@ -119,51 +118,25 @@ since results follow the count: 6 for the partitions, 8 for the top.
   +3.9 ps against +5, on the scanner's scan hop `skid_cross_page[128]` to
   `skid_cross_page[15]`. A larger setup guard for the banks' result paths, and a
   larger hold margin in the scanner, were not tried. `signoff run --release` and
-  `make handoff` were not run on release 1.3. The sections below on release 1.2's
-  misses are its history.
-- Three of release 1.2's own aims are missed (runs/29). The scanner's hold buffers
-  are 11.48% of its cell area, 2,930 of its 3,470 on the fill inputs. The fill pins
-  come straight from the top's ports, and the S0 registers behind them are clocked
-  late enough (gated branches and the 5% derate) that each pin needs about 31 ps of
-  delay past its pin buffer. Both levels' flows add their hold margins on that path,
-  and the top's flow also estimates the fill data 16.6 ps earlier against the
-  scanner's clock than the routed layout gives. With the fill minimum at 0 the top
-  took three hold buffers for each fill pin into the south channel and its global
-  route lost 38 ps (runs/28); at -20 ps the scanner carries five and the top one
-  (551). One owner for that delay, with one margin, was not tried.
-- The banks' hold-buffer area fell by 16% (194.7 to 162.8 um² each), not by half.
-  The buffers behind the pins halved (904 to 471), but 1,760 of the 2,233 sit on
-  scan-chain hops between the bank's own registers (a QN to the next SI, across
-  branches of the gated clock), which no port budget reaches. Chain order by clock
-  branch was not tried.
-- Flat hold is +0.7 ps at FF, against the release's aim of +5: a scan-chain hop
-  inside bank 1 with no hold buffer (`e2_counter[1]` to
-  `l1.entries[0].entry.line[30]`), which the bank's flow repairs to 8 ps on its
-  estimate and its own sign-off reads at +2.1 ps. A larger hold margin for the bank,
-  or a repair on its routed database, was not tried.
+  `make handoff` were not run on release 1.3.
 - The clock branches are balanced twice: on the placement's estimate
   (clock_taps.tcl), where `clk_leaf_north_0` is now taken 20 ps early because its
   routed mean came 84 ps under the estimate (run 22), and again on the routed
   layout by flavour swaps of the cells that serve one branch alone (eco_clock.tcl),
-  which in run 29 brought the 59 branch means from 429.8 to 541.2 ps into 463.0 to 497.1 ps.
+  which in run 33 brought the 60 branch means from 439.7 to 534.9 ps into 476.3 to
+  504.1 ps.
   The earliest branches are now `clk_leaf_north_11` and `clk_leaf_north_12` at the
   north channel's east end, already at the slowest flavour. The 20 ps is a figure
   for one branch, not a model of the estimate's error on long feed wires. The trunk
   routes at the default width and spacing: with twice both on M5 and M6 (run 24),
   the detailed route left 193 violations, all on the trunk's 13 nets.
-- The repair at the global route ended at -0.3 ps in run 29 (-36.4 ps in run 26),
-  after 2,163 seconds of rounds, and the routed layout read -10.0 ps, which flavour
-  swaps alone mended. Why this placement converged where release 1.1's swung between
-  -39 and -199 ps was not analysed.
-- The scanner's maximum delays are not held by the top's flow, which reads only its
-  fast budget view. On run 26 the top took 15.5 ps more than the fill budget and
-  36.4 ps more than the control budget, while the flat design met the cycle;
-  check-bank-budgets reads the scanner's minimums only. On run 29, read once by
-  hand with that check at SS, the fill pins take 46.7 ps more than their budget
-  (the top's hold buffer on each included), and the control pins keep 41.6 ps. The
-  flat design meets setup on the fill paths with 22.1 ps.
-- `runs/signoff.csv` holds release 1.1's figures. Run 29's are within the record
-  check's 2% of them (the check passed), and they were not recorded again.
+- The top's repair at the global route ends at -79.0 ps on the partitions' budget
+  views in run 33 (-0.3 ps on the bank's budget views alone in run 29), after 1,243
+  seconds of setup rounds, worst on the scanner's fill inputs; the repair on the
+  routed database then brings the top to +17.2 ps on the timing views (sign-off).
+  Why the rounds stop at the fill inputs' budget was not analysed.
+- `runs/signoff.csv` holds run 31's figures of every level, which run 33 matched
+  byte for byte in its final layouts.
 - The routing repair's first router step leaves violations for the nets it routes
   again (59 for 7 nets in run 17, 253 for 20 in run 12), which its later steps
   clear. The cause is known: neighbour nets that lie near a new cell are taken out
@@ -186,12 +159,25 @@ since results follow the count: 6 for the partitions, 8 for the top.
   worst slack, on the final layouts of runs 10, 12 and 21: setup 10.7, 5.8 and
   2.6 ps, hold 4.6, 4.3 and 5.5 ps (flow/lib/eco_guards.tcl). On run 18 the hold
   difference was 13.2 ps, but there the views' hold was +14.9 ps, above the margin.
-- The smallest budget margins of run 29 at FF are bank 2's `lookup_valid`
-  (15.2 ps over its minimum of 0) and the scanner's `fill_valid` (18.1 ps over
-  -20 ps).
+- The smallest budget margins on the flat layout of run 33 are the scanner's fill
+  inputs: 7.5 ps under their maximum at SS (`fill_data[263]`, func mode) and 9.4 ps
+  over their minimum of -15 ps at FF (`fill_data[212]`); the banks' smallest is
+  bank 2's `lookup_valid`, 17.3 ps over its minimum of 0 at FF (check-bank-budgets).
 - A stage's stamp counts only the project settings that its own stage reads, and
   stops on a named project file that is missing (d7a0106). Settings that no stage
   is given stay in every stage's stamp, as `CLOCK_BRANCH_EARLY` does.
+- `flow/lib/hold_cells.tcl` gives hold repair the delay cells by renaming the
+  flow's own repair procedure and defining its own in its place; a stage that
+  sourced the flow's utilities again would lose it. The log line "Hold repair with
+  delay cells" shows that it took in every stage that repairs hold.
+- The top's routed repair reads the scanner's fast budget view, whose fill pins
+  carry the 6 ps hold guard of the routed repair and not the 20 ps margin of the
+  top's flow, so there it may stop up to 14 ps under the scanner's fill minimum.
+  check-bank-budgets holds that minimum on the flat layout.
+- The views' stamp counts the whole of `Makefile` and `flow/common.mk`, so any edit
+  to either redoes the partitions' views and with them the top.
+- check-targets leaves the channels out when `TARGETS_CHANNEL_DB` is empty, which
+  only its self-tests do; it prints that the channels were not measured.
 - The four bank instances in `btb.v` are written out one by one, and the two
   scanner adders repeat one prefix structure.
 - Surviving mutants and why no port-level test catches them are listed in
