@@ -11,6 +11,11 @@ source [file join [file dirname [info script]] flat_design.tcl]
 # domain (clk), held here in both modes and at both corners.
 sta::worst_slack_cmd max
 
+# The partition instance that a pin's full name lies in, or btb for the top's own
+proc level_of { name } {
+  return [expr { [regexp {^(u_[a-z0-9]+)/} $name -> instance] ? $instance : "btb" }]
+}
+
 proc insertion { pin { clock clk } } {
   set times [clk_arrivals $pin max $clock]
   if { ![llength $times] } {
@@ -59,7 +64,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
     lappend srams [list $name $time]
     continue
   }
-  set level [expr { [regexp {^(u_[a-z0-9]+)/} $name -> instance] ? $instance : "btb" }]
+  set level [level_of $name]
   dict lappend levels $level $time
 }
 if { $unclocked } {
@@ -79,7 +84,7 @@ foreach pin [all_registers -clock reg_clk -clock_pins] {
     incr unclocked
     continue
   }
-  set level [expr { [regexp {^(u_[a-z0-9]+)/} $name -> instance] ? $instance : "btb" }]
+  set level [level_of $name]
   dict lappend register_levels $level $time
 }
 if { $unclocked } {
